@@ -13,8 +13,7 @@ each carrier and loads the interleaver tables over AXI4-Lite, and decoded
 gives everything that is observable at the ports and registers of
 ``lerma_fec`` and of its hardened partition ``turbo_engine``. It is the
 reference for the testbench. The decoding arithmetic is defined in the
-implementation plan (section 4, Decoding algorithm) and by the reference model
-in ``model/``.
+Lerma-FEC Decoding Algorithm and by the reference model in ``model/``.
 
 1. Conventions
 ==============
@@ -407,9 +406,10 @@ extrinsic scale) inside the top.
 7. Performance
 ==============
 
-The load latency counts from the cycle in which the engine registers a
-descriptor to the cycle in which the first trellis step of the block is in the
-input register of the SISO, without contention. It must be at most 11 cycles.
+The load latency counts the cycles from the one in which the engine registers a
+descriptor to the one in which the first trellis step of the block is in the
+input register of the SISO, both included, without contention. It must be at
+most 11 cycles.
 The block time counts from the same first cycle to ``desc_credit``. It must be
 at most 16,000 cycles for six iterations, with all four engines busy and
 ingest at one LLR per cycle.

@@ -1,0 +1,214 @@
+.. ===========================================================================
+.. integration.rst : hand-off of lerma_fec to the chip team
+.. ===========================================================================
+
+=========================================
+Lerma-FEC Integration Notes
+=========================================
+
+``lerma_fec`` is a hard block of IHP SG13G2 that decodes the turbo and
+convolutional channels of eight carriers at 103 MHz. The chip carries two
+copies, which work independently.
+The block contains four copies of the hardened partition ``turbo_engine`` and
+20 SRAMs, and its planned outline is 3,250 x 3,110 um. Its ports, registers
+and behaviour are specified in the Lerma-FEC Interface Specification, and its
+floorplan and budgets in the Lerma-FEC Implementation Plan. These notes give
+what the chip team needs to place, connect and time it.
+
+1. Deliverables
+===============
+
+The repository builds every view from a clean checkout with its Makefile.
+Neither the views nor the databases are committed. The frozen design and the
+ECO each give the views in the following table, for both levels.
+
+============= ============================================ ===================
+View          ``lerma_fec``                                ``turbo_engine``
+============= ============================================ ===================
+GDS           Full layout, engines and SRAM macros merged  Partition layout
+LEF           Outline, pins and obstructions               The same
+Liberty       Timing model, one file per corner            The same
+Netlist       Routed Verilog, engines as instances         Routed Verilog
+SPEF          One file per corner                          The same
+SDC           ``func`` and ``shift``, clocks and port      The same, with the
+              budgets                                      partition budgets
+============= ============================================ ===================
+
+The ``turbo_engine`` views are needed only for a flat timing run through the
+block (section 2.1). The routed databases of both levels, frozen and ECO, are
+handed over with their budgets. The ECO keeps the outline and the pins, so its
+LEF is the same as the frozen one.
+
+2. Clocks and resets
+====================
+
+2.1 Clocks
+----------
+
+The block takes two clocks from the clock unit of the chip, as the following
+table gives.
+
+============ ========== ========== ===========================================
+Clock        ``func``   ``shift``  Requirement
+============ ========== ========== ===========================================
+``clk``      103.0 MHz  25 MHz     Core clock, west edge
+``ctrl_clk`` 51.5 MHz   25 MHz     ``clk`` divided by two, every rising edge
+                                   on a rising edge of ``clk``, north edge
+============ ========== ========== ===========================================
+
+The block has no synchronizer between the two clocks. Its crossings are timed
+as single-cycle paths of ``clk``, with both clocks taken to arrive at their
+pins at the same time and with 50 ps of hold uncertainty. The chip must
+balance the two pins as leaves of one tree. A larger offset between them
+must be checked by timing the crossings flat, with the netlists and SPEF of
+both levels, because the Liberty model does not contain paths inside the
+block.
+
+The port budgets count from the mean arrival of the clock at the block's port
+registers, which is the pin arrival plus the block's insertion delay. The
+chip's tree must therefore deliver ``clk`` and ``ctrl_clk`` to the block's pins
+earlier than to the chip's registers on these paths, by that insertion
+delay. The delay is in the Liberty model and the run records.
+
+2.2 Resets
+----------
+
+``rst_n`` resets the core and ``ctrl_rst_n`` the AXI4-Lite slave. Both are
+active low and may be asserted and released at any time, in either order and
+independently. Each must stay low for at least eight ``clk`` cycles. The block
+synchronizes both edges of each reset inside, and the outcome of each reset is
+given in the Lerma-FEC Interface Specification, section 3. ``test_mode`` and
+``scan_en`` must be tied to 0 in operation. While ``test_mode`` is high the
+synchronizers are bypassed and both resets act directly.
+
+3. Port timing budgets
+======================
+
+The chip's share is the input delay that the block accepts, or the output
+delay that the block leaves to the chip's path, setup of the chip's register
+included. The block's share is the time after the clock in which an output is
+valid at the pin, or in which an input must reach its register. The budgets
+are given in the following table.
+
+=============================== ============ ============ ============ ========
+Interface                       Clock        Chip's share Block's      Minimum
+                                                          share
+=============================== ============ ============ ============ ========
+``dm_*`` (west)                 ``clk``      3.9 ns       5.5 ns       0 ns
+``fr_*`` (east)                 ``clk``      4.4 ns       5.0 ns       0 ns
+``s_axi_*`` (north)             ``ctrl_clk`` 9.7 ns       9.4 ns       0 ns
+``scan_in``, ``scan_out``       either, in   16 ns        23.7 ns      0 ns
+(south)                         ``shift``
+=============================== ============ ============ ============ ========
+
+The two shares and 0.3 ns of uncertainty make up the period. The minimum of
+0 ns means that the block changes no output before the clock edge at its port
+registers and accepts an input that changes from that edge on. Hold margin
+for the chip's skew and register hold time must come from the chip's side.
+The AXI4-Lite master must be clocked by ``ctrl_clk`` or by a clock of the same
+phase. The block is timed with inputs driven by ``sg13g2_buf_4`` and outputs
+loaded with 10 fF, so a longer wire needs a buffer next to the pin.
+
+4. Pins
+=======
+
+Every signal pin lies on the die edge. The edges and layers are given in the
+following table, and the positions in the LEF.
+
+====== ============================================== ==============================
+Edge   Ports                                          Layer and place
+====== ============================================== ==============================
+West   ``clk``, ``rst_n``, ``dm_*``                   Metal3, level with the central
+                                                      stripe
+East   ``fr_*``                                       Metal3, level with the central
+                                                      stripe
+North  ``s_axi_*``, ``ctrl_clk``, ``ctrl_rst_n``      Metal2 and Metal4, in the
+                                                      channel mouth and the corners
+South  ``scan_en``, ``test_mode``, ``scan_in``,       Metal2, in the channel mouth
+       ``scan_out``
+====== ============================================== ==============================
+
+The block uses all routing layers up to TopMetal2, and the LEF obstructs
+the whole area on all of them, so no chip wire may cross it.
+
+5. Power
+========
+
+The block has one supply, ``VDD`` and ``VSS`` at 1.2 V, which also feeds the
+SRAM arrays. Its supply pins are horizontal TopMetal2 straps that run across
+the whole block to the west and east edges. The chip joins its TopMetal2
+straps to their ends, at the same pitch.
+
+The specification's IR-drop limit is 3% per rail, 36 mV of 1.2 V, and the
+block uses all of it, 1.5% in the top's grid and 1.5% in the engines' grid,
+measured from the TopMetal2 pins. The chip's drop up to those pins adds to it
+and must come from the chip's budget. The block's power at the typical
+corner in the sustained workload is given in the run records.
+
+6. Scan
+=======
+
+The block is full scan with 12 chains, which no two clock domains share, as
+the following table gives.
+
+========== ============ ===============================================
+Chains     Clock        Contents
+========== ============ ===============================================
+0 to 7     ``clk``      Engine e on chains 2e and 2e+1
+8 to 10    ``clk``      Top logic
+11         ``ctrl_clk`` Control domain
+========== ============ ===============================================
+
+In ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+25 MHz. Clock gates let their flops shift while ``scan_en`` is high. The
+first stage of each reset synchronizer is not on a chain. The chain lengths
+are given in the run records.
+
+7. Views per corner
+===================
+
+The block is signed off at the corners in the following table, and each
+Liberty model and SPEF file belongs to one of them.
+
+=========== ==================== ==================== ========= ==================
+Corner      Standard cells       SRAMs                RC        Use
+=========== ==================== ==================== ========= ==================
+Slow        1.08 V, 125 C        1.08 V, 125 C        Maximum   Setup and hold
+Fast        1.32 V, -40 C        1.32 V, -55 C        Minimum   Setup and hold
+Typical     1.20 V, 25 C         1.20 V, 25 C         Nominal   Power, IR drop,
+                                                                clock slew
+=========== ==================== ==================== ========= ==================
+
+OCV is 5% early and late on cells and nets at all corners. A chip-level run
+should use the same derates.
+
+8. Known limits
+===============
+
+The following limits apply to this release of the block.
+
+- The outline, the cell counts, the insertion delays and the power are
+  derived from the plan's estimates until the first synthesis and layout. The
+  run records give the measured values, and the outline is fixed at RTL
+  freeze.
+- With six iterations and the planned block time of about 14,000 cycles, the
+  four engines decode about 29,400 turbo blocks a second (30 Mbit/s), and
+  25,800 at the specification's limit of 16,000 cycles. Rate-1/3 frames
+  arriving at one LLR per cycle come at 33,400 a second, so ``dm_ready`` holds
+  the demodulator back when every carrier is turbo at six iterations. Fewer
+  iterations shorten the block.
+- Carrier regions are neither checked for overlap nor against the 8,192
+  words of the banks. Eight carriers fit at rate 1/3 and span 1, but only three
+  at span 4 (Lerma-FEC Implementation Plan, section 5).
+- There is no interrupt output. Software polls the status registers.
+- Only ``func`` and ``shift`` are timed. Capture with ``test_mode`` high is
+  not a signed-off mode, and the reset paths through the synchronizer bypass
+  are not timed in it.
+- The kit has no SRAM view at -40 C, so the fast corner uses the SRAM view at
+  -55 C.
+- The block's IR-drop figure assumes the supply at its nominal value along the
+  whole length of each TopMetal2 pin. A chip grid that feeds the straps only
+  at their ends adds the drop along the straps to the chip's share.
+- In the frozen design the extrinsic scale field has no effect on decoding.
+  The ECO makes it select the scale (Lerma-FEC Decoding Algorithm,
+  section 1.5).

@@ -1,0 +1,625 @@
+.. ===========================================================================
+.. plan.rst : units, clocks, budgets and floorplan of the block
+.. ===========================================================================
+
+=========================================
+Lerma-FEC Implementation Plan
+=========================================
+
+Lerma-FEC decodes the turbo and convolutional channels of eight carriers in a
+GEO-mobile gateway chip, which carries two copies of it. It is built in IHP
+SG13G2 at 103 MHz as the top level ``lerma_fec``, which contains eight
+deinterleaver banks, the common logic and four copies of the hardened
+partition ``turbo_engine``. The design holds 20 SRAMs. What is seen at the
+ports and registers is specified in the Lerma-FEC Interface Specification, and
+the arithmetic of both decoders in the Lerma-FEC Decoding Algorithm. This plan
+fixes the units, memories, clocks, partitions, budgets and floorplan. Figures
+that are not measured yet (cell counts, the final outlines, placed timing) are
+derived here from estimates, and the run records in ``runs/`` give the
+measured values.
+
+1. Names
+========
+
+The following names are fixed, because the locked limits, the constraints and
+the flow scripts use them.
+
+=================================== ==============================================
+Item                                Name
+=================================== ==============================================
+Top module and sign-off level       ``lerma_fec``
+Partition module and sign-off level ``turbo_engine``, instances ``u_engine_0``
+                                    to ``u_engine_3``
+Core clock (port and SDC clock)     ``clk``
+Control clock (port and SDC clock)  ``ctrl_clk``
+Resets, active low                  ``rst_n`` (core), ``ctrl_rst_n`` (control)
+Modes                               ``func``, ``shift``
+Port prefixes                       ``dm_`` (west), ``fr_`` (east),
+                                    ``s_axi_`` (north)
+Test ports (south)                  ``scan_en``, ``test_mode``,
+                                    ``scan_in[11:0]``, ``scan_out[11:0]``
+Sizing parameter of the partition   ``WINDOW``, sliding-window length, planned
+                                    20, accepted 16 to 24
+=================================== ==============================================
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+Both clocks come from the clock unit of the chip. ``ctrl_clk`` is ``clk``
+divided by two, and each of its rising edges coincides with a rising edge of
+``clk``. The clocks are therefore related, and a path between them is timed as
+an ordinary single-cycle path of ``clk``, with no synchronizer. The clocks are
+listed in the following table.
+
+============ ====================== ============= ==============================
+Clock        Period in ``func``     In ``shift``  Logic
+============ ====================== ============= ==============================
+``clk``      9.708 ns (103.0 MHz)   40 ns         Everything except the items
+                                                  below
+``ctrl_clk`` 19.416 ns (51.5 MHz)   40 ns         AXI4-Lite slave, ``ID``,
+                                                  ``SCRATCH``, request and
+                                                  response registers
+============ ====================== ============= ==============================
+
+Setup uncertainty is 0.3 ns and hold uncertainty 50 ps in both modes, with 5%
+early and late derates on cells and nets. Setup and hold are checked in both
+modes at the slow and the fast corner. The ``ctrl_clk`` tree is built to the
+same insertion delay as the ``clk`` tree, so that the crossings see the two
+clocks as leaves of one tree.
+
+2.2 Resets
+----------
+
+A reset is synchronized in each domain that uses it, for both assertion
+and release, so no flop is cleared asynchronously to its clock. The
+synchronizer is the wrapper ``reset_sync`` (two flops, bypassed while
+``test_mode`` is high). The synchronizers are listed in the following table.
+
+================ ============ ================================================
+Reset            Domain       Use
+================ ============ ================================================
+``rst_n``        ``clk``      Core logic of the top
+``rst_n``        ``clk``      One inside each engine, fed from the port
+                              ``rst_n`` of ``lerma_fec`` and not from the
+                              top's synchronized reset
+``rst_n``        ``ctrl_clk`` Holds the AXI ready outputs low and ends pending
+                              accesses while the core is in reset
+``ctrl_rst_n``   ``ctrl_clk`` AXI4-Lite slave and ``SCRATCH``
+================ ============ ================================================
+
+The engines take the port reset because a second synchronizer in series would
+put them into reset after four cycles, later than the three cycles that the
+Lerma-FEC Interface Specification, section 3, allows. A synchronizer releases
+two or three cycles of its own clock after the port rises. The ``clk`` copies
+therefore release within 29.1 ns and the ``ctrl_clk`` copy no earlier than
+38.8 ns, so the core always leaves reset before the AXI port accepts an access.
+
+2.3 Crossings between ctrl_clk and clk
+--------------------------------------
+
+A register access reaches the core as a request level that is high for exactly
+one ``ctrl_clk`` cycle, together with its address and data. The core samples
+the level on ``clk``, acts once on its rising edge, and answers with an
+acknowledge level that is high for two ``clk`` cycles, so that one ``ctrl_clk``
+edge samples it. The acknowledge comes with the response code and the read
+data. Either reset clears the request level synchronously, and a falling level
+is never acted on, so a reset of one domain alone never makes a request act. A
+pending access whose core part has not been acknowledged when the control
+domain sees the core reset ends with SLVERR. Counters and sticky status live in
+``clk`` flops and are read as stable levels. The outcomes seen at the ports are
+given in the Lerma-FEC Interface Specification, section 3.
+
+2.4 Modes
+---------
+
+In ``func``, ``scan_en`` and ``test_mode`` are 0 by case analysis. In
+``shift``, both are 1 and both clocks run at 40 ns (25 MHz). No other mode is
+constrained.
+
+3. Top-level units
+==================
+
+The top contains the following units, one module per file. SRAMs, clock gates
+and synchronizers are used only through their wrappers.
+
+================== ============================================================
+Unit               Function
+================== ============================================================
+``ingest``         Registers each ``dm_`` beat, reads and updates the carrier's
+                   write pointer in one cycle, and packs the LLRs into masked
+                   bank writes (Lerma-FEC Interface Specification, section 4.4)
+``scheduler``      The only copy of each carrier's configuration, pointers and
+                   group status, in ``clk`` flops. Dispatches blocks to idle
+                   engines and to the Viterbi decoder and records each
+                   carrier's dispatch order
+``deint_arbiter``  Round-robin per bank over ingest, four engines and the
+                   Viterbi decoder. A read port per reader applies the
+                   cross-frame permutation and returns words at a fixed
+                   latency after the grant
+``deint_bank``     Wrapper of one 1024x64 bank with its address and data-out
+                   registers at the macro's pin edge, placed eight times
+``viterbi``        16-state decoder with survivor registers in flops
+``out_arbiter``    Carries decoded words from the engines and the Viterbi
+                   decoder to ``fr_``
+``axi_lite_slave`` ``ctrl_clk`` domain. AXI4-Lite channels, ``ID``,
+                   ``SCRATCH``, the request level and the response
+``reg_file``       ``clk`` domain. Carrier, engine and status registers, table
+                   writes, and the response code of each request
+================== ============================================================
+
+A bank word holds ten LLRs, and a word address selects its bank by its three
+low bits (Lerma-FEC Interface Specification, section 4.1), so the words of a
+frame rotate through all eight banks. Each read port computes the next bank
+address before the request arrives, so permutation and arbitration share the
+one cycle between the request register and the bank address register.
+
+A carrier region holds two span groups, and the scheduler keeps a busy flag
+for each half. A half is freed when the last word of every block of its group
+has been read. Ingest holds a beat that starts a group in its input register,
+with ``dm_ready`` low, while the half that it would write is busy. Enabling a
+carrier clears its pointers, and its beats are discarded until one with
+``dm_sos``. These rules are given in full in the Lerma-FEC Interface
+Specification, sections 4.4 and 5.2.
+
+``out_arbiter`` keeps a buffer of four words per engine and one for the Viterbi
+decoder. It arbitrates word by word, round-robin over the carriers whose next
+word is available. For each carrier it takes words only from the block that is
+next in that carrier's dispatch order, until that block's last word has left.
+A carrier's blocks therefore stay whole and in order while words of other
+carriers pass between them (Lerma-FEC Interface Specification, section 4.6).
+
+4. Decoding algorithm
+=====================
+
+The arithmetic of both decoders is fixed in the Lerma-FEC Decoding Algorithm
+and by the reference model in ``model/``. This section gives the hardware that
+runs it.
+
+4.1 Engine units
+----------------
+
+Each engine decodes one 1,024-bit turbo block at a time with max-log-MAP over a
+sliding window of ``WINDOW`` steps. It contains the following units.
+
+=================== ===========================================================
+Unit                Function
+=================== ===========================================================
+``engine_ctrl``     Descriptor register, iteration and half-iteration
+                    sequencing, status
+``fetch_unpack``    Fetch requests against credits, unpacking of 10-LLR words,
+                    depuncturing, SRAM writes
+``siso``            Branch metrics, forward, acquisition and backward
+                    recursions, window stack, input buffer, output LLRs
+``ext_scale``       Extrinsic scaling
+``interleave_addr`` Table read and interleaved addressing
+``decoded_out``     Read-out of hard decisions into 32-bit words
+``perf_counters``   Block cycles and load latency of the last block
+=================== ===========================================================
+
+Each recursion takes one trellis step per cycle. The metrics are kept modulo
+2^12, so the loop is an add, a compare and a select and needs no
+normalization.
+
+4.2 Half-iterations and memory use
+----------------------------------
+
+Half-iterations run strictly one after the other, so each one reads the
+extrinsics that the previous one wrote. The first half-iteration runs on the
+fetched stream while the block is written to the local SRAMs, so the load
+overlaps decoding. In it, port A of ``u_sysext`` writes the systematic LLRs and
+port B the extrinsics, because the a-priori input is zero and nothing is read.
+Later half-iterations read on port A and write on port B, and within a
+half-iteration each row is read once, before its new extrinsic is written. The
+last half-iteration writes each hard decision with its extrinsic at row pi(k).
+A read-out pass then reads both ports in natural order, two rows a cycle, and
+packs 32-bit words.
+
+4.3 Sliding-window schedule
+---------------------------
+
+The steps of a half-iteration arrive at one per cycle and are grouped into
+windows of ``WINDOW`` steps (W). In window period p (W cycles) the recursions
+work as the following table gives.
+
+======================== =====================================================
+Recursion                Steps processed in period p
+======================== =====================================================
+Input                    Window p enters the input buffer
+Acquisition              Window p-1, giving the start of the backward
+                         recursion of window p-2
+Forward                  Window p-2, its metrics written to the window stack
+Backward and output      Window p-3, with the start value from period p-1
+======================== =====================================================
+
+The forward and acquisition recursions of window n thus run in the period
+after window n+1 arrives, and its backward recursion in the next one. A window
+is read from the input buffer in each of the three periods after its arrival,
+so the buffer holds four windows of steps (systematic metric, parity LLR and
+row address, 25 bits a step). The window stack holds one window of forward
+metrics (seven 11-bit differences to state 0, 77 bits a step), because the
+forward recursion writes each row in the cycle in which the backward recursion
+reads it. The last window ends its backward recursion three periods after it
+arrives, so a half-iteration takes at most ceil(1027 / W) x W + 3W cycles plus
+a pipeline depth of about 20.
+
+4.4 Viterbi decoder
+-------------------
+
+The Viterbi decoder uses register exchange and takes one trellis step per
+cycle. It holds 16 path metrics of 12 bits and a survivor register per state in
+flops. A block of 1,028 steps and its final 32 bits take about 1,100
+cycles. Ingest at one LLR per cycle needs 1,371 to 2,056 cycles to deliver one
+convolutional frame, so the single decoder keeps up with its share of the
+input.
+
+4.5 Engine boundary
+-------------------
+
+All signals of ``turbo_engine`` except the clock, reset and test ports are
+registered on both sides of the boundary, so each handshake is credit based.
+The ports are given in the Lerma-FEC Interface Specification, section 6. The
+credits are sized for the loops in the following table.
+
+========== ======= ===========================================================
+Interface  Credits Loop
+========== ======= ===========================================================
+``desc_``  1       One block per engine, returned with ``desc_credit``
+``fetch_`` 4       Seven cycles from a request to the next request that reuses
+                   its credit, so 4/7 = 0.57 word per cycle. The first
+                   half-iteration needs 309 words in about 1,027 steps (0.30
+                   word per cycle at rate 1/3)
+``dec_``   4       Four cycles from a word to its returned credit, so one word
+                   per cycle while ``fr_`` is free
+========== ======= ===========================================================
+
+``desc_ext_scale`` is held in the descriptor register for the whole block and
+echoed on ``stat_ext_scale``, so the field is kept by synthesis and tested
+before the ECO (section 11).
+
+5. Memories
+===========
+
+The design contains 20 SRAMs of the kit, each behind a wrapper, as the
+following table gives.
+
+================ ===================================== ===== ================= ====================================
+Instance         Macro                                 Count Size (um)         Contents, bits used
+================ ===================================== ===== ================= ====================================
+``deint_bank``   ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  8     784.48 x 336.46   Ten 6-bit LLRs a word, 60 of 64
+``u_sysext``     ``RM_IHPSG13_2P_1024x32_c2_bm_bist``  4     685.49 x 385.37   Systematic LLR, extrinsic and hard
+                                                                               decision of a step, 15 of 32
+``u_parity``     ``RM_IHPSG13_1P_1024x16_c2_bm_bist``  4     236.8 x 336.46    Both parity LLRs of a step, 12 of 16
+``u_interleave`` ``RM_IHPSG13_1P_1024x16_c2_bm_bist``  4     236.8 x 336.46    Interleaver table, 10 of 16
+================ ===================================== ===== ================= ====================================
+
+The three tail steps of each constituent code do not fit the 1,024 rows, and
+their twelve LLRs are kept in flops. Bit masks let port A and port B of
+``u_sysext`` write separate fields of a row.
+
+The banks hold 8,192 words. A carrier region holds two span groups, 2S x
+``frame_words`` words (Lerma-FEC Interface Specification, section 4.1), which
+is 276 words for a convolutional carrier at rate 3/4 and span 1 and 2,472
+words for a turbo carrier at rate 1/3 and span 4. The banks therefore hold
+eight turbo carriers at rate 1/3 and span 1 (4,944 words) but only three at
+span 4 (7,416 words).
+
+6. Timing budgets
+=================
+
+6.1 SRAM outputs
+----------------
+
+The kit's slow-corner Liberty gives the clock-to-output times over its full
+slew and load range in the following table. The time left is the period less
+the setup uncertainty and the derated access, 9.708 - 0.3 - 1.05 x t, before
+the wire and the setup time of the capturing flop.
+
+========================= ================== =========================
+Macro                     Clock-to-output    Time left at the worst
+========================= ================== =========================
+1P 1024x16                7.12 to 7.42 ns    1.62 ns
+1P 1024x64 (banks)        7.27 to 7.58 ns    1.45 ns
+2P 1024x32                7.41 to 7.71 ns    1.31 ns
+========================= ================== =========================
+
+Each SRAM output therefore goes straight into a register at the macro's pin
+edge, with no logic between, and the SRAM clock pin may arrive earlier than
+that register. Address and data setup times are negative, so SRAM inputs are
+not critical.
+
+6.2 Port budgets
+----------------
+
+The port budgets count from the mean clock arrival at the port registers. The
+time inside is the period less 0.3 ns of uncertainty and the budget outside,
+as the following table gives.
+
+========================== ============ ======= ======= ==========================
+Interface                  Clock        Outside Inside  Structure
+========================== ============ ======= ======= ==========================
+``dm_`` inputs and         ``clk``      3.9 ns  5.5 ns  Registered next to the port
+``dm_ready``
+``fr_`` outputs and        ``clk``      4.4 ns  5.0 ns  Registered next to the port
+``fr_ready``
+``s_axi_``                 ``ctrl_clk`` 9.7 ns  9.4 ns  Registered both ways
+``turbo_engine`` ports     ``clk``      4.5 ns  4.2 ns  Registered on both sides
+Scan ports in ``shift``    both         16 ns   23.7 ns 40% of the period outside
+========================== ============ ======= ======= ==========================
+
+The figures are 9.408 - 3.9 = 5.5 ns, 9.408 - 4.4 = 5.0 ns and
+19.116 - 9.7 = 9.4 ns. The minimum (hold) budget is 0 ns outside for all
+ports. Inputs are driven by ``sg13g2_buf_4`` and outputs drive 10 fF in both
+modes.
+
+6.3 Partition budgets
+---------------------
+
+One set of partition budgets holds for all four placements of the engine. The
+two sides add to 4.5 + 4.2 = 8.7 ns of the 9.408 ns available, so 0.7 ns is
+kept for the clock offset between the levels and for OCV on the clock paths.
+The top's tree is built to a target arrival at each engine's ``clk`` pin, the
+mean arrival at the top's port registers less the engine's insertion delay in
+its timing view. The top is timed with the engine's Liberty model, which leaves
+out paths inside the engine, so a flat timing run across both levels with
+extracted parasitics checks setup and hold of the boundary paths at both
+corners.
+
+6.4 Load latency
+----------------
+
+The load latency is defined in the Lerma-FEC Interface Specification,
+section 7. Without contention the path takes one cycle in each of the
+following registers.
+
+===== ======================================================================
+Cycle Register
+===== ======================================================================
+1     Descriptor register of the engine
+2     Fetch request register of the engine
+3     Request register of the top
+4     Bank address register (permutation and arbitration)
+5     SRAM access
+6     Bank data-out register
+7     Crossbar output register
+8     Fetch input register of the engine
+9     Unpacked branch input register of the SISO
+===== ======================================================================
+
+That is 9 cycles against 11, so at most two stages may be added on this path.
+
+6.5 Block cycles
+----------------
+
+A block takes the load, twelve half-iterations for six iterations, the
+read-out of 512 cycles and 32 cycles of output. With the half-iteration of
+section 4.3 this gives the following counts against 16,000.
+
+========= ================ ============ ==========
+WINDOW    Half-iteration   Block        Margin
+========= ================ ============ ==========
+16        1,108            13,849       2,151
+20        1,120            13,993       2,007
+24        1,124            14,041       1,959
+========= ================ ============ ==========
+
+At W = 20 the block is 9 + 12 x (1,040 + 60 + 20) + 512 + 32 = 13,993 cycles.
+The margin of about 2,000 cycles absorbs fetch contention in the first
+half-iteration and waits for ``fr_`` at ``out_arbiter``.
+
+6.6 Bank bandwidth
+------------------
+
+Each bank serves one access per cycle, eight in all. Ingest at one LLR per
+cycle makes at most 0.5 write per cycle, because a beat of four LLRs can
+straddle two words. Four engines in their first half-iteration read at most
+4 x 0.30 = 1.2 words per cycle and the Viterbi decoder 0.2, so the demand
+stays below 2 accesses per cycle.
+
+7. Floorplan
+============
+
+7.1 Partition outline
+---------------------
+
+The partition is a 1.5:1 rectangle at 56% utilization, counting macros and
+standard cells against the core area. Its outline follows from the SRAM area
+and the cell estimate.
+
+::
+
+   u_sysext       685.49 x 385.37           = 264,167 um2
+   u_parity,
+   u_interleave   2 x 236.8 x 336.46        = 159,347 um2
+   SRAM                                      = 423,515 um2
+   Cells          36,000 x 12.78 um2        = 460,000 um2
+   Core area      883,515 / 0.56            = 1,577,705 um2
+   Height         sqrt(1,577,705 / 1.5)     = 1,025.6 um
+   Width          1.5 x 1,025.6             = 1,538.4 um
+
+The cell estimate is the planned count at an average of 12.78 um2, scan flops,
+clock tree and repair buffers included. The outline is rounded up to
+1,560 x 1,040 um, which is 54.5% at the estimate. It is re-derived from the
+first synthesis and fixed at RTL freeze.
+
+The three SRAMs sit along the edge opposite the pins with their pin edges
+facing the logic. They take 1,159 um of the 1,560 um edge. The recursions are
+placed between them and the pin edge, and ``ext_scale`` in a region held at no
+more than 50% density. The partition's signal pins are on Metal4 on its pin
+edge.
+
+7.2 Top die
+-----------
+
+The engines surround the central banks. Data enters at the west end of a
+central stripe, is written into the banks, is read through the crossbar to the
+engines above and below, and leaves at the east end.
+
+::
+
+              north edge: s_axi_*, ctrl_clk, ctrl_rst_n
+ +-------------------------------+--+-------------------------------+
+ | u_engine_0  R0                |ch| u_engine_1  MY                |
+ | SRAMs north, pins south       |  | SRAMs north, pins south       |
+ +-------------------------------+--+-------------------------------+
+ | pin-access strip (20 um)                                         |
+ | bank 0 R0 | bank 1 R0 |gap| bank 2 R0 | bank 3 R0  (pins south)  |
+ | dm_ -> ingest | arbiter, scheduler, reg_file, viterbi | out -> fr_ |
+ | bank 4 MX | bank 5 MX |gap| bank 6 MX | bank 7 MX  (pins north)  |
+ | pin-access strip (20 um)                                         |
+ +-------------------------------+--+-------------------------------+
+ | u_engine_2  MX                |ch| u_engine_3  R180              |
+ +-------------------------------+--+-------------------------------+
+              south edge: scan_*, test_mode
+
+The bank rows are wider than the engine rows (3,177.92 against 3,160 um) and
+set the width of the core. The die follows with a 35 um band on each side for
+pin access, and a central stripe of 247 um for the top logic.
+
+::
+
+   Width    4 x 784.48 + 40 (gap) + 2 x 35                     = 3,247.9 um
+   Height   2 x 1,040 + 2 x 20 + 2 x 336.46 + 247 + 2 x 35     = 3,109.9 um
+
+The die is 3,250 x 3,110 um. The stripe and the two strips give 912,000 um2 for
+the top logic, so the planned 28,000 cells at the same average area (358,000
+um2) fill about 39% of it and the specification's estimate about 20%. The
+stripe is sized for the read crossbar from eight 64-bit banks to five readers
+rather than for cells.
+
+The channels between engines are 40 um and plain. The gap between banks 1 and
+2 (and 5 and 6) lines up with the channels. The banks block Metal1 to Metal4
+and Metal5 runs horizontally, so only TopMetal1 crosses a bank row, and it
+drops to the engine pins in the pin-access strip. An engine has 175 pins, and
+the two banks that it faces offer 1,569 / 3.28 = 478 TopMetal1 tracks, so the
+crossing uses 37% of them and leaves the rest for supply straps.
+
+7.3 Pins and routing layers
+---------------------------
+
+The pins of ``lerma_fec`` are placed as the following table gives.
+
+================= =============================================== ===== =================
+Edge              Pins                                            Count Layer
+================= =============================================== ===== =================
+West              ``clk``, ``rst_n``, ``dm_*``, facing the stripe 33    Metal3
+East              ``fr_*``, facing the stripe                     40    Metal3
+North             ``s_axi_*``, ``ctrl_clk``, ``ctrl_rst_n``, in   118   Metal2, Metal4
+                  the channel mouth and the two free corners
+South             ``scan_*``, ``test_mode``, in the channel       26    Metal2
+================= =============================================== ===== =================
+
+The channel mouth (40 um) and the two corners (45 um each) give 130 um, or 270
+slots on alternate tracks of Metal2 and Metal4, for the 118 north pins. The
+partition routes signals on Metal1 to Metal5. The top routes signals up to
+TopMetal1 and uses TopMetal2 for power only.
+
+8. Power grid
+=============
+
+The supply nets are ``VDD`` and ``VSS``. The SRAM pins ``VDD!`` and
+``VDDARRAY!`` connect to ``VDD`` and ``VSS!`` to ``VSS``. The partition has its
+grid on Metal5 and TopMetal1, with its supply pins on TopMetal1. Metal5 straps
+cross the Metal4 supply pins of each SRAM. The top has horizontal TopMetal2 straps
+over the whole die, which reach the engines' TopMetal1 pins through vias. In
+the area of the top logic, TopMetal1 and Metal5 straps carry the supply down to the
+cell rows and to the Metal4 supply pins of the banks.
+
+The static IR-drop limit of 3% per rail is split between the levels, because
+their drops add. Each level gets 1.5%, which is 18 mV of the 1.2 V supply.
+The partition is measured from its TopMetal1 pins and the top from its
+TopMetal2 pins.
+
+9. Scan and clock gating
+========================
+
+Full scan covers every flop except the first stage of each reset
+synchronizer. No chain mixes ``clk`` and ``ctrl_clk`` flops. The flow stitches
+the chains as the following table gives, and balances their lengths within
+each level.
+
+======== ======================= ============ ===============================
+Chains   Level                   Clock        Contents
+======== ======================= ============ ===============================
+0 to 7   ``u_engine_e``          ``clk``      Chains 2e and 2e+1, two per
+                                              engine
+8 to 10  ``lerma_fec``           ``clk``      Top logic
+11       ``lerma_fec``           ``ctrl_clk`` Control domain
+======== ======================= ============ ===============================
+
+The top therefore has 12 scan inputs and 12 scan outputs. Clock gates are
+``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with the test enable on
+``scan_en`` so that gated flops shift. Register arrays loaded under an enable
+(the window stack, the input buffer and the carrier configuration) use clock
+gates instead of hold multiplexers.
+
+10. Sizes
+=========
+
+The cell counts are estimates until the first synthesis. The specification's
+estimates and the planned counts of the locked limits are given in the
+following table. The sign-off size check accepts up to 1.5 times the planned
+count. The synthesized counts will be reported in the run records.
+
+================ ===================== ============= ===================
+Level            Specification         Planned       1.5 x planned
+================ ===================== ============= ===================
+``turbo_engine`` 18,000                36,000        54,000
+``lerma_fec``    14,000                28,000        42,000
+As placed        86,000                172,000       258,000
+================ ===================== ============= ===================
+
+``WINDOW`` moves the size most. Each step of it adds about 180 flops (four
+input-buffer entries of 25 bits and one stack entry of 77 bits), about
+11,200 um2 as scan flops of 63.5 um2, so the accepted range of 16 to 24 moves
+the cell area by about 45,000 um2 either way. At W = 20 the window storage is
+about 3,500 flops, or 222,000 um2, nearly half the cell estimate, and it is the
+largest uncertainty in the outline. If the engine's cells came out at
+600,000 um2, the rule of section 7.1 would give 1,656 x 1,104 um and a die of
+about 3,420 x 3,240 um.
+
+11. ECO
+=======
+
+After sign-off, the extrinsic scale becomes selectable per block from
+``desc_ext_scale`` (Lerma-FEC Decoding Algorithm, section 1.5). The change is a
+partition ECO on the frozen database, and the top is re-timed. The field is
+already held and echoed, so the ECO adds gates and no flops, placed in the
+``ext_scale`` region. Outline and pins stay unchanged, at least 95% of the
+frozen instances stay unmoved, and the limits are the same. The frozen RTL and
+scripts stay as they are, and the ECO has a separate sign-off configuration.
+
+12. Verification and sign-off
+=============================
+
+The specification and the bit-exact reference model come before the RTL. The
+self-checking top testbench is written from the specification by an author
+other than the RTL's, and also tests ``turbo_engine`` where it stands. It
+compares each carrier's stream of ``fr_`` words alone with the model. Its
+figures are goals in the top's limits, as the following table gives.
+
+============================== ============================================ =======
+Figure                         Run                                          Limit
+============================== ============================================ =======
+``bench_block_cycles``         Sustained workload, all four engines busy,   16,000
+                               ingest at one LLR per cycle, longest block
+                               read from the performance counters
+``bench_load_latency_cycles``  One block without contention                 11
+============================== ============================================ =======
+
+Further bench runs reset each domain alone in mid-traffic and make an access in
+the first cycle after each reset ends, reconfigure a carrier in traffic, write
+a table to a busy and to a disabled engine, and stall ``fr_ready``.
+
+Sign-off is the installed ``signoff`` command at both levels, with the port
+budgets of section 6.2 in the partition's configuration. Scripts of the project
+cover a scan shift simulation through every chain, a four-state Icarus
+run in which no control output is unknown after reset, flat timing across both
+levels, and the floorplan and scan targets that the command does not measure
+(utilization, aspect ratio, channel width, pin edges, macro orientation,
+chains, routing layers, unmoved instances in the ECO). CI runs the checks of
+the design and the bench, the early checks of both levels and the flow through
+global placement of the partition. The full build to GDS with sign-off of
+both levels runs outside CI, and its results stand in the run records.

@@ -73,6 +73,7 @@ module viterbi (
   // through the edge that clears dec_valid after the last word.
   clock_gate u_clock_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (busy || desc_valid),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)

@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh : build the top-level testbench once and run every test
+# ============================================================================
+# Usage: tests/bench/run.sh [test ...]   (default: all runs)
+set -u
+cd "$(dirname "$0")/../.."
+
+build=build/bench/verilator
+logs=build/bench/logs
+period_ns=9.708
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+mkdir -p "$build" "$logs"
+
+# Build
+verilator --binary --timing -j 3 -Wno-fatal -DFUNCTIONAL \
+  --top-module lerma_fec_tb -Mdir "$build" -o lerma_fec_tb \
+  rtl/common/*.sv rtl/engine/*.sv rtl/top/*.sv tb/*.sv tb/cells/sg13g2_slgcp_1.sv \
+  "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_1024x16_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  > "$logs/build.log" 2>&1
+if [ $? -ne 0 ]; then
+  grep -m 20 '%Error' "$logs/build.log"
+  echo "build failed, see $logs/build.log"
+  exit 1
+fi
+
+# Runs, each with the clock period appended last as the sign-off does
+runs=("$@")
+if [ ${#runs[@]} -eq 0 ]; then
+  runs=(workload single conv punct "backpressure +seed=7" tables reconfig
+        core_reset ctrl_reset registers ingest_errors full_region)
+fi
+
+passed=0
+failed=0
+for run in "${runs[@]}"; do
+  name=${run%% *}
+  extra=""
+  [ "$name" != "$run" ] && extra=${run#* }
+  log=$logs/$name.log
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout 120 "$build/lerma_fec_tb" +test=$name $extra +period_ns=$period_ns > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+    verdict=PASS
+    passed=$((passed + 1))
+  else
+    verdict=FAIL
+    failed=$((failed + 1))
+  fi
+  note=$(grep '^FIGURE' "$log" | tr '\n' ' ')
+  [ $verdict = FAIL ] && note=$(grep -m 1 'BENCH FAIL' "$log" | cut -c 1-160)
+  printf '%-4s %-14s %6.1f s  %s\n' "$verdict" "$name" "$seconds" "$note"
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -153,6 +153,7 @@ module siso #(
 
   clock_gate u_step_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (advance),
     .scan_en   (scan_en),
     .gated_clk (step_clk)

@@ -56,6 +56,7 @@ module turbo_engine #(
   // fetch, unpacking and SISO stop between blocks
   clock_gate u_clock_gate (
     .clk       (clk),
+    .rst_n     (reset_n),
     .enable    (clock_enable),
     .scan_en   (scan_en),
     .gated_clk (engine_clk)

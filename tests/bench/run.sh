@@ -31,7 +31,7 @@ fi
 # Runs, each with the clock period appended last as the sign-off does
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload single conv punct "backpressure +seed=7" tables reconfig
+  runs=(workload single conv punct backpressure tables reconfig
         core_reset ctrl_reset registers ingest_errors full_region)
 fi
 

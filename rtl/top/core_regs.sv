@@ -253,7 +253,7 @@ module core_regs (
     if (decode_engine_perf_q) begin
       engine_word = {8'd0, stat_load_latency_q[engine], stat_block_cycles_q[engine]};
     end else begin
-      engine_word = {23'd0, decoder_busy[{1'b0, engine}], 2'd0, stat_ext_scale_q[engine], 1'b0,
+      engine_word = {23'd0, stat_busy_q[engine], 2'd0, stat_ext_scale_q[engine], 1'b0,
                      stat_carrier_q[engine]};
     end
   end

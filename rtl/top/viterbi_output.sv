@@ -38,10 +38,10 @@ module viterbi_output (
   // holds while the step is taken, and ends one cycle later.
   logic [11:0] pair_metric [8];
   logic        pair_index  [8];
-  logic [11:0] quad_metric [4];
-  logic [1:0]  quad_index  [4];
-  logic [11:0] held_metric [4];
-  logic [1:0]  held_index  [4];
+  logic [3:0][11:0] quad_metric;
+  logic [3:0][1:0]  quad_index;
+  logic [3:0][11:0] held_metric;
+  logic [3:0][1:0]  held_index;
   logic        search_valid;
 
   for (genvar pair = 0; pair < 8; pair++) begin : g_pair

@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all cases model-test bench xcheck ci ci-function ci-early ci-flow signoff clean
+.PHONY: all cases bench xcheck ci ci-model ci-function ci-early ci-flow
 
 all: ci
 
@@ -16,9 +16,6 @@ all: ci
 
 cases:
 	$(PYTHON) model/gen_cases.py
-
-model-test:
-	$(PYTHON) model/test_model.py
 
 # ----------------------------------------------------------------------------
 # Own simulations
@@ -36,7 +33,21 @@ xcheck:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci-function:
-	$(SIGNOFF) run signoff/lerma_fec.toml --only lock,design,bench,mutants
+ENGINE_PLACED = $(ENGINE_RESULTS)/3_place.odb
+TOP_SYNTH     = $(TOP_RESULTS)/1_2_yosys.v
 
-ci: ci-function
+ci-model:
+	$(PYTHON) model/test_model.py
+
+ci-function:
+	$(SIGNOFF) run signoff/lerma_fec.toml --only lock,design,bench,mutants --out build/signoff/ci/lerma_fec
+	$(SIGNOFF) run signoff/turbo_engine.toml --only lock,design,bench,mutants --out build/signoff/ci/turbo_engine
+
+ci-flow: flow-ci lerma_fec-synth
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/turbo_engine.toml --early $(ENGINE_PLACED) --out build/signoff/ci/turbo_engine.early
+	$(SIGNOFF) run signoff/lerma_fec.toml --early $(TOP_SYNTH) --out build/signoff/ci/lerma_fec.early
+
+ci: ci-model xcheck ci-function ci-flow ci-early
+	@echo "ci: all steps passed"

@@ -1,0 +1,95 @@
+# ============================================================================
+# config.mk : ORFS settings for the lerma_fec top level
+# ============================================================================
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = lerma_fec
+export DESIGN_NICKNAME = lerma_fec
+
+FLOW_DIR  = $(PROJECT_DIR)/flow
+BLOCK_DIR = $(FLOW_DIR)/lerma_fec
+SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+BANK      = RM_IHPSG13_1P_1024x64_c2_bm_bist
+ENGINE    = $(FLOW_BUILD)/turbo_engine/results/ihp-sg13g2/turbo_engine/$(FLOW_VARIANT)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# The engines are hardened: synthesis takes turbo_engine from its timing
+# view, as a module that the RTL only instantiates.
+export VERILOG_FILES        = $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv)) \
+                              $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv))
+export SYNTH_HDL_FRONTEND   = slang
+export SDC_FILE             = $(PROJECT_DIR)/constraints/lerma_fec.sdc
+export SDC_MODE             = flow
+export BLOCK_SDC            = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 9708
+export ABC_AREA             = 1
+export SYNTH_REPEATABLE_BUILD = 1
+
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(BANK).lef $(ENGINE)/turbo_engine.lef
+export ADDITIONAL_LIBS      = $(SRAM_DIR)/lib/$(BANK)_typ_1p20V_25C.lib $(ENGINE)/turbo_engine_typ.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib $(ENGINE)/turbo_engine_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib $(ENGINE)/turbo_engine_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(BANK)_typ_1p20V_25C.lib $(ENGINE)/turbo_engine_typ.lib
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(BANK).gds
+
+export LIB_FILES = $(SLOW_LIB_FILES)
+export CORNERS   = slow fast
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# From the south edge: two rows of margin, an engine row (1,114.56), a 20 um
+# strip, a bank row (336.46), 267 um of top logic, a bank row, a strip, an
+# engine row and the margin. Across: 45.28 um of pin corner, an engine
+# (1,671.84), the 40 um channel, an engine and the other corner. The top's cells
+# (about 610,000 um2 after scan, tree and repair) fill the middle band, the
+# strips and the room beside the banks at about 60%.
+export DIE_AREA   = 0 0 3474.24 3224.34
+export CORE_AREA  = 10.08 7.56 3464.16 3216.78
+export LOAD_ADDITIONAL_FILES = 0
+
+export MAKE_TRACKS         = $(FLOW_DIR)/lib/tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_DIR)/lib/routing_layers.tcl
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = TopMetal1
+export REMOVE_ABC_BUFFERS  = 1
+
+export POST_FLOORPLAN_TCL  = $(BLOCK_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
+# The macros are placed by script with keep-outs of their own. The macro
+# placer still checks that the cells fit beside the platform's 40 um halos,
+# which here would take more room than the top's logic has.
+export MACRO_PLACE_HALO    = 2 2
+export IO_CONSTRAINTS      = $(BLOCK_DIR)/pins.tcl
+export IO_PLACER_V         = Metal2 Metal4
+export IO_PLACER_H         = Metal3
+export PDN_TCL             = $(BLOCK_DIR)/pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(BLOCK_DIR)/place.tcl
+export PRE_DETAIL_PLACE_TCL   = $(BLOCK_DIR)/legalize.tcl
+# The port buffers of the AXI pins, and cells that global placement pulls
+# toward them, start beside or over the engine rows, which are closed to top
+# cells. The nearest legal rows are in the strips, up to 1,100 um away.
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {2000 1200}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(BLOCK_DIR)/legalize.tcl
+export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN      = 0.05

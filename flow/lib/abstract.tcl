@@ -1,0 +1,35 @@
+# ============================================================================
+# abstract.tcl : timing view and LEF of a hardened block
+# ============================================================================
+
+# openroad -exit flow/lib/abstract.tcl, with ABSTRACT_ODB, ABSTRACT_SDC,
+# ABSTRACT_CORNER, ABSTRACT_LIBS (that corner's), ABSTRACT_OUT (folder) and
+# ABSTRACT_LEF (1 to write the LEF too) set. One corner a session: with
+# several corners loaded, every view gets the slow corner's clock-to-output.
+# The SDC is read in mode "flow", without case analysis, so that the scan
+# arcs stay in the view, and without a driver on the clock port, which the
+# timing model would otherwise count into every arc.
+
+foreach lib $::env(ABSTRACT_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(ABSTRACT_ODB)
+
+set ::clock_tree_built 1
+set ::env(SDC_MODE) flow
+set ::env(SDC_CLOCK_DRIVER) 0
+read_sdc $::env(ABSTRACT_SDC)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# The top's tree reaches the block's clock pin, so the view holds only the
+# insertion delay inside the block.
+set_clock_latency -source 0 [all_clocks]
+
+set design [[ord::get_db_block] getName]
+write_timing_model -library_name ${design}_$::env(ABSTRACT_CORNER) \
+    $::env(ABSTRACT_OUT)/${design}_$::env(ABSTRACT_CORNER).lib
+if {$::env(ABSTRACT_LEF)} {
+    write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_OUT)/${design}.lef
+}

@@ -1,0 +1,95 @@
+# ============================================================================
+# lerma_fec.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/lerma_fec.limits.toml"
+design  = "designs/lerma_fec.json"
+related_clocks = [["clk", "ctrl_clk"]]
+
+[files]
+synth = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/base/1_2_yosys.v"
+odb   = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/base/6_final.odb"
+gds   = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lerma_fec.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lerma_fec.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Crossings and inserted test logic
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ctrl_rst_n"]
+modes  = ["func"]
+reason = "both resets are asynchronous at their pins and enter two-stage synchronizers in each domain that uses them"
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by the flow after global placement"
+
+# ----------------------------------------------------------------------------
+# Hardened partition
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "turbo_engine"
+lef  = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/base/turbo_engine.lef"
+gds  = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/base/6_final.gds"
+lib  = { slow = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/base/turbo_engine_slow.lib", typical = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/base/turbo_engine_typ.lib", fast = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/base/turbo_engine_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["dm_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name      = ["fr_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name      = ["s_axi_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 9.7]
+output_ns = [0.0, 9.7]
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name   = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10

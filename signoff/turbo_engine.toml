@@ -1,0 +1,71 @@
+# ============================================================================
+# turbo_engine.toml : sign-off configuration of the partition
+# ============================================================================
+
+include = "signoff/turbo_engine.limits.toml"
+design  = "designs/turbo_engine.json"
+
+[files]
+synth = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/base/1_2_yosys.v"
+odb   = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/base/6_final.odb"
+gds   = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/turbo_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/turbo_engine.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets, one set for all four placements
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["desc_*", "fetch_*", "dec_*", "tbl_*", "stat_*"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "sg13g2_buf_4"
+load_ff    = 10
+
+[[timing.port]]
+name   = ["clk", "rst_n"]
+driver = "sg13g2_buf_4"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Crossings and inserted test logic
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the partition reset is asynchronous at its pin and enters a two-stage synchronizer"
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by the flow after global placement"

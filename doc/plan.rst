@@ -82,17 +82,18 @@ synchronizer is the wrapper ``reset_sync`` (two flops, bypassed while
 Reset            Domain       Use
 ================ ============ ================================================
 ``rst_n``        ``clk``      Core logic of the top
-``rst_n``        ``clk``      One inside each engine, fed from the port
-                              ``rst_n`` of ``lerma_fec`` and not from the
-                              top's synchronized reset
+``rst_n``        ``clk``      One inside each engine, fed from the top's
+                              synchronized core reset
 ``rst_n``        ``ctrl_clk`` Holds the AXI ready outputs low and ends pending
                               accesses while the core is in reset
 ``ctrl_rst_n``   ``ctrl_clk`` AXI4-Lite slave and ``SCRATCH``
 ================ ============ ================================================
 
-The engines take the port reset because a second synchronizer in series would
-put them into reset after four cycles, later than the three cycles that the
-Lerma-FEC Interface Specification, section 3, allows. A synchronizer releases
+The engines take the top's synchronized reset, which is an ordinary timed
+signal at their pins. Their own synchronizer puts them into reset two cycles
+after the top's logic, while every engine output still passes a top register
+that is already in reset, so the three cycles of the Lerma-FEC Interface
+Specification, section 3, hold at the ports. A synchronizer releases
 two or three cycles of its own clock after the port rises. The ``clk`` copies
 therefore release within 29.1 ns and the ``ctrl_clk`` copy no earlier than
 38.8 ns, so the core always leaves reset before the AXI port accepts an access.

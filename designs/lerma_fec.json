@@ -90,7 +90,8 @@
   "macros": [
     "RM_IHPSG13_1P_1024x64_c2_bm_bist",
     "RM_IHPSG13_2P_1024x32_c2_bm_bist",
-    "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+    "RM_IHPSG13_1P_1024x16_c2_bm_bist",
+    "turbo_engine"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -21,14 +21,16 @@ module deint_read_port (
 );
 
   logic        request_q;
+  logic        want_q;
   logic [2:0]  backlog_q;
+  logic [2:0]  backlog_up;
   logic [12:0] address_q;
   logic [1:0]  frame_q;
   logic [1:0]  span_m1_q;
   logic [9:0]  step_up_q;
   logic [12:0] wrap_step_q;
   logic [8:0]  remaining_q;
-  logic        wrap;
+  logic        wrap_q;
   logic [12:0] step;
   logic [2:0]  pipe_valid_q;
   logic [2:0]  pipe_bank_q [3];
@@ -36,16 +38,21 @@ module deint_read_port (
   // ---------------------------------------------------------------------------
   // Request register and backlog
   // ---------------------------------------------------------------------------
-  assign want    = request_q || (backlog_q != 3'd0);
-  assign address = address_q;
+  // want is registered as well. Both outcomes of the grant are prepared from
+  // the flops, so the grant only selects.
+  assign want       = want_q;
+  assign address    = address_q;
+  assign backlog_up = backlog_q + {2'd0, request_q};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_q <= 1'b0;
+      want_q    <= 1'b0;
       backlog_q <= '0;
     end else begin
       request_q <= fetch_req;
-      backlog_q <= backlog_q + {2'd0, request_q} - {2'd0, grant};
+      want_q    <= fetch_req || (grant ? (backlog_up > 3'd1) : (backlog_up != 3'd0));
+      backlog_q <= grant ? backlog_up - 3'd1 : backlog_up;
     end
   end
 
@@ -55,8 +62,7 @@ module deint_read_port (
   // Word j + 1 lies one frame slot and one word further on, or, after the
   // last frame of the group, back to frame 0 of the group and one word on.
   // The address of the next request is therefore ready before it arrives.
-  assign wrap = (frame_q == span_m1_q);
-  assign step = wrap ? wrap_step_q : {3'd0, step_up_q};
+  assign step = wrap_q ? wrap_step_q : {3'd0, step_up_q};
 
   logic block_clk;
   logic word_clk;
@@ -89,18 +95,26 @@ module deint_read_port (
     end
   end
 
+  // The wrap flag belongs to the frame in frame_q and is set with it
+  logic [1:0] frame_next;
+
+  assign frame_next = wrap_q ? 2'd0 : frame_q + 2'd1;
+
   always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       address_q   <= '0;
       frame_q     <= '0;
+      wrap_q      <= 1'b1;
       remaining_q <= '0;
     end else if (setup_valid) begin
       address_q   <= setup_start;
       frame_q     <= setup_block;
+      wrap_q      <= setup_block == setup_span_m1;
       remaining_q <= setup_frame_words;
     end else begin
       address_q   <= address_q + step;
-      frame_q     <= wrap ? 2'd0 : frame_q + 2'd1;
+      frame_q     <= frame_next;
+      wrap_q      <= frame_next == span_m1_q;
       remaining_q <= remaining_q - 9'd1;
     end
   end

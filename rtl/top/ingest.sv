@@ -2,60 +2,63 @@
 // ingest.sv : demodulator beat capture and bank writes
 // ============================================================================
 module ingest (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        dm_valid,
-  output logic        dm_ready,
-  input  logic [23:0] dm_llr,
-  input  logic [2:0]  dm_carrier,
-  input  logic        dm_sof,
-  input  logic        dm_sos,
-  output logic [2:0]  view_carrier,
-  input  logic        view_enable,
-  input  logic [1:0]  view_code,
-  input  logic [1:0]  view_punct,
-  input  logic [1:0]  view_span_m1,
-  input  logic [12:0] view_base,
-  input  logic        view_held,
-  input  logic        view_synced,
-  input  logic        view_half,
-  input  logic [1:0]  view_frame,
-  input  logic [8:0]  view_word,
-  input  logic [3:0]  view_position,
-  input  logic [12:0] view_slot_start,
-  input  logic [12:0] view_group_start,
-  input  logic        pointer_hold,
-  output logic        pointer_write,
-  output logic        pointer_synced,
-  output logic        pointer_half,
-  output logic [1:0]  pointer_frame,
-  output logic [8:0]  pointer_word,
-  output logic [3:0]  pointer_position,
-  output logic [12:0] pointer_slot_start,
-  output logic [12:0] pointer_group_start,
-  output logic        group_done,
-  output logic        discard_event,
-  output logic        error_event,
-  output logic [2:0]  event_carrier,
-  output logic        dispatch_hold,
-  output logic        write_first,
-  output logic        write_second,
-  output logic [12:0] write_address,
-  output logic [9:0]  write_second_row,
-  output logic [9:0]  write_first_mask,
-  output logic [9:0]  write_second_mask,
-  output logic [59:0] write_data,
-  input  logic        write_first_grant,
-  input  logic        write_second_grant
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic            dm_valid,
+  output logic            dm_ready,
+  input  logic [23:0]     dm_llr,
+  input  logic [2:0]      dm_carrier,
+  input  logic            dm_sof,
+  input  logic            dm_sos,
+  output logic [2:0]      view_carrier,
+  input  logic            view_enable,
+  input  logic [1:0]      view_code,
+  input  logic [1:0]      view_punct,
+  input  logic [1:0]      view_span_m1,
+  input  logic [12:0]     view_base,
+  input  logic            view_synced,
+  input  logic            view_half,
+  input  logic [1:0]      view_frame,
+  input  logic [8:0]      view_word,
+  input  logic [3:0]      view_position,
+  input  logic [12:0]     view_slot_start,
+  input  logic [12:0]     view_group_start,
+  input  logic [7:0]      carrier_enable,
+  input  logic [7:0][1:0] carrier_held,
+  input  logic            pointer_hold,
+  output logic [2:0]      beat_carrier,
+  output logic            pointer_write,
+  output logic            pointer_synced,
+  output logic            pointer_half,
+  output logic [1:0]      pointer_frame,
+  output logic [8:0]      pointer_word,
+  output logic [3:0]      pointer_position,
+  output logic [12:0]     pointer_slot_start,
+  output logic [12:0]     pointer_group_start,
+  output logic            group_done,
+  output logic            group_half,
+  output logic            discard_event,
+  output logic            error_event,
+  output logic [2:0]      event_carrier,
+  output logic            dispatch_hold,
+  output logic            write_first,
+  output logic            write_second,
+  output logic [12:0]     write_address,
+  output logic [9:0]      write_second_row,
+  output logic [9:0]      write_first_mask,
+  output logic [9:0]      write_second_mask,
+  output logic [59:0]     write_data,
+  input  logic            write_first_grant,
+  input  logic            write_second_grant
 );
 
   // ===========================================================================
   // Input buffer
   // ===========================================================================
   // Two entries, so that dm_ready can come from a register. dm_ready also
-  // stays low while a start-of-group beat is buffered, so no beat is taken
-  // behind one that may have to wait for its half.
+  // stays low while a start-of-group beat is buffered or evaluated, so no
+  // beat is taken behind one that may have to wait for its half.
   logic        head_clk;
   logic        tail_clk;
   logic        push;
@@ -78,6 +81,11 @@ module ingest (
   logic [2:0]  tail_carrier_q;
   logic        tail_sof_q;
   logic        tail_sos_q;
+  logic        beat_valid_q;
+  logic        beat_valid_d;
+  logic        beat_sos_q;
+  logic        beat_sos_d;
+  logic        beat_go;
 
   assign push      = dm_valid && dm_ready;
   assign input_sos = dm_sos && dm_sof;
@@ -109,8 +117,10 @@ module ingest (
     end
   end
 
-  assign head_sos_d = !head_load ? head_sos_q : head_from_tail ? tail_sos_q : input_sos;
-  assign tail_sos_d = tail_load ? input_sos : tail_sos_q;
+  assign head_sos_d   = !head_load ? head_sos_q : head_from_tail ? tail_sos_q : input_sos;
+  assign tail_sos_d   = tail_load ? input_sos : tail_sos_q;
+  assign beat_valid_d = take_beat || (beat_valid_q && !beat_go);
+  assign beat_sos_d   = take_beat ? head_sos_q : beat_sos_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,7 +135,7 @@ module ingest (
       head_sos_q   <= head_sos_d;
       tail_sos_q   <= tail_sos_d;
       dm_ready     <= !(head_valid_d && tail_valid_d) && !(head_valid_d && head_sos_d) &&
-                      !(tail_valid_d && tail_sos_d);
+                      !(tail_valid_d && tail_sos_d) && !(beat_valid_d && beat_sos_d);
     end
   end
 
@@ -170,54 +180,159 @@ module ingest (
   end
 
   // ===========================================================================
-  // Beat rules
+  // Pointer lookup
   // ===========================================================================
-  logic [8:0]  frame_words;
-  logic [8:0]  last_word;
-  logic [3:0]  last_position;
-  logic        slot_tail_valid_q;
-  logic        group_wait;
-  logic        frame_started;
-  logic        group_started;
-  logic        rule_disabled;
-  logic        rule_unsynced;
-  logic        rule_sync;
-  logic        rule_lost;
-  logic        rule_group_restart;
-  logic        rule_frame_restart;
-  logic        rule_no_start;
-  logic        discard;
-  logic        error;
-  logic        write_beat;
-  logic        to_group_start;
-  logic        to_frame_start;
+  // The head beat reads its carrier's pointer a cycle before evaluation. A bypass hands it
+  // the pointer that the evaluated beat of its carrier writes, so back-to-back beats never stall.
+  logic        beat_clk;
+  logic        forward;
+  logic [8:0]  view_frame_words;
+  logic [8:0]  view_last_word;
+  logic [3:0]  view_last_position;
+  logic        beat_enable_q;
+  logic [23:0] beat_llr_q;
+  logic        beat_sof_q;
+  logic [2:0]  beat_carrier_q;
+  logic [1:0]  span_m1_q;
+  logic [12:0] base_q;
+  logic [8:0]  frame_words_q;
+  logic [8:0]  last_word_q;
+  logic [8:0]  penultimate_word_q;
+  logic [3:0]  last_position_q;
+  logic        synced_q;
+  logic        half_q;
+  logic [1:0]  frame_q;
+  logic [8:0]  word_q;
+  logic [3:0]  position_q;
+  logic [12:0] slot_start_q;
+  logic [12:0] group_start_q;
+  logic        pointer_change;
 
   assign view_carrier = head_carrier_q;
+  assign forward      = beat_valid_q && pointer_change && (beat_carrier_q == head_carrier_q);
 
   frame_format u_frame_format (
     .code          (view_code),
     .punct         (view_punct),
-    .frame_words   (frame_words),
-    .last_word     (last_word),
-    .last_position (last_position)
+    .frame_words   (view_frame_words),
+    .last_word     (view_last_word),
+    .last_position (view_last_position)
   );
 
+  clock_gate u_beat_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (take_beat),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_llr_q         <= '0;
+      beat_sof_q         <= '0;
+      beat_carrier_q     <= '0;
+      span_m1_q          <= '0;
+      base_q             <= '0;
+      frame_words_q      <= '0;
+      last_word_q        <= '0;
+      penultimate_word_q <= '0;
+      last_position_q    <= '0;
+      synced_q           <= '0;
+      half_q             <= '0;
+      frame_q            <= '0;
+      word_q             <= '0;
+      position_q         <= '0;
+      slot_start_q       <= '0;
+      group_start_q      <= '0;
+    end else begin
+      beat_llr_q         <= head_llr_q;
+      beat_sof_q         <= head_sof_q;
+      beat_carrier_q     <= head_carrier_q;
+      span_m1_q          <= view_span_m1;
+      base_q             <= view_base;
+      frame_words_q      <= view_frame_words;
+      last_word_q        <= view_last_word;
+      penultimate_word_q <= view_last_word - 9'd1;
+      last_position_q    <= view_last_position;
+      if (forward) begin
+        synced_q      <= pointer_synced;
+        half_q        <= pointer_half;
+        frame_q       <= pointer_frame;
+        word_q        <= pointer_word;
+        position_q    <= pointer_position;
+        slot_start_q  <= pointer_slot_start;
+        group_start_q <= pointer_group_start;
+      end else begin
+        synced_q      <= view_synced;
+        half_q        <= view_half;
+        frame_q       <= view_frame;
+        word_q        <= view_word;
+        position_q    <= view_position;
+        slot_start_q  <= view_slot_start;
+        group_start_q <= view_group_start;
+      end
+    end
+  end
+
+  // A waiting beat drops its enable as soon as its carrier is disabled, so a
+  // carrier that is disabled and enabled again never sees the stale pointer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid_q  <= 1'b0;
+      beat_sos_q    <= 1'b0;
+      beat_enable_q <= 1'b0;
+    end else begin
+      beat_valid_q  <= beat_valid_d;
+      beat_sos_q    <= beat_sos_d;
+      beat_enable_q <= take_beat ? view_enable :
+                                   (beat_enable_q && carrier_enable[beat_carrier_q]);
+    end
+  end
+
+  assign beat_carrier = beat_carrier_q;
+
+  // ===========================================================================
+  // Beat rules
+  // ===========================================================================
+  logic       held;
+  logic       group_wait;
+  logic       frame_started;
+  logic       group_started;
+  logic       rule_disabled;
+  logic       rule_unsynced;
+  logic       rule_sync;
+  logic       rule_lost;
+  logic       rule_group_restart;
+  logic       rule_frame_restart;
+  logic       rule_no_start;
+  logic       discard;
+  logic       error;
+  logic       write_beat;
+  logic       to_group_start;
+  logic       to_frame_start;
+  logic       slot_tail_valid_q;
+  logic [1:0] held_pair;
+
   // A start-of-group beat waits while its half still holds unfetched blocks
-  assign group_wait = head_sos_q && view_enable && view_held;
-  assign take_beat    = head_valid_q && !slot_tail_valid_q && !group_wait && !pointer_hold;
+  assign held_pair  = carrier_held[beat_carrier_q];
+  assign held       = held_pair[half_q];
+  assign group_wait = beat_sos_q && beat_enable_q && held;
+  assign beat_go    = beat_valid_q && !slot_tail_valid_q && !group_wait && !pointer_hold;
+  assign take_beat  = head_valid_q && (!beat_valid_q || beat_go);
 
-  assign frame_started = (view_word != 9'd0) || (view_position != 4'd0);
-  assign group_started = (view_frame != 2'd0) || frame_started;
+  assign frame_started = (word_q != 9'd0) || (position_q != 4'd0);
+  assign group_started = (frame_q != 2'd0) || frame_started;
 
-  assign rule_disabled      = !view_enable;
-  assign rule_unsynced      = view_enable && !view_synced && !head_sos_q;
-  assign rule_sync          = view_enable && !view_synced && head_sos_q;
-  assign rule_lost          = view_enable && view_synced && head_sof_q && !head_sos_q &&
-                              (view_frame == 2'd0);
-  assign rule_group_restart = view_enable && view_synced && head_sos_q && group_started;
-  assign rule_frame_restart = view_enable && view_synced && head_sof_q && !head_sos_q &&
-                              (view_frame != 2'd0) && frame_started;
-  assign rule_no_start      = view_enable && view_synced && !head_sof_q && !frame_started;
+  assign rule_disabled      = !beat_enable_q;
+  assign rule_unsynced      = beat_enable_q && !synced_q && !beat_sos_q;
+  assign rule_sync          = beat_enable_q && !synced_q && beat_sos_q;
+  assign rule_lost          = beat_enable_q && synced_q && beat_sof_q && !beat_sos_q &&
+                              (frame_q == 2'd0);
+  assign rule_group_restart = beat_enable_q && synced_q && beat_sos_q && group_started;
+  assign rule_frame_restart = beat_enable_q && synced_q && beat_sof_q && !beat_sos_q &&
+                              (frame_q != 2'd0) && frame_started;
+  assign rule_no_start      = beat_enable_q && synced_q && !beat_sof_q && !frame_started;
 
   assign discard    = rule_disabled || rule_unsynced || rule_lost || rule_no_start;
   assign error      = rule_lost || rule_group_restart || rule_frame_restart;
@@ -229,71 +344,100 @@ module ingest (
   // ===========================================================================
   // Write position and pointer update
   // ===========================================================================
+  // Every sum is formed from the registered pointer, and the rules only
+  // select. A restarted frame starts at word 0 and position 0, so it can
+  // neither complete nor carry in this beat, and the terms of a frame end
+  // use the registered frame and word.
   logic        restart;
   logic [1:0]  frame_now;
-  logic [8:0]  word_now;
   logic [3:0]  position_now;
   logic [12:0] slot_now;
-  logic        at_last_word;
-  logic        at_penultimate_word;
-  logic [4:0]  remaining;
+  logic        word_is_last;
+  logic        word_is_penultimate;
+  logic [4:0]  left_last;
+  logic [4:0]  left_penultimate;
+  logic [2:0]  remaining;
   logic        frame_complete;
   logic [2:0]  count;
   logic [3:0]  position_sum;
   logic        word_carry;
+  logic [8:0]  word_next;
+  logic [3:0]  position_next;
   logic        last_frame;
-  logic [12:0] next_slot;
+  logic [12:0] slot_sum;
+  logic        group_end;
+  logic        slot_advance;
+  logic [12:0] slot_kept;
+  logic [12:0] word_address;
   logic [12:0] beat_address;
+  logic        new_straddle;
 
   assign restart      = to_group_start || to_frame_start;
-  assign frame_now    = to_group_start ? 2'd0 : view_frame;
-  assign word_now     = restart ? 9'd0 : view_word;
-  assign position_now = restart ? 4'd0 : view_position;
-  assign slot_now     = to_group_start ? view_group_start : view_slot_start;
+  assign frame_now    = to_group_start ? 2'd0 : frame_q;
+  assign position_now = restart ? 4'd0 : position_q;
+  assign slot_now     = to_group_start ? group_start_q : slot_start_q;
 
   // The frame ends in the current or the next word
-  assign at_last_word        = !restart && (view_word == last_word);
-  assign at_penultimate_word = !restart && (view_word == last_word - 9'd1);
-  assign remaining           = (at_last_word ? 5'd0 : 5'd10) + {1'b0, last_position} -
-                               {1'b0, position_now};
-  assign frame_complete      = (at_last_word || at_penultimate_word) && (remaining <= 5'd4);
-  assign count               = frame_complete ? remaining[2:0] : 3'd4;
+  assign word_is_last        = word_q == last_word_q;
+  assign word_is_penultimate = word_q == penultimate_word_q;
+  assign left_last           = {1'b0, last_position_q} - {1'b0, position_q};
+  assign left_penultimate    = 5'd10 + {1'b0, last_position_q} - {1'b0, position_q};
+  assign remaining           = word_is_last ? left_last[2:0] : left_penultimate[2:0];
+  assign frame_complete      = !restart && ((word_is_last && (left_last <= 5'd4)) ||
+                                            (word_is_penultimate && (left_penultimate <= 5'd4)));
+  assign count               = frame_complete ? remaining : 3'd4;
 
-  assign position_sum = position_now + 4'd4;
-  assign word_carry   = position_sum >= 4'd10;
-  assign last_frame   = frame_now == view_span_m1;
-  assign next_slot    = (last_frame && view_half) ? view_base : slot_now + {4'd0, frame_words};
-  assign beat_address = slot_now + {4'd0, word_now};
+  assign position_sum  = position_q + 4'd4;
+  assign word_carry    = position_sum >= 4'd10;
+  assign word_next     = restart ? 9'd0 : word_q + {8'd0, word_carry};
+  assign position_next = restart ? 4'd4 : word_carry ? position_sum - 4'd10 : position_sum;
+
+  assign last_frame   = frame_q == span_m1_q;
+  assign slot_sum     = slot_start_q + {4'd0, frame_words_q};
+  assign word_address = slot_start_q + {4'd0, word_q};
+  assign beat_address = to_group_start ? group_start_q : to_frame_start ? slot_start_q :
+                                                                          word_address;
+
+  // Four LLRs from position 7 on, or a frame end in the next word, reach
+  // into the second word
+  assign new_straddle = frame_complete ? (word_is_penultimate && (last_position_q != 4'd0)) :
+                                         (position_now >= 4'd7);
 
   always_comb begin
-    pointer_synced      = 1'b1;
-    pointer_half        = view_half;
-    pointer_frame       = frame_now;
-    pointer_word        = word_now + {8'd0, word_carry};
-    pointer_position    = word_carry ? position_sum - 4'd10 : position_sum;
-    pointer_slot_start  = slot_now;
-    pointer_group_start = view_group_start;
+    pointer_synced   = 1'b1;
+    pointer_half     = half_q;
+    pointer_frame    = frame_now;
+    pointer_word     = word_next;
+    pointer_position = position_next;
     if (rule_lost) begin
-      pointer_synced     = 1'b0;
-      pointer_word       = '0;
-      pointer_position   = '0;
-      pointer_slot_start = view_group_start;
+      pointer_synced   = 1'b0;
+      pointer_word     = '0;
+      pointer_position = '0;
     end else if (frame_complete) begin
-      pointer_word       = '0;
-      pointer_position   = '0;
-      pointer_slot_start = next_slot;
+      pointer_word     = '0;
+      pointer_position = '0;
       if (last_frame) begin
-        pointer_half        = !view_half;
-        pointer_frame       = 2'd0;
-        pointer_group_start = next_slot;
+        pointer_half  = !half_q;
+        pointer_frame = 2'd0;
       end else begin
-        pointer_frame = frame_now + 2'd1;
+        pointer_frame = frame_q + 2'd1;
       end
     end
   end
 
-  assign pointer_write = take_beat && (write_beat || rule_lost);
-  assign group_done    = take_beat && write_beat && frame_complete && last_frame;
+  // The next frame slot follows the frame length, or wraps to the base after
+  // the last frame of half 1. The sum passes a single select.
+  assign group_end           = !rule_lost && frame_complete && last_frame;
+  assign slot_advance        = !rule_lost && frame_complete && !(last_frame && half_q);
+  assign slot_kept           = rule_lost ? group_start_q : frame_complete ? base_q : slot_now;
+  assign pointer_slot_start  = slot_advance ? slot_sum : slot_kept;
+  assign pointer_group_start = (group_end && !half_q) ? slot_sum :
+                               group_end ? base_q : group_start_q;
+
+  assign pointer_change = write_beat || rule_lost;
+  assign pointer_write  = beat_go && pointer_change;
+  assign group_done     = beat_go && write_beat && frame_complete && last_frame;
+  assign group_half     = half_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -301,18 +445,18 @@ module ingest (
       error_event   <= 1'b0;
       event_carrier <= '0;
     end else begin
-      discard_event <= take_beat && discard;
-      error_event   <= take_beat && error;
-      event_carrier <= head_carrier_q;
+      discard_event <= beat_go && discard;
+      error_event   <= beat_go && error;
+      event_carrier <= beat_carrier_q;
     end
   end
 
   // ===========================================================================
   // Write queue
   // ===========================================================================
-  // Two entries. A beat is taken only while the second entry is free, so the
-  // decision never waits on this cycle's grants. The LLRs stay packed and
-  // are spread over the word at the head.
+  // Two entries. A beat is evaluated only while the second entry is free, so
+  // the decision never waits on this cycle's grants. The LLRs stay packed
+  // and are spread over the word at the head.
   logic        slot_head_clk;
   logic        slot_tail_clk;
   logic        slot_push;
@@ -321,7 +465,6 @@ module ingest (
   logic        head_retire;
   logic        slot_head_load;
   logic        slot_tail_load;
-  logic        new_straddle;
   logic        first_pending_q;
   logic        second_pending_q;
   logic [12:0] slot_head_address_q;
@@ -337,11 +480,10 @@ module ingest (
   logic        slot_tail_final_q;
   logic        slot_head_straddle_d;
 
-  assign slot_push    = take_beat && write_beat;
-  assign new_straddle = ({1'b0, position_now} + {2'd0, count}) > 5'd10;
-  assign head_done    = (!first_pending_q || write_first_grant) &&
-                        (!second_pending_q || write_second_grant);
-  assign head_retire  = slot_head_valid_q && head_done;
+  assign slot_push   = beat_go && write_beat;
+  assign head_done   = (!first_pending_q || write_first_grant) &&
+                       (!second_pending_q || write_second_grant);
+  assign head_retire = slot_head_valid_q && head_done;
 
   assign slot_head_load = head_retire ? (slot_tail_valid_q || slot_push) :
                           (slot_push && !slot_head_valid_q);
@@ -415,7 +557,7 @@ module ingest (
       slot_head_address_q  <= beat_address;
       slot_head_position_q <= position_now;
       slot_head_count_q    <= count;
-      slot_head_llr_q      <= head_llr_q;
+      slot_head_llr_q      <= beat_llr_q;
     end
   end
 
@@ -430,7 +572,7 @@ module ingest (
       slot_tail_address_q  <= beat_address;
       slot_tail_position_q <= position_now;
       slot_tail_count_q    <= count;
-      slot_tail_llr_q      <= head_llr_q;
+      slot_tail_llr_q      <= beat_llr_q;
       slot_tail_straddle_q <= new_straddle;
     end
   end

@@ -113,7 +113,6 @@ module lerma_fec (
   logic [1:0]       view_punct;
   logic [1:0]       view_span_m1;
   logic [12:0]      view_base;
-  logic             view_held;
   logic             view_synced;
   logic             view_half;
   logic [1:0]       view_frame;
@@ -121,7 +120,9 @@ module lerma_fec (
   logic [3:0]       view_position;
   logic [12:0]      view_slot_start;
   logic [12:0]      view_group_start;
+  logic [7:0][1:0]  carrier_held;
   logic             pointer_hold;
+  logic [2:0]       beat_carrier;
   logic             pointer_write;
   logic             pointer_synced;
   logic             pointer_half;
@@ -131,6 +132,7 @@ module lerma_fec (
   logic [12:0]      pointer_slot_start;
   logic [12:0]      pointer_group_start;
   logic             group_done;
+  logic             group_half;
   logic             discard_event;
   logic             error_event;
   logic [2:0]       event_carrier;
@@ -236,7 +238,6 @@ module lerma_fec (
     .view_punct          (view_punct),
     .view_span_m1        (view_span_m1),
     .view_base           (view_base),
-    .view_held           (view_held),
     .view_synced         (view_synced),
     .view_half           (view_half),
     .view_frame          (view_frame),
@@ -244,7 +245,10 @@ module lerma_fec (
     .view_position       (view_position),
     .view_slot_start     (view_slot_start),
     .view_group_start    (view_group_start),
+    .carrier_enable      (carrier_enable),
+    .carrier_held        (carrier_held),
     .pointer_hold        (pointer_hold),
+    .beat_carrier        (beat_carrier),
     .pointer_write       (pointer_write),
     .pointer_synced      (pointer_synced),
     .pointer_half        (pointer_half),
@@ -254,6 +258,7 @@ module lerma_fec (
     .pointer_slot_start  (pointer_slot_start),
     .pointer_group_start (pointer_group_start),
     .group_done          (group_done),
+    .group_half          (group_half),
     .discard_event       (discard_event),
     .error_event         (error_event),
     .event_carrier       (event_carrier),
@@ -299,7 +304,6 @@ module lerma_fec (
     .view_punct             (view_punct),
     .view_span_m1           (view_span_m1),
     .view_base              (view_base),
-    .view_held              (view_held),
     .view_synced            (view_synced),
     .view_half              (view_half),
     .view_frame             (view_frame),
@@ -307,7 +311,9 @@ module lerma_fec (
     .view_position          (view_position),
     .view_slot_start        (view_slot_start),
     .view_group_start       (view_group_start),
+    .carrier_held           (carrier_held),
     .pointer_hold           (pointer_hold),
+    .beat_carrier           (beat_carrier),
     .pointer_write          (pointer_write),
     .pointer_synced         (pointer_synced),
     .pointer_half           (pointer_half),
@@ -317,6 +323,7 @@ module lerma_fec (
     .pointer_slot_start     (pointer_slot_start),
     .pointer_group_start    (pointer_group_start),
     .group_done             (group_done),
+    .group_half             (group_half),
     .discard_event          (discard_event),
     .error_event            (error_event),
     .event_carrier          (event_carrier),

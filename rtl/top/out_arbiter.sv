@@ -208,11 +208,22 @@ module out_arbiter (
     end
   end
 
+  // The expected number moves on a cycle after the last word leaves. Until
+  // then no other decoder can hold the block that the old number names.
+  logic       retire_q;
+  logic [2:0] retire_carrier_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      expected_q <= '0;
-    end else if (pop_last != '0) begin
-      expected_q[word_carrier] <= expected_q[word_carrier] + 4'd1;
+      retire_q         <= 1'b0;
+      retire_carrier_q <= '0;
+      expected_q       <= '0;
+    end else begin
+      retire_q         <= pop_last != '0;
+      retire_carrier_q <= word_carrier;
+      if (retire_q) begin
+        expected_q[retire_carrier_q] <= expected_q[retire_carrier_q] + 4'd1;
+      end
     end
   end
 

@@ -33,7 +33,6 @@ module scheduler (
   output logic [1:0]       view_punct,
   output logic [1:0]       view_span_m1,
   output logic [12:0]      view_base,
-  output logic             view_held,
   output logic             view_synced,
   output logic             view_half,
   output logic [1:0]       view_frame,
@@ -41,7 +40,9 @@ module scheduler (
   output logic [3:0]       view_position,
   output logic [12:0]      view_slot_start,
   output logic [12:0]      view_group_start,
+  output logic [7:0][1:0]  carrier_held,
   output logic             pointer_hold,
+  input  logic [2:0]       beat_carrier,
   input  logic             pointer_write,
   input  logic             pointer_synced,
   input  logic             pointer_half,
@@ -51,6 +52,7 @@ module scheduler (
   input  logic [12:0]      pointer_slot_start,
   input  logic [12:0]      pointer_group_start,
   input  logic             group_done,
+  input  logic             group_half,
   input  logic             discard_event,
   input  logic             error_event,
   input  logic [2:0]       event_carrier,
@@ -101,10 +103,12 @@ module scheduler (
   logic [CARRIERS-1:0]       select_q;
   logic                      select_valid_q;
   logic                      go;
+  logic                      d2_valid_q;
   logic [READERS-1:0]        target;
   logic [15:0]               discards_next;
   logic [15:0]               errors_next;
   logic [15:0]               blocks_next;
+  logic [15:0]               selected_blocks;
 
   // ===========================================================================
   // Carrier configuration
@@ -216,7 +220,7 @@ module scheduler (
     logic [12:0] slot_start;
     logic [12:0] group_start;
 
-    assign pointer_here = pointer_write && (view_carrier == 3'(carrier));
+    assign pointer_here = pointer_write && (beat_carrier == 3'(carrier));
 
     clock_gate u_pointer_gate (
       .clk       (clk),
@@ -258,15 +262,11 @@ module scheduler (
   assign carrier_synced = synced_q;
 
   // Ingest view of the carrier of its head beat
-  logic [1:0] view_held_pair;
-
   assign view_enable      = carrier_enable[view_carrier];
   assign view_code        = carrier_code[view_carrier];
   assign view_punct       = carrier_punct[view_carrier];
   assign view_span_m1     = carrier_span_m1[view_carrier];
   assign view_base        = carrier_base[view_carrier];
-  assign view_held_pair   = held[view_carrier];
-  assign view_held        = view_held_pair[view_half];
   assign view_synced      = synced_q[view_carrier];
   assign view_half        = half_q[view_carrier];
   assign view_frame       = frame_q[view_carrier];
@@ -318,8 +318,8 @@ module scheduler (
         dispatch_half  <= 1'b0;
         dispatch_block <= '0;
       end else begin
-        if (group_done && (view_carrier == 3'(carrier))) begin
-          ready[view_half] <= 1'b1;
+        if (group_done && (beat_carrier == 3'(carrier))) begin
+          ready[group_half] <= 1'b1;
         end
         if (selected) begin
           if (last_block) begin
@@ -338,16 +338,54 @@ module scheduler (
     assign dispatch_block_q[carrier] = dispatch_block;
   end
 
+  // Ingest sees the held halves one cycle late. This can only delay a
+  // release, because a half becomes held at the end of its group, at least
+  // a frame before ingest can ask for it again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_held <= '0;
+    end else begin
+      carrier_held <= held;
+    end
+  end
+
   // ===========================================================================
   // Counters
   // ===========================================================================
   // One saturating incrementer each for discards and errors, fed by the
-  // registered ingest events. Back-to-back events of one carrier still count,
-  // because each read-modify-write completes in its cycle.
-  assign discards_next = carrier_discards[event_carrier] +
-                         {15'd0, carrier_discards[event_carrier] != 16'hFFFF};
-  assign errors_next   = carrier_errors[event_carrier] +
-                         {15'd0, carrier_errors[event_carrier] != 16'hFFFF};
+  // registered ingest events. The counters of the carrier that ingest
+  // evaluates are read a cycle ahead, and an event of the same carrier in
+  // that cycle is taken from the incrementer, so back-to-back events of one
+  // carrier still count.
+  logic                event_ahead;
+  logic [15:0]         discards_read_q;
+  logic [15:0]         errors_read_q;
+  logic [CARRIERS-1:0] blocks_write_q;
+  logic [15:0]         blocks_read_q;
+
+  assign event_ahead   = event_carrier == beat_carrier;
+  assign discards_next = discards_read_q + {15'd0, discards_read_q != 16'hFFFF};
+  assign errors_next   = errors_read_q + {15'd0, errors_read_q != 16'hFFFF};
+
+  // The blocks counter is written a cycle after dispatch, which is before
+  // the next dispatch reads it.
+  assign blocks_next = blocks_read_q + 16'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discards_read_q <= '0;
+      errors_read_q   <= '0;
+      blocks_write_q  <= '0;
+      blocks_read_q   <= '0;
+    end else begin
+      discards_read_q <= (discard_event && event_ahead) ? discards_next :
+                                                          carrier_discards[beat_carrier];
+      errors_read_q   <= (error_event && event_ahead) ? errors_next :
+                                                        carrier_errors[beat_carrier];
+      blocks_write_q  <= go ? select_q : '0;
+      blocks_read_q   <= selected_blocks;
+    end
+  end
 
   for (genvar carrier = 0; carrier < CARRIERS; carrier++) begin : g_counter
     logic        discards_clk;
@@ -376,7 +414,7 @@ module scheduler (
     clock_gate u_blocks_gate (
       .clk       (clk),
       .rst_n     (rst_n),
-      .enable    (go && select_q[carrier]),
+      .enable    (blocks_write_q[carrier]),
       .scan_en   (scan_en),
       .gated_clk (blocks_clk)
     );
@@ -443,6 +481,7 @@ module scheduler (
   logic [3:0]          engine_free;
   logic                viterbi_free;
   logic [CARRIERS-1:0] eligible;
+  logic [CARRIERS-1:0] eligible_q;
   logic [CARRIERS-1:0] select_request;
   logic [CARRIERS-1:0] select_grant;
 
@@ -456,8 +495,10 @@ module scheduler (
                                                                   (engine_free != 4'd0));
   end
 
-  // One selection every second cycle, so stage 1 always sees current state
-  assign select_request = (dispatch_hold || select_valid_q) ? '0 : eligible;
+  // The selection works on registered eligibility and pauses in the cycle
+  // after a dispatch, which that eligibility does not show yet. Stage 1
+  // checks the live eligibility again.
+  assign select_request = (dispatch_hold || select_valid_q || d2_valid_q) ? '0 : eligible_q;
 
   round_robin #(
     .WIDTH (CARRIERS)
@@ -471,9 +512,11 @@ module scheduler (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      eligible_q     <= '0;
       select_q       <= '0;
       select_valid_q <= 1'b0;
     end else begin
+      eligible_q     <= eligible;
       select_q       <= select_grant;
       select_valid_q <= select_request != '0;
     end
@@ -492,7 +535,6 @@ module scheduler (
   logic [1:0] selected_code;
   logic [1:0] selected_punct;
   logic [8:0] selected_frame_words;
-  logic [15:0] selected_blocks;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [8:0] selected_last_word;
   logic [3:0] selected_last_position;
@@ -519,7 +561,6 @@ module scheduler (
   assign order_push       = go ? target : '0;
   assign selected_blocks  = carrier_blocks[order_carrier];
   assign order_sequence   = selected_blocks[3:0];
-  assign blocks_next      = selected_blocks + 16'd1;
 
   frame_format u_frame_format (
     .code          (selected_code),
@@ -534,7 +575,6 @@ module scheduler (
   // ===========================================================================
   // Block b of half h starts at base + (h * S + b) * frame_words. The frame
   // slot index has three bits, so the product is a sum of shifted copies.
-  logic                d2_valid_q;
   logic [READERS-1:0]  d2_target_q;
   logic [2:0]          d2_carrier_q;
   logic [1:0]          d2_punct_q;

@@ -463,8 +463,8 @@ module lerma_fec_tb;
     if (load_tables != 0) begin
       logic [63:0] table_values [$];
       read_hex_file({case_dir, "/table.hex"}, table_values);
-      check(u_dut.g_engine[0].u_engine.table_memory[5] == table_values[5][9:0] &&
-            u_dut.g_engine[3].u_engine.table_memory[1023] == table_values[1023][9:0],
+      check(u_dut.u_engine_0.table_memory[5] == table_values[5][9:0] &&
+            u_dut.u_engine_3.table_memory[1023] == table_values[1023][9:0],
             "interleaver tables written");
     end
 `endif
@@ -667,9 +667,9 @@ module lerma_fec_tb;
     write_expect(14'h2000 + 14'd8, 32'h0155_02AA, OKAY, "table write to disabled engine");
 `ifdef STAND_IN_ENGINE
     repeat (4) @(posedge clk);
-    check(u_dut.g_engine[0].u_engine.table_memory[4] == 10'h2AA &&
-          u_dut.g_engine[0].u_engine.table_memory[5] == 10'h155, "table entries 2i and 2i+1");
-    check(u_dut.g_engine[1].u_engine.table_memory[4] !== 10'h2AA, "no table write to enabled engine");
+    check(u_dut.u_engine_0.table_memory[4] == 10'h2AA &&
+          u_dut.u_engine_0.table_memory[5] == 10'h155, "table entries 2i and 2i+1");
+    check(u_dut.u_engine_1.table_memory[4] !== 10'h2AA, "no table write to enabled engine");
 `endif
 
     // A block in an engine: busy, idle bit, reconfiguration and table rules

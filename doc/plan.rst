@@ -129,9 +129,12 @@ and synchronizers are used only through their wrappers.
 ================== ============================================================
 Unit               Function
 ================== ============================================================
-``ingest``         Registers each ``dm_`` beat, reads and updates the carrier's
-                   write pointer in one cycle, and packs the LLRs into masked
-                   bank writes (Lerma-FEC Interface Specification, section 4.4)
+``ingest``         Registers each ``dm_`` beat, looks up the carrier's write
+                   pointer in one cycle and applies the rules and updates it in
+                   the next, with a bypass so that back-to-back beats of one
+                   carrier still run at one a cycle, and packs the LLRs into
+                   masked bank writes (Lerma-FEC Interface Specification,
+                   section 4.4)
 ``scheduler``      The only copy of each carrier's configuration, pointers and
                    group status, in ``clk`` flops. Dispatches blocks to idle
                    engines and to the Viterbi decoder and records each

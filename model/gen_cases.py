@@ -48,6 +48,7 @@ class Carrier:
     ext_scale: int = 0
     base: int = None
     iterations: int = ITERATIONS
+    stimulus: str = "channel"
 
 
 @dataclass
@@ -79,6 +80,20 @@ TOP_CASES = {
     ],
     "reconfig_a": [Carrier(3, TURBO, 1, 2, 1, 1.4, base=40)],
     "reconfig_b": [Carrier(3, TURBO, 0, 1, 2, 0.8, base=4101)],
+    "fairness": [
+        Carrier(0, TURBO, 0, 1, 2, 1.5, ext_scale=0, iterations=1),
+        Carrier(1, TURBO, 0, 1, 2, 1.5, ext_scale=1, iterations=1),
+        Carrier(2, TURBO, 0, 1, 2, 1.5, ext_scale=2, iterations=1),
+        Carrier(3, TURBO, 0, 1, 2, 1.5, ext_scale=3, iterations=1),
+        Carrier(4, CONV, 0, 1, 2, 3.0),
+        Carrier(5, CONV, 1, 1, 1, 3.5),
+    ],
+    "conv_ties": [
+        Carrier(0, CONV, 2, 1, 2, None, stimulus="ties"),
+        Carrier(1, CONV, 2, 1, 2, None, stimulus="ties"),
+        Carrier(2, CONV, 1, 1, 2, None, stimulus="ties"),
+        Carrier(3, CONV, 1, 1, 2, None, stimulus="ties"),
+    ],
 }
 
 ENGINE_CASES = {
@@ -110,14 +125,50 @@ class Block:
     result: turbo.TurboResult = None
 
 
-def make_block(seed, code, punct, ebn0, iterations, table, fill_unused=False):
+# Tied convolutional paths. A second input sequence differs from the sent one
+# in segments in which no four consecutive bits agree, so the two paths share
+# no state there, and the LLRs give both paths the same metric at about half
+# of the steps. Mostly ones put the ties often in the upper half of the states.
+TIE_ONES = 0.75
+TIE_SEGMENT = (40, 60)
+TIE_GAP = (8, 14)
+
+
+def tied_paths(rng):
+    bits = (rng.random(BLOCK_BITS) < TIE_ONES).astype(np.int64)
+    other = bits.copy()
+    position = int(rng.integers(*TIE_GAP))
+    while True:
+        length = int(rng.integers(*TIE_SEGMENT))
+        end = position + length
+        if end + 3 >= BLOCK_BITS:
+            break
+        while True:
+            flips = rng.integers(0, 2, length)
+            flips[0] = flips[-1] = 1
+            if np.convolve(1 - flips, np.ones(4, dtype=np.int64), "valid").max() < 4:
+                break
+        other[position:end] ^= flips
+        position = end + int(rng.integers(*TIE_GAP))
+    return bits, other
+
+
+def make_block(seed, code, punct, ebn0, iterations, table, fill_unused=False, stimulus="channel"):
     rng = np.random.default_rng(seed)
-    bits = rng.integers(0, 2, BLOCK_BITS)
-    if code == TURBO:
-        sent = turbo.frame_bits(turbo.turbo_encode(bits, table), punct)
-    else:
+    if stimulus == "ties":
+        bits, other = tied_paths(rng)
         sent = viterbi.frame_bits(viterbi.conv_encode(bits)[0], punct)
-    stream = channel.transmit(sent, ebn0, BLOCK_BITS / len(sent), rng)
+        rival = viterbi.frame_bits(viterbi.conv_encode(other)[0], punct)
+        stream = channel.LLR_GAIN * (1 - 2 * sent.astype(np.int64))
+        differ = np.nonzero(sent != rival)[0]
+        stream[differ[1::2]] = -stream[differ[1::2]]
+    else:
+        bits = rng.integers(0, 2, BLOCK_BITS)
+        if code == TURBO:
+            sent = turbo.frame_bits(turbo.turbo_encode(bits, table), punct)
+        else:
+            sent = viterbi.frame_bits(viterbi.conv_encode(bits)[0], punct)
+        stream = channel.transmit(sent, ebn0, BLOCK_BITS / len(sent), rng)
     channel_errors = int(np.count_nonzero((stream < 0) != (sent == 1)))
 
     # unused slots of a unit-test word carry junk that the decoder must ignore
@@ -151,6 +202,12 @@ def case_seed(name):
 
 def describe_noise(ebn0):
     return "no noise" if ebn0 is None else f"Eb/N0 {ebn0:.1f} dB"
+
+
+def describe_stimulus(carrier):
+    if carrier.stimulus == "ties":
+        return "two tied paths, no noise"
+    return describe_noise(carrier.ebn0)
 
 
 def plural(count, noun):
@@ -226,7 +283,7 @@ def generate_top(name, carriers, table, out):
         frame_llrs = frames.frame_llrs(code, carrier.punct)
         count = carrier.groups * carrier.span
         blocks = [make_block([case_seed(name), carrier.index, n], code, carrier.punct, carrier.ebn0,
-                             carrier.iterations, table)
+                             carrier.iterations, table, stimulus=carrier.stimulus)
                   for n in range(count)]
 
         # frames of each group, then blocks in dispatch order
@@ -251,7 +308,7 @@ def generate_top(name, carriers, table, out):
         text.append(f"carrier {carrier.index}: {CODE_NAMES[code]} punct {carrier.punct} "
                     f"(rate {RATE_NAMES[(code, carrier.punct)]}), span {carrier.span}, "
                     f"{plural(carrier.groups, 'group')}, {plural(count, 'block')}, {turbo_fields}"
-                    f"region {carrier.base:#06x} to {end:#06x}, {describe_noise(carrier.ebn0)}, "
+                    f"region {carrier.base:#06x} to {end:#06x}, {describe_stimulus(carrier)}, "
                     f"{len(beats)} beats")
         text += [describe_block(n, b) for n, b in enumerate(blocks)]
 

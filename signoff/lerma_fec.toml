@@ -6,6 +6,10 @@ include = "signoff/lerma_fec.limits.toml"
 design  = "designs/lerma_fec.json"
 related_clocks = [["clk", "ctrl_clk"]]
 
+# The die is 11 mm2 with 35,000 cells and four partitions, so the decks and
+# the gate-level bench run past the stock time-outs.
+patience = 2
+
 [files]
 synth = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/base/1_2_yosys.v"
 odb   = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/base/6_final.odb"

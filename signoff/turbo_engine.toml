@@ -54,6 +54,19 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
 
+# The bench is the top's, whose banks are this macro
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["fetch_data[60]", "fetch_data[61]", "fetch_data[62]", "fetch_data[63]"]
+reason = "bits 63:60 of a bank word are not used (Lerma-FEC Interface Specification, section 4.1)"
+
 # ----------------------------------------------------------------------------
 # Crossings and inserted test logic
 # ----------------------------------------------------------------------------

@@ -28,6 +28,7 @@ xcheck:
 	bash tests/xcheck/run.sh
 
 -include flow/flow.mk
+-include flow/checks.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

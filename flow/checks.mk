@@ -1,0 +1,57 @@
+# ============================================================================
+# checks.mk : scan shift and flat timing checks of both levels
+# ============================================================================
+
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+CHECKS_DIR  ?= $(PROJECT_DIR)/build/checks
+SCAN_SHIFT  = $(PROJECT_DIR)/scripts/scan_shift/scan_shift.py
+FLAT_TIMING = $(PROJECT_DIR)/scripts/flat_timing.py
+
+.PHONY: scan-shift flat-timing checks-bad
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+scan-shift:
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	for level in turbo_engine lerma_fec; do \
+	  $(SCAN_SHIFT) $$level > $(CHECKS_DIR)/scan_shift_$$level.log 2>&1 || status=1; \
+	  cat $(CHECKS_DIR)/scan_shift_$$level.log; \
+	done; \
+	exit $$status
+
+flat-timing:
+	mkdir -p $(CHECKS_DIR)
+	$(FLAT_TIMING) > $(CHECKS_DIR)/flat_timing.log 2>&1; status=$$?; cat $(CHECKS_DIR)/flat_timing.log; exit $$status
+
+# ============================================================================
+# Spoiled inputs, each of which must fail its check
+# ============================================================================
+
+# The bad SDC halves both periods, so that setup fails at the fast corner too.
+checks-bad:
+	mkdir -p $(CHECKS_DIR)/bad
+	for case in "turbo_engine swap 0" "turbo_engine enable 0" "lerma_fec cross 0"; do \
+	  set -- $$case; level=$$1; kind=$$2; chain=$$3; \
+	  log=$(CHECKS_DIR)/bad/scan_shift_$${level}_$$kind.log; \
+	  if $(SCAN_SHIFT) $$level --perturb $$kind --work $(CHECKS_DIR)/bad > $$log 2>&1; then \
+	    echo "scan shift passed a spoiled netlist ($$level, $$kind)"; exit 1; \
+	  fi; \
+	  grep -E "^perturbed" $$log; \
+	  grep -E "^FAIL $$level chain +$$chain:" $$log || { echo "scan shift failed without the spoiled chain, see $$log"; exit 1; }; \
+	  grep -E "passed, " $$log; \
+	done
+	sed -e '/set clk_period /s/9\.708/4.854/' -e '/set ctrl_clk_period /s/19\.416/9.708/' \
+	  $(PROJECT_DIR)/constraints/lerma_fec.sdc > $(CHECKS_DIR)/bad/lerma_fec.sdc
+	if cmp -s $(PROJECT_DIR)/constraints/lerma_fec.sdc $(CHECKS_DIR)/bad/lerma_fec.sdc; then \
+	  echo "the periods of lerma_fec.sdc were not found"; exit 1; \
+	fi
+	log=$(CHECKS_DIR)/bad/flat_timing.log; \
+	if $(FLAT_TIMING) --sdc $(CHECKS_DIR)/bad/lerma_fec.sdc --modes func --corners fast \
+	    --work $(CHECKS_DIR)/bad/flat_timing > $$log 2>&1; then \
+	  echo "flat timing passed halved periods"; exit 1; \
+	fi; \
+	grep -E "^FAIL func/fast: setup" $$log || { echo "flat timing failed without a setup miss, see $$log"; exit 1; }
+	@echo "checks-bad: every spoiled input failed its check"

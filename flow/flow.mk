@@ -42,18 +42,21 @@ ENGINE_SYNTH_INPUTS     = $(sort $(wildcard $(PROJECT_DIR)/rtl/engine/*.sv $(PRO
 ENGINE_FLOORPLAN_INPUTS = $(FLOW_LIB) $(addprefix $(PROJECT_DIR)/flow/turbo_engine/,floorplan.tcl macros.tcl pins.tcl pdn.tcl)
 ENGINE_PLACE_INPUTS     = $(addprefix $(PROJECT_DIR)/flow/turbo_engine/,place.tcl legalize.tcl)
 ENGINE_CTS_INPUTS       = $(PROJECT_DIR)/flow/turbo_engine/clock.tcl
+ENGINE_ROUTE_INPUTS     = $(PROJECT_DIR)/flow/lib/route_layers.tcl
 
 TOP_SYNTH_INPUTS        = $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv $(PROJECT_DIR)/rtl/common/*.sv)) \
                           $(PROJECT_DIR)/constraints/lerma_fec.sdc $(PROJECT_DIR)/flow/lerma_fec/config.mk
 TOP_FLOORPLAN_INPUTS    = $(FLOW_LIB) $(addprefix $(PROJECT_DIR)/flow/lerma_fec/,floorplan.tcl macros.tcl pins.tcl pdn.tcl)
 TOP_PLACE_INPUTS        = $(addprefix $(PROJECT_DIR)/flow/lerma_fec/,place.tcl legalize.tcl)
+TOP_CTS_INPUTS          = $(PROJECT_DIR)/flow/lerma_fec/clock.tcl
+TOP_ROUTE_INPUTS        = $(PROJECT_DIR)/flow/lib/route_layers.tcl $(PROJECT_DIR)/flow/lerma_fec/route.tcl
 
 # ============================================================================
 # turbo_engine
 # ============================================================================
 
 .PHONY: turbo_engine-synth turbo_engine-floorplan turbo_engine-gp turbo_engine-place turbo_engine-cts \
-        turbo_engine-abstract turbo_engine-report
+        turbo_engine-route turbo_engine-final turbo_engine-abstract turbo_engine-report
 
 turbo_engine-synth:
 	$(call run_stage,turbo_engine) synth clean_synth synth "" -- $(ENGINE_SYNTH_INPUTS)
@@ -70,6 +73,12 @@ turbo_engine-place: turbo_engine-floorplan
 turbo_engine-cts: turbo_engine-place
 	$(call run_stage,turbo_engine) cts clean_cts cts place -- $(ENGINE_CTS_INPUTS)
 
+turbo_engine-route: turbo_engine-cts
+	$(call run_stage,turbo_engine) route clean_route route cts -- $(ENGINE_ROUTE_INPUTS)
+
+turbo_engine-final: turbo_engine-route
+	$(call run_stage,turbo_engine) final clean_finish "finish gds" route --
+
 # Timing views of the placed and clocked partition, one corner a session
 ENGINE_CORNER_LIBS_slow = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach sram,RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist,$(SRAM_LIB)/$(sram)_slow_1p08V_125C.lib)
@@ -78,35 +87,51 @@ ENGINE_CORNER_LIBS_fast = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_f
 ENGINE_CORNER_LIBS_typ  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(foreach sram,RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist,$(SRAM_LIB)/$(sram)_typ_1p20V_25C.lib)
 
-turbo_engine-abstract: turbo_engine-cts
+turbo_engine-abstract: turbo_engine-final
 	@stamps=$(FLOW_BUILD)/turbo_engine/stamps/$(FLOW_VARIANT); \
-	if cmp -s $$stamps/cts $$stamps/abstract; then echo "turbo_engine abstract: up to date"; exit 0; fi; \
+	key=$$(cat $$stamps/final $(PROJECT_DIR)/flow/lib/abstract.tcl $(PROJECT_DIR)/constraints/turbo_engine.sdc | sha256sum | cut -c1-16); \
+	if [ "$$(cat $$stamps/abstract 2>/dev/null)" = "$$key" ]; then echo "turbo_engine abstract: up to date"; exit 0; fi; \
 	rm -f $$stamps/abstract; \
 	for corner in slow fast typ; do \
 	  lef=0; [ $$corner = slow ] && lef=1; \
 	  case $$corner in slow) libs='$(ENGINE_CORNER_LIBS_slow)';; fast) libs='$(ENGINE_CORNER_LIBS_fast)';; \
 	    *) libs='$(ENGINE_CORNER_LIBS_typ)';; esac; \
-	  cd $(PROJECT_DIR) && ABSTRACT_ODB=$(ENGINE_RESULTS)/4_cts.odb ABSTRACT_SDC=constraints/turbo_engine.sdc \
+	  cd $(PROJECT_DIR) && ABSTRACT_ODB=$(ENGINE_RESULTS)/6_final.odb ABSTRACT_SPEF=$(ENGINE_RESULTS)/6_final.spef \
+	    ABSTRACT_SDC=constraints/turbo_engine.sdc \
 	    ABSTRACT_CORNER=$$corner ABSTRACT_LIBS="$$libs" ABSTRACT_OUT=$(ENGINE_RESULTS) ABSTRACT_LEF=$$lef \
 	    openroad -exit -no_init -threads $(ORFS_CORES) flow/lib/abstract.tcl \
 	    > $(FLOW_BUILD)/turbo_engine/abstract_$$corner.log 2>&1 || { tail $(FLOW_BUILD)/turbo_engine/abstract_$$corner.log; exit 1; }; \
-	done; cp $$stamps/cts $$stamps/abstract; echo "turbo_engine abstract: written"
+	done; echo $$key > $$stamps/abstract; echo "turbo_engine abstract: written ($$key)"
 
 # ============================================================================
 # lerma_fec
 # ============================================================================
 
-.PHONY: lerma_fec-synth lerma_fec-floorplan lerma_fec-place lerma_fec-report turbo_engine-report-cts
+.PHONY: lerma_fec-synth lerma_fec-floorplan lerma_fec-place lerma_fec-cts lerma_fec-route lerma_fec-final \
+        lerma_fec-report turbo_engine-report-cts
 
-lerma_fec-synth: turbo_engine-abstract
-	$(call run_stage,lerma_fec) synth clean_synth synth "" -- $(TOP_SYNTH_INPUTS) \
-	  $(ENGINE_RESULTS)/turbo_engine.lef $(wildcard $(ENGINE_RESULTS)/turbo_engine_*.lib)
+# Synthesis takes the engine as a black box, so the stage keys follow its
+# views from the floorplan on. ORFS still synthesizes again inside the
+# floorplan stage when the views are newer than its netlist.
+lerma_fec-synth:
+	$(call run_stage,lerma_fec) synth clean_synth synth "" -- $(TOP_SYNTH_INPUTS)
 
-lerma_fec-floorplan: lerma_fec-synth
-	$(call run_stage,lerma_fec) floorplan clean_floorplan floorplan synth -- $(TOP_FLOORPLAN_INPUTS)
+lerma_fec-floorplan: lerma_fec-synth turbo_engine-abstract
+	$(call run_stage,lerma_fec) floorplan clean_floorplan floorplan synth -- $(TOP_FLOORPLAN_INPUTS) \
+	  $(ENGINE_RESULTS)/turbo_engine.lef
 
 lerma_fec-place: lerma_fec-floorplan
-	$(call run_stage,lerma_fec) place clean_place place floorplan -- $(TOP_PLACE_INPUTS)
+	$(call run_stage,lerma_fec) place clean_place place floorplan -- $(TOP_PLACE_INPUTS) \
+	  $(addprefix $(ENGINE_RESULTS)/turbo_engine_,slow.lib fast.lib typ.lib)
+
+lerma_fec-cts: lerma_fec-place
+	$(call run_stage,lerma_fec) cts clean_cts cts place -- $(TOP_CTS_INPUTS)
+
+lerma_fec-route: lerma_fec-cts
+	$(call run_stage,lerma_fec) route clean_route route cts -- $(TOP_ROUTE_INPUTS)
+
+lerma_fec-final: lerma_fec-route
+	$(call run_stage,lerma_fec) final clean_finish "finish gds" route -- $(ENGINE_RESULTS)/6_final.gds
 
 # ============================================================================
 # Reports and checks
@@ -197,3 +222,107 @@ turbo_engine-early: turbo_engine-place
 
 lerma_fec-early: lerma_fec-place
 	cd $(PROJECT_DIR) && signoff run $(TOP_SIGNOFF) --early $(TOP_RESULTS)/3_place.odb
+
+# ============================================================================
+# Sign-off of both levels
+# ============================================================================
+
+SIGNOFF       ?= signoff
+SIGNOFF_CORES ?= 8
+SIGNOFF_OUT    = $(PROJECT_DIR)/build/signoff
+
+.PHONY: signoff turbo_engine-signoff lerma_fec-signoff
+
+# The top's run reads the partition's report, so the partition goes first.
+signoff: turbo_engine-signoff lerma_fec-signoff
+
+turbo_engine-signoff: turbo_engine-abstract
+	cd $(PROJECT_DIR) && $(SIGNOFF) run $(ENGINE_SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/turbo_engine
+
+lerma_fec-signoff: lerma_fec-final turbo_engine-signoff
+	cd $(PROJECT_DIR) && $(SIGNOFF) run $(TOP_SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/lerma_fec
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+HANDOFF = $(PROJECT_DIR)/build/handoff
+
+TOP_CORNER_LIBS_slow = $(ENGINE_CORNER_LIBS_slow) $(SRAM_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(ENGINE_RESULTS)/turbo_engine_slow.lib
+TOP_CORNER_LIBS_fast = $(ENGINE_CORNER_LIBS_fast) $(SRAM_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
+	$(ENGINE_RESULTS)/turbo_engine_fast.lib
+TOP_CORNER_LIBS_typ  = $(ENGINE_CORNER_LIBS_typ) $(SRAM_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
+	$(ENGINE_RESULTS)/turbo_engine_typ.lib
+
+.PHONY: handoff turbo_engine-handoff lerma_fec-abstract lerma_fec-handoff
+
+handoff: turbo_engine-handoff lerma_fec-handoff
+
+# GDS, LEF, Liberty per corner, netlist, SPEF and SDC of a level
+handoff_copy = mkdir -p $(HANDOFF)/$(1) && \
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds && cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v && \
+	cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef && cp $(PROJECT_DIR)/constraints/$(1).sdc $(HANDOFF)/$(1)/$(1).sdc && \
+	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_fast.lib $(2)/$(1)_typ.lib $(HANDOFF)/$(1)/
+
+turbo_engine-handoff: turbo_engine-abstract
+	$(call handoff_copy,turbo_engine,$(ENGINE_RESULTS))
+
+# The top's own views, one corner a session, as for the partition
+lerma_fec-abstract: lerma_fec-final
+	for corner in slow fast typ; do \
+	  lef=0; [ $$corner = slow ] && lef=1; \
+	  case $$corner in slow) libs='$(TOP_CORNER_LIBS_slow)';; fast) libs='$(TOP_CORNER_LIBS_fast)';; \
+	    *) libs='$(TOP_CORNER_LIBS_typ)';; esac; \
+	  cd $(PROJECT_DIR) && ABSTRACT_ODB=$(TOP_RESULTS)/6_final.odb ABSTRACT_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    ABSTRACT_SDC=constraints/lerma_fec.sdc \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_LIBS="$$libs" ABSTRACT_OUT=$(TOP_RESULTS) ABSTRACT_LEF=$$lef \
+	    openroad -exit -no_init -threads $(ORFS_CORES) flow/lib/abstract.tcl \
+	    > $(FLOW_BUILD)/lerma_fec/abstract_$$corner.log 2>&1 || { tail $(FLOW_BUILD)/lerma_fec/abstract_$$corner.log; exit 1; }; \
+	done
+
+lerma_fec-handoff: lerma_fec-abstract
+	$(call handoff_copy,lerma_fec,$(TOP_RESULTS))
+
+# ============================================================================
+# Clock targets and routed reports
+# ============================================================================
+
+.PHONY: lerma_fec-clock-target turbo_engine-picture-routed lerma_fec-picture-routed
+
+lerma_fec-clock-target:
+	cd $(PROJECT_DIR) && TARGET_ODB=$(TOP_RESULTS)/4_cts.odb TARGET_SDC=constraints/lerma_fec.sdc \
+	  TARGET_LIBS='$(TOP_SLOW_LIBS)' TARGET_MACRO=turbo_engine TARGET_MACRO_LIB=$(ENGINE_RESULTS)/turbo_engine_slow.lib \
+	  openroad -exit -no_init -threads $(FLOW_CORES) flow/lib/clock_target.tcl \
+	  > $(FLOW_BUILD)/lerma_fec/clock_target.rpt 2>&1; tail -8 $(FLOW_BUILD)/lerma_fec/clock_target.rpt
+
+turbo_engine-picture-routed: turbo_engine-final
+	$(PYTHON_EXE) $(PROJECT_DIR)/flow/lib/picture.py --routed $(ENGINE_RESULTS)/6_final.odb \
+	  $(FLOW_BUILD)/turbo_engine/turbo_engine_routed.png $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef \
+	  $(SRAM_LEF)/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_1024x16_c2_bm_bist.lef
+
+lerma_fec-picture-routed: lerma_fec-final
+	$(PYTHON_EXE) $(PROJECT_DIR)/flow/lib/picture.py --routed $(TOP_RESULTS)/6_final.odb \
+	  $(FLOW_BUILD)/lerma_fec/lerma_fec_routed.png $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef \
+	  $(SRAM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(ENGINE_RESULTS)/turbo_engine.lef
+
+# ============================================================================
+# Routed timing, func mode, each corner in a session of its own
+# ============================================================================
+
+.PHONY: turbo_engine-report-routed lerma_fec-report-routed
+
+report_routed = cd $(PROJECT_DIR) && for corner in slow fast; do \
+	  case $$corner in slow) libs='$(3)';; *) libs='$(4)';; esac; \
+	  SDC_MODE=func REPORT_ODB=$(2)/6_final.odb REPORT_SPEF=$(2)/6_final.spef REPORT_SDC=constraints/$(1).sdc \
+	  REPORT_LIBS="$$libs" REPORT_CORNER=$$corner openroad -exit -no_init -threads $(REPORT_CORES) flow/lib/report_routed.tcl \
+	  > $(FLOW_BUILD)/$(1)/routed_timing_$$corner.rpt 2>&1; \
+	  echo "$$corner:"; grep -E '^(tns|wns|worst|hold tns)' $(FLOW_BUILD)/$(1)/routed_timing_$$corner.rpt; done
+
+REPORT_CORES ?= 2
+
+turbo_engine-report-routed: turbo_engine-final
+	$(call report_routed,turbo_engine,$(ENGINE_RESULTS),$(ENGINE_CORNER_LIBS_slow),$(ENGINE_CORNER_LIBS_fast))
+
+lerma_fec-report-routed: lerma_fec-final
+	$(call report_routed,lerma_fec,$(TOP_RESULTS),$(TOP_CORNER_LIBS_slow),$(TOP_CORNER_LIBS_fast))

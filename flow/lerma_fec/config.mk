@@ -73,8 +73,13 @@ export PDN_TCL             = $(BLOCK_DIR)/pdn.tcl
 # Placement
 # ============================================================================
 
+# Timing-driven placement is off. Its weights pull the AXI port cells toward
+# pins beside the engine rows, which are closed to top cells, and with the
+# current RTL the placer then diverged (overflow stuck at 0.2, wire length up
+# thirty times). Every top port is registered next to its pin, and timing is
+# repaired after the tree.
 export PLACE_DENSITY          = 0.60
-export GPL_TIMING_DRIVEN      = 1
+export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(BLOCK_DIR)/place.tcl
 export PRE_DETAIL_PLACE_TCL   = $(BLOCK_DIR)/legalize.tcl
@@ -93,3 +98,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(BLOCK_DIR)/legalize.tcl
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN      = 0.05
+
+# ============================================================================
+# Routing and finish
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL    = $(BLOCK_DIR)/route.tcl
+# Repair at global route would chase the scan enable again, as after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
+export FILL_CELLS              = sg13g2_fill_1 sg13g2_fill_2
+export ADDITIONAL_GDS         += $(ENGINE)/6_final.gds

@@ -4,7 +4,8 @@
 
 # openroad -exit flow/lib/abstract.tcl, with ABSTRACT_ODB, ABSTRACT_SDC,
 # ABSTRACT_CORNER, ABSTRACT_LIBS (that corner's), ABSTRACT_OUT (folder) and
-# ABSTRACT_LEF (1 to write the LEF too) set. One corner a session: with
+# ABSTRACT_LEF (1 to write the LEF too) set, and ABSTRACT_SPEF for a routed
+# database. One corner a session: with
 # several corners loaded, every view gets the slow corner's clock-to-output.
 # The SDC is read in mode "flow", without case analysis, so that the scan
 # arcs stay in the view, and without a driver on the clock port, which the
@@ -20,7 +21,11 @@ set ::env(SDC_MODE) flow
 set ::env(SDC_CLOCK_DRIVER) 0
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
+    read_spef $::env(ABSTRACT_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 
 # The top's tree reaches the block's clock pin, so the view holds only the

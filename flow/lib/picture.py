@@ -2,11 +2,12 @@
 # ============================================================================
 # picture.py : layout picture of a placed database
 # ============================================================================
-"""Usage: picture.py ODB PNG LEF...
+"""Usage: picture.py [--routed] ODB PNG LEF...
 
 Writes the database as DEF beside the picture with OpenROAD, then draws
 it with KLayout's LEF/DEF reader, without a display. Run it with the
-Python that has the klayout module ($PYTHON_EXE).
+Python that has the klayout module ($PYTHON_EXE). With --routed the
+signal layers are drawn in place of the placement.
 """
 
 import os
@@ -17,7 +18,11 @@ import tempfile
 import klayout.db as db
 import klayout.lay as lay
 
-odb_path, png_path, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
+arguments = sys.argv[1:]
+routed = arguments[0] == "--routed"
+if routed:
+    arguments = arguments[1:]
+odb_path, png_path, lefs = arguments[0], arguments[1], arguments[2:]
 def_path = os.path.splitext(png_path)[0] + ".def"
 
 with tempfile.NamedTemporaryFile("w", suffix=".tcl") as script:
@@ -42,6 +47,8 @@ view.load_layout(def_path, options, True)
 # Cell outlines, macros, keep-outs, fences and pins; the rails and the
 # lower routing layers would hide the placement.
 shown = ("OUTLINE", "PLACEMENT_BLK", "REGIONS", "TopMetal1", "Metal4.PIN", "Metal3.PIN", "Metal2.PIN")
+if routed:
+    shown = ("OUTLINE", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()

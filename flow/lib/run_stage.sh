@@ -20,7 +20,7 @@ shift 6
 stamps="$FLOW_BUILD/$block/stamps/$FLOW_VARIANT"
 mkdir -p "$stamps"
 
-key=$( { [ -z "$previous" ] || cat "$stamps/$previous"; cat "$@"; echo "$ORFS_SETTINGS"; } | sha256sum | cut -c1-16)
+key=$( { [ -z "$previous" ] || cat "$stamps/$previous"; cat "$@" </dev/null; echo "$ORFS_SETTINGS"; } | sha256sum | cut -c1-16)
 if [ -f "$stamps/$stage" ] && [ "$(cat "$stamps/$stage")" = "$key" ]; then
     echo "$block $stage: up to date ($key)"
     exit 0

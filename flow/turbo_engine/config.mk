@@ -83,3 +83,13 @@ export PRE_CTS_TCL          = $(BLOCK_DIR)/legalize.tcl
 export POST_CTS_TCL         = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN    = 0.05
 export SETUP_SLACK_MARGIN   = 0.0
+
+# ============================================================================
+# Routing and finish
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/lib/route_layers.tcl
+
+# Decap cells break M1.b in the kit's deck, so rows are filled with plain
+# filler only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

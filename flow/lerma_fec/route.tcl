@@ -1,0 +1,49 @@
+# ============================================================================
+# route.tcl : engine pin diodes and layer adjustment
+# ============================================================================
+
+source $::env(PROJECT_DIR)/flow/lib/route_layers.tcl
+
+# The engine's abstract carries no antenna figures, so check_antennas cannot
+# see a long top wire on an engine input or on a gate that an engine drives.
+# Each such pin gets a diode of its own beside it, placed here and legalized
+# before the first global route.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+# The hook is sourced inside a proc, so the count lives in the global namespace.
+set ::engine_diodes 0
+proc add_diode {block diode net x y} {
+    set inst [odb::dbInst_create $block $diode "engine_diode_$::engine_diodes"]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    incr ::engine_diodes
+}
+
+foreach engine [$block getInsts] {
+    if {[[$engine getMaster] getName] ne "turbo_engine"} {
+        continue
+    }
+    foreach iterm [$engine getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            add_diode $block $diode $net $x $y
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                set location [[$load getInst] getLocation]
+                add_diode $block $diode $net {*}$location
+            }
+        }
+    }
+}
+utl::report "Antenna: $::engine_diodes diodes at engine pins and engine loads"
+
+global_connect
+detailed_placement -max_displacement {500 200}
+check_placement

@@ -1,0 +1,57 @@
+.. ===========================================================================
+.. runs.rst : decisive layout runs of both levels
+.. ===========================================================================
+
+==========================
+Run Table of Both Levels
+==========================
+
+1. Runs
+=======
+
+Each run that decided a setting or a fix has a row in the following table
+and a record of its own in this folder. Slack is in mode ``func`` at the
+slow corner unless a corner is named, setup and hold as read at the stage
+reached. The first three rows were made on 2026-12-21 with the flow and RTL
+of commit de32bca. The later rows were made on commit 2eb8a4f with the flow
+of the working tree that was committed afterwards, the partition on its RTL of
+f7e64cc and the top on the RTL with the ingest fix that was committed as
+5b2e946 (hash 562b7457e2cd5fd6, see the records).
+
+============ ================= ========= =========== =============== ============ ========= ============== ===============================
+Level        Stage reached     WNS (ns)  TNS (ns)    Hold WNS (ns)   Overflow     DRC       Area           Record
+============ ================= ========= =========== =============== ============ ========= ============== ===============================
+turbo_engine placement         +1.26     0           n/a             n/a          n/a       1,671.84 x     2026-12-21-first-placement
+             (ideal clocks)                                                                 1,114.56 um,
+                                                                                            51.8%
+turbo_engine clock tree        +0.50     0           +0.09           n/a          n/a       55.3%          2026-12-21-first-placement
+lerma_fec    placement (RTL    -0.15     -0.15       n/a             n/a          n/a       3,474.24 x     2026-12-21-first-placement
+             before the                                                                     3,224.34 um
+             ingest fix)
+turbo_engine GDS, abstract     +0.829    0           -0.150 (slow),  0            0 router  1,671.84 x     2026-12-21-turbo_engine-route
+                                                     -0.113 (fast)                          1,114.56 um,
+                                                                                            55%
+turbo_engine sign-off, open    +0.83     0           -0.150 (slow)   n/a          deck not  as above       2026-12-21-turbo_engine-signoff
+                                                                                  finished
+lerma_fec    global placement  n/a       n/a         n/a             placer       n/a       3,474.24 x     2026-12-21-lerma_fec-place-
+             (stopped)                                               diverged                3,224.34 um    divergence
+lerma_fec    global route      -3.33     -784.1      +0.07           21,209 at    n/a       as above       2026-12-21-lerma_fec-route
+             (stopped)         (tree)    (tree)      (tree)          pass 10,
+                                                                     rising
+============ ================= ========= =========== =============== ============ ========= ============== ===============================
+
+2. Pictures and paths
+=====================
+
+The layout pictures and worst-path excerpts are listed in the following
+table.
+
+================================== ================================================
+File                               Contents
+================================== ================================================
+``turbo_engine_placed.png``        Partition after placement
+``turbo_engine_routed.png``        Partition after detailed route, Metal2 to TopMetal1
+``turbo_engine_routed_paths.txt``  Worst setup and hold paths of the routed partition
+``lerma_fec_placed.png``           Top after placement, current RTL
+``lerma_fec_placed_paths.txt``     Worst setup path of the placed top, ideal clocks
+================================== ================================================

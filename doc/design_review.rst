@@ -45,10 +45,11 @@ No.  Failing case                               Severity Fix                    
      domains                                             a control reset does not                             ``ctrl_reset``
 10   Frame length changed while an engine       medium   Changes only while disabled and idle, otherwise      bench ``reconfig``
      fetched a block                                     SLVERR; beats of a disabled carrier discarded
-11   Engine pins unreachable across the bank    high     20 um pin-access strips, TopMetal1 over the banks,   top-level global and detailed
-     rows                                                engine pins on Metal4                                route (open)
-12   Partition budgets left 8 ps for the        medium   4.5 ns outside and 4.2 ns inside, 0.7 ns kept;       flat-timing script across both
-     clock offset between levels                         target arrival at each engine's ``clk`` pin          levels (open)
+11   Engine pins unreachable across the bank    high     20 um pin-access strips, TopMetal1 over the banks,   top-level global route (open:
+     rows                                                engine pins on Metal4                                overflow over the bank rows)
+12   Partition budgets left 8 ps for the        medium   4.5 ns outside and 4.2 ns inside, 0.7 ns kept;       ``make flat-timing``: offset
+     clock offset between levels                         target arrival at each engine's ``clk`` pin          -0.10 to +0.17 ns on the clocked
+                                                                                                              top (routed top open)
 13   120 AXI pins did not fit the channel on    medium   14-bit address, pins on Metal2 and Metal4 in the     pin placement and
      one layer                                           channel mouth and the free corners                   ``scripts/check_floorplan.py``
 14   Load latency counted 8 cycles, it is 9     medium   Count corrected; next address computed ahead         bench ``single`` and

@@ -312,7 +312,10 @@ Address   Name                 Access Description
 ========= ==================== ====== =============================================
 
 All registers except ``ID`` and ``SCRATCH`` are in the core and cleared by
-``rst_n``. Counters count every event, including events in back-to-back
+``rst_n``. A write to a read-only register ends with SLVERR and has no
+effect. Clearing an engine's enable bit stops new dispatches to it, and a
+block that it holds completes. The counters of a carrier are not cleared when
+the carrier is enabled again. Counters count every event, including events in back-to-back
 cycles, because they live in ``clk`` flops.
 
 5.2 CARRIER_CFG

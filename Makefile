@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all cases bench xcheck ci ci-model ci-function ci-early ci-flow
+.PHONY: all cases bench xcheck ci ci-model ci-function ci-early ci-flow ci-views
 
 all: ci
 
@@ -44,7 +44,25 @@ ci-function:
 	$(SIGNOFF) run signoff/lerma_fec.toml --only lock,design,bench,mutants --out build/signoff/ci/lerma_fec
 	$(SIGNOFF) run signoff/turbo_engine.toml --only lock,design,bench,mutants --out build/signoff/ci/turbo_engine
 
-ci-flow: flow-ci lerma_fec-synth
+# The top's synthesis reads the engine's timing views. CI writes them from the
+# clocked partition with placement parasitics, into a folder of their own, so
+# that it need not route the partition first.
+CI_VIEWS = $(FLOW_BUILD)/turbo_engine/ci_views
+
+ci-views: flow-ci
+	mkdir -p $(CI_VIEWS)
+	for corner in slow fast typ; do \
+	  lef=0; [ $$corner = slow ] && lef=1; \
+	  case $$corner in slow) libs='$(ENGINE_CORNER_LIBS_slow)';; fast) libs='$(ENGINE_CORNER_LIBS_fast)';; \
+	    *) libs='$(ENGINE_CORNER_LIBS_typ)';; esac; \
+	  ABSTRACT_ODB=$(ENGINE_RESULTS)/4_cts.odb ABSTRACT_SDC=constraints/turbo_engine.sdc ABSTRACT_SPEF= \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_LIBS="$$libs" ABSTRACT_OUT=$(CI_VIEWS) ABSTRACT_LEF=$$lef \
+	    openroad -exit -no_init -threads $(FLOW_CORES) flow/lib/abstract.tcl \
+	    > $(CI_VIEWS)/abstract_$$corner.log 2>&1 || { tail $(CI_VIEWS)/abstract_$$corner.log; exit 1; }; \
+	done
+
+ci-flow: ci-views
+	$(MAKE) lerma_fec-synth ORFS_SETTINGS=ENGINE=$(CI_VIEWS)
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/turbo_engine.toml --early $(ENGINE_PLACED) --out build/signoff/ci/turbo_engine.early

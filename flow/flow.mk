@@ -326,3 +326,53 @@ turbo_engine-report-routed: turbo_engine-final
 
 lerma_fec-report-routed: lerma_fec-final
 	$(call report_routed,lerma_fec,$(TOP_RESULTS),$(TOP_CORNER_LIBS_slow),$(TOP_CORNER_LIBS_fast))
+
+# ============================================================================
+# Hold ECO on the routed partition
+# ============================================================================
+
+ECO_VARIANT = eco_hold
+ECO_RESULTS = $(FLOW_BUILD)/turbo_engine/results/ihp-sg13g2/turbo_engine/$(ECO_VARIANT)
+ECO_WORK    = $(PROJECT_DIR)/build/eco_hold
+ECO_SPEF    = $(PROJECT_DIR)/build/signoff/turbo_engine/parasitics
+ECO_CPUS   ?= 0-5
+
+.PHONY: turbo_engine-eco-hold turbo_engine-eco-hold-report
+
+# The round starts from sign-off's own extraction of 6_final.odb and writes
+# its results as 6_final.* of a variant of its own, so that the stock GDS
+# merge finishes it.
+turbo_engine-eco-hold:
+	mkdir -p $(ECO_RESULTS) $(ECO_WORK) $(FLOW_BUILD)/turbo_engine/logs/ihp-sg13g2/turbo_engine/$(ECO_VARIANT)
+	cd $(PROJECT_DIR) && SIGNOFF_MODE=func FLOW_HOME=$(FLOW_HOME) \
+	  ECO_ODB=$(ENGINE_RESULTS)/6_final.odb ECO_SDC=constraints/turbo_engine.sdc \
+	  ECO_LIBS_SLOW='$(ENGINE_CORNER_LIBS_slow)' ECO_LIBS_FAST='$(ENGINE_CORNER_LIBS_fast)' \
+	  ECO_SPEF_SLOW=$(ECO_SPEF)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(ECO_SPEF)/fast_1p32V_m40C.spef \
+	  ECO_HOLD_MARGIN=0.1 ECO_DONT_USE='sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2' \
+	  ECO_FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  ECO_OUT=$(ECO_WORK) ECO_RESULTS=$(ECO_RESULTS) \
+	  taskset -c $(ECO_CPUS) openroad -exit -no_init -threads $(ORFS_CORES) flow/turbo_engine/eco_hold.tcl \
+	  > $(ECO_WORK)/eco_hold.log 2>&1 || { tail -20 $(ECO_WORK)/eco_hold.log; exit 1; }
+	cp $(ENGINE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	env -u MAKEFLAGS -u MAKELEVEL taskset -c $(ECO_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(PROJECT_DIR)/flow/turbo_engine/config.mk WORK_HOME=$(FLOW_BUILD)/turbo_engine \
+	  NUM_CORES=$(ORFS_CORES) FLOW_VARIANT=$(ECO_VARIANT) SKIP_REPORT_METRICS=1 do-gds \
+	  > $(ECO_WORK)/finish.log 2>&1 || { tail -20 $(ECO_WORK)/finish.log; exit 1; }
+
+# Timing of the ECO database, one corner a session
+# Extraction follows sign-off's, with the kit's via resistances set on the
+# cut layers, which the technology LEF leaves out.
+ECO_RC_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+ECO_CUT_OHMS = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+ECO_REPORT_ODB ?= $(ECO_RESULTS)/6_final.odb
+
+turbo_engine-eco-hold-report:
+	cd $(PROJECT_DIR) && for corner in slow fast; do \
+	  case $$corner in slow) libs='$(ENGINE_CORNER_LIBS_slow)'; cpus=0-2;; *) libs='$(ENGINE_CORNER_LIBS_fast)'; cpus=3-5;; esac; \
+	  SIGNOFF_MODE=func ECO_CORNER=$$corner ECO_LIBS="$$libs" ECO_ODB=$(ECO_REPORT_ODB) \
+	  ECO_RC_RULES=$(ECO_RC_RULES) ECO_CUT_OHMS='$(ECO_CUT_OHMS)' ECO_WRITE_SPEF=$(ECO_WORK)/$$corner.spef \
+	  ECO_SDC=constraints/turbo_engine.sdc \
+	  taskset -c $$cpus openroad -exit -no_init -threads 3 flow/turbo_engine/eco_hold.tcl \
+	  > $(ECO_WORK)/timing_$$corner.rpt 2>&1 & \
+	done; wait; for corner in slow fast; do \
+	  echo "$$corner:"; grep -E '^(corner|wns|worst|setup end|hold end|hold tns)' $(ECO_WORK)/timing_$$corner.rpt; done

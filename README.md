@@ -17,14 +17,14 @@ along the north edge and its pins on the south edge.
 
 The design is **not signed off**. The partition is routed to GDS and its
 whole sign-off run is open only on hold; the top is placed and clocked but
-not routed. Figures below come from commit `ea81b8b` (RTL of `5b2e946` for
+not routed. Figures below come from commit `e3a7315` (RTL of `5b2e946` for
 the top, `f7e64cc` for the partition) and the runs named in the table, all
 made on 2026-12-21. RTL freeze is not declared.
 
 | Target                                   | Specification        | Measured                                   | Run                                          |
 |------------------------------------------|----------------------|--------------------------------------------|----------------------------------------------|
 | turbo_engine setup, slow, routed         | >= 0 at 9.708 ns     | +0.829 ns                                  | runs/2026-12-21-turbo_engine-route.rst       |
-| turbo_engine hold, slow and fast         | >= 0                 | -0.150 ns slow, -0.113 ns fast (open)      | runs/2026-12-21-turbo_engine-signoff.rst     |
+| turbo_engine hold, slow and fast         | >= 0                 | -0.150 / -0.113 ns routed (sign-off); +0.098 / +0.022 ns after the hold ECO (not yet signed off) | runs/2026-12-21-turbo_engine-signoff.rst, runs/2026-12-21-turbo_engine-eco-hold.rst |
 | lerma_fec setup, slow, after clock tree  | >= 0 at 9.708 ns     | -3.33 ns (open)                            | runs/2026-12-21-lerma_fec-route.rst          |
 | lerma_fec routing                        | no overflow          | global route 21,209 overflow, stopped      | runs/2026-12-21-lerma_fec-route.rst          |
 | Block time, six iterations, all busy     | <= 16,000 cycles     | 13,819                                     | bench `test=workload`                        |
@@ -60,7 +60,8 @@ Closed:
   spoiled input.
 
 Open (each in `signoff/pending` with its figure and cause):
-- Partition hold at its input port registers and SRAM data pins.
+- Partition hold at its input port registers and SRAM data pins: fixed by the
+  scripted hold ECO on the routed database, which is not signed off yet.
 - Top setup after the clock tree (-3.33 ns) and top global route, which did
   not converge over the bank rows and the central stripe; so no top GDS, no
   top sign-off run and no `levels` pass.

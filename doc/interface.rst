@@ -288,35 +288,35 @@ Registers are 32 bits wide. A write must have ``s_axi_wstrb`` = 4'hF, else it
 ends with SLVERR and no effect. Unmapped addresses answer DECERR, reads with
 data 0. Unused bits read as 0. The register map follows.
 
-========= ==================== ====== =============================================
-Address   Name                 Access Description
-========= ==================== ====== =============================================
-0x0000    ID                   RO     0x4C46_4543
-0x0004    ENGINE_CTRL          RW     Bits 3:0 engine enable, bit 4 Viterbi enable
-0x0008    ENGINE_STATUS        RO     Bits 3:0 engine busy, bit 4 Viterbi busy,
-                                      bits 15:8 carrier idle
-0x000C    SCRATCH              RW     Control-domain register, cleared only by
-                                      ``ctrl_rst_n``
-0x0020+4e ENGINE_STAT(e)       RO     Bits 2:0 carrier, bits 5:4 extrinsic scale
-                                      field, bit 8 busy (engine e = 0 to 3)
-0x0030+4e ENGINE_PERF(e)       RO     Bits 15:0 cycles of the last block,
-                                      bits 23:16 load latency of the last block
-0x0100+32c CARRIER_CFG(c)      RW     Carrier c configuration (5.2)
-0x0104+32c CARRIER_REGION(c)   RW     Bits 12:0 region base word address
-0x0108+32c CARRIER_STATUS(c)   RO     Bit 0 idle, bit 1 synced, bits 3:2 groups
-                                      stored, bits 24:16 ``frame_words``
-0x010C+32c CARRIER_DISCARDS(c) RO     Discarded beats, 16 bits, saturating
-0x0110+32c CARRIER_ERRORS(c)   RO     Frame errors, 16 bits, saturating
-0x0114+32c CARRIER_BLOCKS(c)   RO     Blocks dispatched, 16 bits, wrapping
-0x2000+    TABLE(e)            WO     Interleaver table of engine e (5.3)
-========= ==================== ====== =============================================
+========== ==================== ====== =============================================
+Address    Name                 Access Description
+========== ==================== ====== =============================================
+0x0000     ID                   RO     0x4C46_4543
+0x0004     ENGINE_CTRL          RW     Bits 3:0 engine enable, bit 4 Viterbi enable
+0x0008     ENGINE_STATUS        RO     Bits 3:0 engine busy, bit 4 Viterbi busy,
+                                       bits 15:8 carrier idle
+0x000C     SCRATCH              RW     Control-domain register, cleared only by
+                                       ``ctrl_rst_n``
+0x0020+4e  ENGINE_STAT(e)       RO     Bits 2:0 carrier, bits 5:4 extrinsic scale
+                                       field, bit 8 busy (engine e = 0 to 3)
+0x0030+4e  ENGINE_PERF(e)       RO     Bits 15:0 cycles of the last block,
+                                       bits 23:16 load latency of the last block
+0x0100+32c CARRIER_CFG(c)       RW     Carrier c configuration (5.2)
+0x0104+32c CARRIER_REGION(c)    RW     Bits 12:0 region base word address
+0x0108+32c CARRIER_STATUS(c)    RO     Bit 0 idle, bit 1 synced, bits 3:2 groups
+                                       stored, bits 24:16 ``frame_words``
+0x010C+32c CARRIER_DISCARDS(c)  RO     Discarded beats, 16 bits, saturating
+0x0110+32c CARRIER_ERRORS(c)    RO     Frame errors, 16 bits, saturating
+0x0114+32c CARRIER_BLOCKS(c)    RO     Blocks dispatched, 16 bits, wrapping
+0x2000+    TABLE(e)             WO     Interleaver table of engine e (5.3)
+========== ==================== ====== =============================================
 
 All registers except ``ID`` and ``SCRATCH`` are in the core and cleared by
 ``rst_n``. A write to a read-only register ends with SLVERR and has no
 effect. Clearing an engine's enable bit stops new dispatches to it, and a
 block that it holds completes. The counters of a carrier are not cleared when
-the carrier is enabled again. Counters count every event, including events in back-to-back
-cycles, because they live in ``clk`` flops.
+the carrier is enabled again. Counters count every event, including events in
+back-to-back cycles, because they live in ``clk`` flops.
 
 5.2 CARRIER_CFG
 ---------------
@@ -363,43 +363,43 @@ Every signal of ``turbo_engine`` except the clock, the reset and the test
 ports is registered on both sides of the boundary. The handshakes are
 therefore credit based.
 
-============== ===== ======= ===================================================
-Port           Dir   Width   Description
-============== ===== ======= ===================================================
-clk            in    1       Core clock
-rst_n          in    1       Reset, active low, synchronized inside
-desc_valid     in    1       Descriptor valid, sent only while the top holds the
-                             engine's single credit
-desc_carrier   in    3       Carrier of the block
-desc_punct     in    2       Puncturing
-desc_iterations in   3       Iterations minus 1
-desc_ext_scale in    2       Extrinsic scale field
-desc_credit    out   1       One-cycle pulse when the block's last word has been
-                             sent on ``dec_``; returns the credit
-fetch_req      out   1       One-cycle pulse per requested 64-bit word; at most
-                             4 requests outstanding
-fetch_valid    in    1       Response to the oldest outstanding request
-fetch_data     in    64      Bank word
-dec_valid      out   1       Decoded word valid; the engine holds 4 credits
-                             after reset and spends one per word
-dec_data       out   32      Decoded word
-dec_last       out   1       Last (32nd) word of the block
-dec_carrier    out   3       Carrier of the block
-dec_credit     in    1       One-cycle pulse that returns one ``dec_`` credit
-tbl_we         in    1       Interleaver table write
-tbl_addr       in    10      Table entry
-tbl_data       in    10      Entry value
-stat_busy      out   1       From descriptor until ``desc_credit``
-stat_carrier   out   3       Carrier of the current or last block
-stat_ext_scale out   2       Extrinsic scale field of the current or last block
-stat_block_cycles out 16     Cycles from descriptor to ``desc_credit`` of the
-                             last block, saturating
-stat_load_latency out 8      Load latency of the last block (section 7)
-test_mode      in    1       Reset synchronizer bypass
-scan_en        in    1       Scan shift enable
-scan_in        in    2       Scan chain inputs
-scan_out       out   2       Scan chain outputs
-============== ===== ======= ===================================================
+================= ===== ======= ===================================================
+Port              Dir   Width   Description
+================= ===== ======= ===================================================
+clk               in    1       Core clock
+rst_n             in    1       Reset, active low, synchronized inside
+desc_valid        in    1       Descriptor valid, sent only while the top holds the
+                                engine's single credit
+desc_carrier      in    3       Carrier of the block
+desc_punct        in    2       Puncturing
+desc_iterations   in    3       Iterations minus 1
+desc_ext_scale    in    2       Extrinsic scale field
+desc_credit       out   1       One-cycle pulse when the block's last word has been
+                                sent on ``dec_``; returns the credit
+fetch_req         out   1       One-cycle pulse per requested 64-bit word; at most
+                                4 requests outstanding
+fetch_valid       in    1       Response to the oldest outstanding request
+fetch_data        in    64      Bank word
+dec_valid         out   1       Decoded word valid; the engine holds 4 credits
+                                after reset and spends one per word
+dec_data          out   32      Decoded word
+dec_last          out   1       Last (32nd) word of the block
+dec_carrier       out   3       Carrier of the block
+dec_credit        in    1       One-cycle pulse that returns one ``dec_`` credit
+tbl_we            in    1       Interleaver table write
+tbl_addr          in    10      Table entry
+tbl_data          in    10      Entry value
+stat_busy         out   1       From descriptor until ``desc_credit``
+stat_carrier      out   3       Carrier of the current or last block
+stat_ext_scale    out   2       Extrinsic scale field of the current or last block
+stat_block_cycles out   16      Cycles from descriptor to ``desc_credit`` of the
+                                last block, saturating
+stat_load_latency out   8       Load latency of the last block (section 7)
+test_mode         in    1       Reset synchronizer bypass
+scan_en           in    1       Scan shift enable
+scan_in           in    2       Scan chain inputs
+scan_out          out   2       Scan chain outputs
+================= ===== ======= ===================================================
 
 An engine requests exactly ``frame_words`` words per block and the top returns
 them in order with a fixed latency after each grant. The Viterbi decoder has

@@ -33,8 +33,8 @@ turbo_engine GDS, abstract     +0.829    0           -0.150 (slow),  0          
                                                                                             55%
 turbo_engine sign-off, open    +0.83     0           -0.150 (slow)   n/a          deck not  as above       2026-12-21-turbo_engine-signoff
                                                                                   finished
-turbo_engine hold ECO on the    +0.829    0           +0.098 (slow),  n/a          0 router  as above       2026-12-21-turbo_engine-eco-hold
-             routed database                         +0.022 (fast)
+turbo_engine hold ECO (routed  +0.829    0           +0.098 (slow),  n/a          0 router  as above       2026-12-21-turbo_engine-eco-hold
+             database)                               +0.022 (fast)
 lerma_fec    global placement  n/a       n/a         n/a             placer       n/a       3,474.24 x     2026-12-21-lerma_fec-place-
              (stopped)                                               diverged                3,224.34 um    divergence
 lerma_fec    global route      -3.33     -784.1      +0.07           21,209 at    n/a       as above       2026-12-21-lerma_fec-route

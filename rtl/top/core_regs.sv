@@ -12,6 +12,7 @@ module core_regs (
   output logic [1:0]       response,
   output logic [31:0]      read_data,
   output logic             config_write,
+  output logic             carrier_clear,
   output logic             region_write,
   output logic [2:0]       write_carrier,
   output logic [31:0]      write_data,
@@ -102,6 +103,9 @@ module core_regs (
   logic        decode_status_q;
   logic        decode_engine_perf_q;
   logic        decode_carrier_q;
+  logic        decode_config_q;
+  logic        decode_region_q;
+  logic [7:0]  decode_select_q;
   logic        decode_table_q;
 
   assign start            = request && !request_q;
@@ -122,6 +126,9 @@ module core_regs (
       decode_status_q      <= 1'b0;
       decode_engine_perf_q <= 1'b0;
       decode_carrier_q     <= 1'b0;
+      decode_config_q      <= 1'b0;
+      decode_region_q      <= 1'b0;
+      decode_select_q      <= '0;
       decode_table_q       <= 1'b0;
     end else begin
       request_q <= request;
@@ -139,8 +146,61 @@ module core_regs (
         decode_status_q      <= is_status;
         decode_engine_perf_q <= is_engine_perf;
         decode_carrier_q     <= is_carrier;
+        decode_config_q      <= is_carrier && (carrier_register == 3'd0);
+        decode_region_q      <= is_carrier && (carrier_register == 3'd1);
+        decode_select_q      <= 8'd1 << carrier;
         decode_table_q       <= is_table;
       end
+    end
+  end
+
+  // ===========================================================================
+  // Selected carrier
+  // ===========================================================================
+  // Reads and write checks take the carrier's fields through the one-hot
+  // decode registered at the request edge
+  logic        selected_enable;
+  logic        selected_idle;
+  logic        selected_synced;
+  logic [1:0]  selected_code;
+  logic [1:0]  selected_punct;
+  logic [1:0]  selected_span_m1;
+  logic [2:0]  selected_iterations;
+  logic [1:0]  selected_ext_scale;
+  logic [12:0] selected_base;
+  logic [1:0]  selected_groups;
+  logic [15:0] selected_discards;
+  logic [15:0] selected_errors;
+  logic [15:0] selected_blocks;
+
+  always_comb begin
+    selected_enable     = 1'b0;
+    selected_idle       = 1'b0;
+    selected_synced     = 1'b0;
+    selected_code       = '0;
+    selected_punct      = '0;
+    selected_span_m1    = '0;
+    selected_iterations = '0;
+    selected_ext_scale  = '0;
+    selected_base       = '0;
+    selected_groups     = '0;
+    selected_discards   = '0;
+    selected_errors     = '0;
+    selected_blocks     = '0;
+    for (int index = 0; index < 8; index++) begin
+      selected_enable     |= decode_select_q[index] && carrier_enable[index];
+      selected_idle       |= decode_select_q[index] && carrier_idle[index];
+      selected_synced     |= decode_select_q[index] && carrier_synced[index];
+      selected_code       |= {2{decode_select_q[index]}} & carrier_code[index];
+      selected_punct      |= {2{decode_select_q[index]}} & carrier_punct[index];
+      selected_span_m1    |= {2{decode_select_q[index]}} & carrier_span_m1[index];
+      selected_iterations |= {3{decode_select_q[index]}} & carrier_iterations[index];
+      selected_ext_scale  |= {2{decode_select_q[index]}} & carrier_ext_scale[index];
+      selected_base       |= {13{decode_select_q[index]}} & carrier_base[index];
+      selected_groups     |= {2{decode_select_q[index]}} & carrier_groups[index];
+      selected_discards   |= {16{decode_select_q[index]}} & carrier_discards[index];
+      selected_errors     |= {16{decode_select_q[index]}} & carrier_errors[index];
+      selected_blocks     |= {16{decode_select_q[index]}} & carrier_blocks[index];
     end
   end
 
@@ -150,37 +210,43 @@ module core_regs (
   // Code, punct, span and base change only while the carrier is disabled and
   // idle. A table is written only while its engine is disabled and not busy,
   // two entries per access.
-  logic       error_q;
-  logic       carrier_locked;
-  logic       config_change;
-  logic       region_change;
-  logic       write_error;
-  logic       table_allowed;
-  logic [3:0] engine_select;
+  logic        error_q;
+  logic        carrier_locked;
+  logic        config_change;
+  logic        region_change;
+  logic        write_error;
+  logic        write_config;
+  logic        table_allowed;
+  logic [3:0]  engine_select;
 
-  assign carrier_locked = carrier_enable[carrier] || !carrier_idle[carrier];
-  assign config_change  = (request_data[2:1] != carrier_code[carrier]) ||
-                          (request_data[5:4] != carrier_punct[carrier]) ||
-                          (request_data[9:8] != carrier_span_m1[carrier]);
-  assign region_change  = request_data[12:0] != carrier_base[carrier];
+  assign carrier_locked = selected_enable || !selected_idle;
+  assign config_change  = (request_data[2:1] != selected_code) ||
+                          (request_data[5:4] != selected_punct) ||
+                          (request_data[9:8] != selected_span_m1);
+  assign region_change  = request_data[12:0] != selected_base;
   assign table_allowed  = !engine_enable[request_address[10:9]] &&
                           !decoder_busy[{1'b0, request_address[10:9]}];
   assign engine_select  = 4'b0001 << request_address[10:9];
 
   always_comb begin
     write_error = 1'b0;
-    if (decode_carrier_q && (carrier_register == 3'd0)) begin
+    if (decode_config_q) begin
       write_error = carrier_locked && config_change;
-    end else if (decode_carrier_q && (carrier_register == 3'd1)) begin
+    end else if (decode_region_q) begin
       write_error = carrier_locked && region_change;
     end else if (decode_table_q) begin
       write_error = !table_allowed;
     end
   end
 
+  // A write that enables a carrier also clears its pointers, which the
+  // scheduler takes straight from this register.
+  assign write_config = (state_q == DECODE) && request_write && decode_config_q && !write_error;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_write   <= 1'b0;
+      carrier_clear  <= 1'b0;
       region_write   <= 1'b0;
       write_carrier  <= '0;
       write_data     <= '0;
@@ -190,10 +256,9 @@ module core_regs (
       tbl_addr       <= '0;
       tbl_data       <= '0;
     end else begin
-      config_write  <= (state_q == DECODE) && request_write && decode_carrier_q &&
-                       (carrier_register == 3'd0) && !write_error;
-      region_write  <= (state_q == DECODE) && request_write && decode_carrier_q &&
-                       (carrier_register == 3'd1) && !write_error;
+      config_write  <= write_config;
+      carrier_clear <= write_config && request_data[0] && !selected_enable;
+      region_write  <= (state_q == DECODE) && request_write && decode_region_q && !write_error;
       write_carrier <= carrier;
       write_data    <= request_data;
       if ((state_q == DECODE) && request_write && decode_control_q) begin
@@ -228,8 +293,8 @@ module core_regs (
   /* verilator lint_on UNUSEDSIGNAL */
 
   frame_format u_frame_format (
-    .code          (carrier_code[carrier]),
-    .punct         (carrier_punct[carrier]),
+    .code          (selected_code),
+    .punct         (selected_punct),
     .frame_words   (frame_words),
     .last_word     (last_word),
     .last_position (last_position)
@@ -237,15 +302,15 @@ module core_regs (
 
   always_comb begin
     case (carrier_register)
-      3'd0:    carrier_word = {14'd0, carrier_ext_scale[carrier], 1'b0, carrier_iterations[carrier],
-                               2'd0, carrier_span_m1[carrier], 2'd0, carrier_punct[carrier], 1'b0,
-                               carrier_code[carrier], carrier_enable[carrier]};
-      3'd1:    carrier_word = {19'd0, carrier_base[carrier]};
-      3'd2:    carrier_word = {7'd0, frame_words, 12'd0, carrier_groups[carrier],
-                               carrier_synced[carrier], carrier_idle[carrier]};
-      3'd3:    carrier_word = {16'd0, carrier_discards[carrier]};
-      3'd4:    carrier_word = {16'd0, carrier_errors[carrier]};
-      default: carrier_word = {16'd0, carrier_blocks[carrier]};
+      3'd0:    carrier_word = {14'd0, selected_ext_scale, 1'b0, selected_iterations, 2'd0,
+                               selected_span_m1, 2'd0, selected_punct, 1'b0, selected_code,
+                               selected_enable};
+      3'd1:    carrier_word = {19'd0, selected_base};
+      3'd2:    carrier_word = {7'd0, frame_words, 12'd0, selected_groups, selected_synced,
+                               selected_idle};
+      3'd3:    carrier_word = {16'd0, selected_discards};
+      3'd4:    carrier_word = {16'd0, selected_errors};
+      default: carrier_word = {16'd0, selected_blocks};
     endcase
   end
 

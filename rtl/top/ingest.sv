@@ -28,6 +28,7 @@ module ingest (
   input  logic [7:0][1:0] carrier_held,
   input  logic            pointer_hold,
   output logic [2:0]      beat_carrier,
+  output logic [7:0]      beat_select,
   output logic            pointer_write,
   output logic            pointer_synced,
   output logic            pointer_half,
@@ -193,6 +194,7 @@ module ingest (
   logic [23:0] beat_llr_q;
   logic        beat_sof_q;
   logic [2:0]  beat_carrier_q;
+  logic [7:0]  beat_select_q;
   logic [1:0]  span_m1_q;
   logic [12:0] base_q;
   logic [8:0]  frame_words_q;
@@ -232,6 +234,7 @@ module ingest (
       beat_llr_q         <= '0;
       beat_sof_q         <= '0;
       beat_carrier_q     <= '0;
+      beat_select_q      <= '0;
       span_m1_q          <= '0;
       base_q             <= '0;
       frame_words_q      <= '0;
@@ -249,6 +252,7 @@ module ingest (
       beat_llr_q         <= head_llr_q;
       beat_sof_q         <= head_sof_q;
       beat_carrier_q     <= head_carrier_q;
+      beat_select_q      <= 8'd1 << head_carrier_q;
       span_m1_q          <= view_span_m1;
       base_q             <= view_base;
       frame_words_q      <= view_frame_words;
@@ -286,11 +290,12 @@ module ingest (
       beat_valid_q  <= beat_valid_d;
       beat_sos_q    <= beat_sos_d;
       beat_enable_q <= take_beat ? view_enable :
-                                   (beat_enable_q && carrier_enable[beat_carrier_q]);
+                                   (beat_enable_q && ((carrier_enable & beat_select_q) != '0));
     end
   end
 
   assign beat_carrier = beat_carrier_q;
+  assign beat_select  = beat_select_q;
 
   // ===========================================================================
   // Beat rules
@@ -315,7 +320,13 @@ module ingest (
   logic [1:0] held_pair;
 
   // A start-of-group beat waits while its half still holds unfetched blocks
-  assign held_pair  = carrier_held[beat_carrier_q];
+  always_comb begin
+    held_pair = '0;
+    for (int carrier = 0; carrier < 8; carrier++) begin
+      held_pair |= {2{beat_select_q[carrier]}} & carrier_held[carrier];
+    end
+  end
+
   assign held       = held_pair[half_q];
   assign group_wait = beat_sos_q && beat_enable_q && held;
   assign beat_go    = beat_valid_q && !slot_tail_valid_q && !group_wait && !pointer_hold;

@@ -86,6 +86,7 @@ module lerma_fec (
   // ===========================================================================
   // Scheduler and register file
   logic             config_write;
+  logic             carrier_clear;
   logic             region_write;
   logic [2:0]       write_carrier;
   logic [31:0]      write_data;
@@ -123,6 +124,7 @@ module lerma_fec (
   logic [7:0][1:0]  carrier_held;
   logic             pointer_hold;
   logic [2:0]       beat_carrier;
+  logic [7:0]       beat_select;
   logic             pointer_write;
   logic             pointer_synced;
   logic             pointer_half;
@@ -249,6 +251,7 @@ module lerma_fec (
     .carrier_held        (carrier_held),
     .pointer_hold        (pointer_hold),
     .beat_carrier        (beat_carrier),
+    .beat_select         (beat_select),
     .pointer_write       (pointer_write),
     .pointer_synced      (pointer_synced),
     .pointer_half        (pointer_half),
@@ -279,6 +282,7 @@ module lerma_fec (
     .rst_n                  (core_rst_n),
     .scan_en                (scan_en),
     .config_write           (config_write),
+    .carrier_clear          (carrier_clear),
     .region_write           (region_write),
     .write_carrier          (write_carrier),
     .write_data             (write_data),
@@ -314,6 +318,7 @@ module lerma_fec (
     .carrier_held           (carrier_held),
     .pointer_hold           (pointer_hold),
     .beat_carrier           (beat_carrier),
+    .beat_select            (beat_select),
     .pointer_write          (pointer_write),
     .pointer_synced         (pointer_synced),
     .pointer_half           (pointer_half),
@@ -720,6 +725,7 @@ module lerma_fec (
     .response           (response),
     .read_data          (read_data),
     .config_write       (config_write),
+    .carrier_clear      (carrier_clear),
     .region_write       (region_write),
     .write_carrier      (write_carrier),
     .write_data         (write_data),

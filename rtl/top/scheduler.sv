@@ -6,6 +6,7 @@ module scheduler (
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             config_write,
+  input  logic             carrier_clear,
   input  logic             region_write,
   input  logic [2:0]       write_carrier,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -43,6 +44,7 @@ module scheduler (
   output logic [7:0][1:0]  carrier_held,
   output logic             pointer_hold,
   input  logic [2:0]       beat_carrier,
+  input  logic [7:0]       beat_select,
   input  logic             pointer_write,
   input  logic             pointer_synced,
   input  logic             pointer_half,
@@ -105,6 +107,8 @@ module scheduler (
   logic                      go;
   logic                      d2_valid_q;
   logic [READERS-1:0]        target;
+  logic [2:0]                selected_carrier;
+  logic                      selected_half;
   logic [15:0]               discards_next;
   logic [15:0]               errors_next;
   logic [15:0]               blocks_next;
@@ -128,7 +132,7 @@ module scheduler (
 
     assign config_here    = config_write && (write_carrier == 3'(carrier));
     assign region_here    = region_write && (write_carrier == 3'(carrier));
-    assign clear[carrier] = config_here && write_data[0] && !carrier_enable[carrier];
+    assign clear[carrier] = carrier_clear && (write_carrier == 3'(carrier));
 
     // The gate is also open in reset. Iterations reset to 5, and a simulator
     // that starts every flop at 0 with the reset already low gives this
@@ -199,7 +203,7 @@ module scheduler (
   logic [12:0] next_slot_start;
   logic [12:0] next_group_start;
 
-  assign clearing         = clear != '0;
+  assign clearing         = carrier_clear;
   assign pointer_hold     = clearing;
   assign next_synced      = clearing ? 1'b0 : pointer_synced;
   assign next_half        = clearing ? 1'b0 : pointer_half;
@@ -220,7 +224,7 @@ module scheduler (
     logic [12:0] slot_start;
     logic [12:0] group_start;
 
-    assign pointer_here = pointer_write && (beat_carrier == 3'(carrier));
+    assign pointer_here = pointer_write && beat_select[carrier];
 
     clock_gate u_pointer_gate (
       .clk       (clk),
@@ -261,19 +265,39 @@ module scheduler (
 
   assign carrier_synced = synced_q;
 
-  // Ingest view of the carrier of its head beat
-  assign view_enable      = carrier_enable[view_carrier];
-  assign view_code        = carrier_code[view_carrier];
-  assign view_punct       = carrier_punct[view_carrier];
-  assign view_span_m1     = carrier_span_m1[view_carrier];
-  assign view_base        = carrier_base[view_carrier];
-  assign view_synced      = synced_q[view_carrier];
-  assign view_half        = half_q[view_carrier];
-  assign view_frame       = frame_q[view_carrier];
-  assign view_word        = word_q[view_carrier];
-  assign view_position    = position_q[view_carrier];
-  assign view_slot_start  = slot_start_q[view_carrier];
-  assign view_group_start = group_start_q[view_carrier];
+  // Ingest view of the carrier of its head beat, selected one-hot
+  logic [CARRIERS-1:0] view_select;
+
+  assign view_select = CARRIERS'(1) << view_carrier;
+
+  always_comb begin
+    view_enable      = 1'b0;
+    view_code        = '0;
+    view_punct       = '0;
+    view_span_m1     = '0;
+    view_base        = '0;
+    view_synced      = 1'b0;
+    view_half        = 1'b0;
+    view_frame       = '0;
+    view_word        = '0;
+    view_position    = '0;
+    view_slot_start  = '0;
+    view_group_start = '0;
+    for (int carrier = 0; carrier < CARRIERS; carrier++) begin
+      view_enable      |= view_select[carrier] && carrier_enable[carrier];
+      view_code        |= {2{view_select[carrier]}} & carrier_code[carrier];
+      view_punct       |= {2{view_select[carrier]}} & carrier_punct[carrier];
+      view_span_m1     |= {2{view_select[carrier]}} & carrier_span_m1[carrier];
+      view_base        |= {13{view_select[carrier]}} & carrier_base[carrier];
+      view_synced      |= view_select[carrier] && synced_q[carrier];
+      view_half        |= view_select[carrier] && half_q[carrier];
+      view_frame       |= {2{view_select[carrier]}} & frame_q[carrier];
+      view_word        |= {9{view_select[carrier]}} & word_q[carrier];
+      view_position    |= {4{view_select[carrier]}} & position_q[carrier];
+      view_slot_start  |= {13{view_select[carrier]}} & slot_start_q[carrier];
+      view_group_start |= {13{view_select[carrier]}} & group_start_q[carrier];
+    end
+  end
 
   // ===========================================================================
   // Group status
@@ -318,7 +342,7 @@ module scheduler (
         dispatch_half  <= 1'b0;
         dispatch_block <= '0;
       end else begin
-        if (group_done && (beat_carrier == 3'(carrier))) begin
+        if (group_done && beat_select[carrier]) begin
           ready[group_half] <= 1'b1;
         end
         if (selected) begin
@@ -362,6 +386,17 @@ module scheduler (
   logic [15:0]         errors_read_q;
   logic [CARRIERS-1:0] blocks_write_q;
   logic [15:0]         blocks_read_q;
+  logic [15:0]         beat_discards;
+  logic [15:0]         beat_errors;
+
+  always_comb begin
+    beat_discards = '0;
+    beat_errors   = '0;
+    for (int carrier = 0; carrier < CARRIERS; carrier++) begin
+      beat_discards |= {16{beat_select[carrier]}} & carrier_discards[carrier];
+      beat_errors   |= {16{beat_select[carrier]}} & carrier_errors[carrier];
+    end
+  end
 
   assign event_ahead   = event_carrier == beat_carrier;
   assign discards_next = discards_read_q + {15'd0, discards_read_q != 16'hFFFF};
@@ -378,10 +413,8 @@ module scheduler (
       blocks_write_q  <= '0;
       blocks_read_q   <= '0;
     end else begin
-      discards_read_q <= (discard_event && event_ahead) ? discards_next :
-                                                          carrier_discards[beat_carrier];
-      errors_read_q   <= (error_event && event_ahead) ? errors_next :
-                                                        carrier_errors[beat_carrier];
+      discards_read_q <= (discard_event && event_ahead) ? discards_next : beat_discards;
+      errors_read_q   <= (error_event && event_ahead) ? errors_next : beat_errors;
       blocks_write_q  <= go ? select_q : '0;
       blocks_read_q   <= selected_blocks;
     end
@@ -468,8 +501,8 @@ module scheduler (
       reader_active_q <= (reader_active_q & ~block_done) | ({READERS{go}} & target);
       for (int reader = 0; reader < READERS; reader++) begin
         if (go && target[reader]) begin
-          reader_carrier_q[reader] <= order_carrier;
-          reader_half_q[reader]    <= dispatch_half_q[order_carrier];
+          reader_carrier_q[reader] <= selected_carrier;
+          reader_half_q[reader]    <= selected_half;
         end
       end
     end
@@ -527,40 +560,51 @@ module scheduler (
   // ===========================================================================
   // The selection is checked again, because ENGINE_CTRL or the carrier may
   // have changed since stage 0.
-  logic       selected_conv;
-  logic [3:0] lowest_engine;
-  logic [1:0] selected_span_m1;
-  logic [1:0] selected_block;
-  logic       selected_half;
-  logic [1:0] selected_code;
-  logic [1:0] selected_punct;
-  logic [8:0] selected_frame_words;
+  logic        selected_conv;
+  logic [3:0]  lowest_engine;
+  logic [1:0]  selected_span_m1;
+  logic [1:0]  selected_block;
+  logic [1:0]  selected_code;
+  logic [1:0]  selected_punct;
+  logic [2:0]  selected_iterations;
+  logic [1:0]  selected_ext_scale;
+  logic [12:0] selected_base;
+  logic [8:0]  selected_frame_words;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [8:0] selected_last_word;
-  logic [3:0] selected_last_position;
+  logic [8:0]  selected_last_word;
+  logic [3:0]  selected_last_position;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The one-hot selection picks every field directly
   always_comb begin
-    order_carrier = '0;
+    selected_carrier    = '0;
+    selected_code       = '0;
+    selected_punct      = '0;
+    selected_span_m1    = '0;
+    selected_block      = '0;
+    selected_half       = 1'b0;
+    selected_iterations = '0;
+    selected_ext_scale  = '0;
+    selected_base       = '0;
+    selected_blocks     = '0;
     for (int carrier = 0; carrier < CARRIERS; carrier++) begin
-      if (select_q[carrier]) begin
-        order_carrier = 3'(carrier);
-      end
+      selected_carrier    |= {3{select_q[carrier]}} & 3'(carrier);
+      selected_code       |= {2{select_q[carrier]}} & carrier_code[carrier];
+      selected_punct      |= {2{select_q[carrier]}} & carrier_punct[carrier];
+      selected_span_m1    |= {2{select_q[carrier]}} & carrier_span_m1[carrier];
+      selected_block      |= {2{select_q[carrier]}} & dispatch_block_q[carrier];
+      selected_half       |= select_q[carrier] && dispatch_half_q[carrier];
+      selected_iterations |= {3{select_q[carrier]}} & carrier_iterations[carrier];
+      selected_ext_scale  |= {2{select_q[carrier]}} & carrier_ext_scale[carrier];
+      selected_base       |= {13{select_q[carrier]}} & carrier_base[carrier];
+      selected_blocks     |= {16{select_q[carrier]}} & carrier_blocks[carrier];
     end
   end
 
-  assign selected_code    = carrier_code[order_carrier];
-  assign selected_punct   = carrier_punct[order_carrier];
-  assign selected_span_m1 = carrier_span_m1[order_carrier];
-  assign selected_block   = dispatch_block_q[order_carrier];
-  assign selected_half    = dispatch_half_q[order_carrier];
-  assign selected_conv    = selected_code == 2'd1;
-  assign lowest_engine    = engine_free & ~(engine_free - 4'd1);
-  assign target           = selected_conv ? 5'b10000 : {1'b0, lowest_engine};
-  assign go               = select_valid_q && ((select_q & eligible) != '0);
-  assign order_push       = go ? target : '0;
-  assign selected_blocks  = carrier_blocks[order_carrier];
-  assign order_sequence   = selected_blocks[3:0];
+  assign selected_conv  = selected_code == 2'd1;
+  assign lowest_engine  = engine_free & ~(engine_free - 4'd1);
+  assign target         = selected_conv ? 5'b10000 : {1'b0, lowest_engine};
+  assign go             = select_valid_q && ((select_q & eligible) != '0);
 
   frame_format u_frame_format (
     .code          (selected_code),
@@ -617,11 +661,11 @@ module scheduler (
     end else begin
       d2_valid_q       <= go;
       d2_target_q      <= target;
-      d2_carrier_q     <= order_carrier;
+      d2_carrier_q     <= selected_carrier;
       d2_punct_q       <= selected_punct;
-      d2_iterations_q  <= carrier_iterations[order_carrier];
-      d2_ext_scale_q   <= carrier_ext_scale[order_carrier];
-      d2_base_q        <= carrier_base[order_carrier];
+      d2_iterations_q  <= selected_iterations;
+      d2_ext_scale_q   <= selected_ext_scale;
+      d2_base_q        <= selected_base;
       d2_frame_words_q <= selected_frame_words;
       d2_span_m1_q     <= selected_span_m1;
       d2_block_q       <= selected_block;
@@ -629,6 +673,12 @@ module scheduler (
                           {1'b0, selected_block};
     end
   end
+
+  // The output arbiter records the dispatch order from stage 2. The sequence
+  // number is the blocks counter read at dispatch.
+  assign order_push     = d2_valid_q ? d2_target_q : '0;
+  assign order_carrier  = d2_carrier_q;
+  assign order_sequence = blocks_read_q[3:0];
 
   assign frame_words_1 = {4'd0, d2_frame_words_q};
   assign frame_words_2 = {3'd0, d2_frame_words_q, 1'b0};

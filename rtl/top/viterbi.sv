@@ -24,6 +24,8 @@ module viterbi (
 );
 
   logic         gated_clk;
+  logic         step_clk;
+  logic         survivor_due;
   logic         busy;
   logic         start;
   logic [2:0]   dec_credits;
@@ -98,6 +100,7 @@ module viterbi (
   viterbi_input u_input (
     .clk                    (gated_clk),
     .rst_n                  (rst_n),
+    .scan_en                (scan_en),
     .start                  (start),
     .active                 (busy),
     .punct                  (punct),
@@ -117,7 +120,7 @@ module viterbi (
   viterbi_trellis u_trellis (
     .clk                    (gated_clk),
     .rst_n                  (rst_n),
-    .start                  (start),
+    .scan_en                (scan_en),
     .branch_valid           (branch_valid),
     .llr0                   (llr0),
     .llr1                   (llr1),
@@ -130,6 +133,8 @@ module viterbi (
     .step_emit              (step_emit),
     .step_word              (step_word),
     .step_final             (step_final),
+    .step_clk               (step_clk),
+    .survivor_due           (survivor_due),
     .path_metrics           (path_metrics),
     .oldest_bits            (oldest_bits),
     .survivor_zero          (survivor_zero)
@@ -138,11 +143,13 @@ module viterbi (
   viterbi_output u_output (
     .clk              (gated_clk),
     .rst_n            (rst_n),
+    .step_clk         (step_clk),
     .start            (start),
     .step_go          (step_go),
     .step_emit        (step_emit),
     .step_word        (step_word),
     .step_final       (step_final),
+    .survivor_due     (survivor_due),
     .path_metrics     (path_metrics),
     .oldest_bits      (oldest_bits),
     .survivor_zero    (survivor_zero),

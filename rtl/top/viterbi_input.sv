@@ -4,6 +4,7 @@
 module viterbi_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        active,
   input  logic [1:0]  punct,
@@ -61,36 +62,57 @@ module viterbi_input (
   // ---------------------------------------------------------------------------
   // Word queue
   // ---------------------------------------------------------------------------
-  logic [59:0] queue [4];
-  logic [2:0]  queue_count;
-  logic [2:0]  write_slot;
+  // The fill state is a thermometer code, one bit per entry. Each entry has
+  // its own gated clock and takes the next entry while that is filled, else
+  // the fetched word, so the data select does not wait for the pop.
+  logic [3:0][59:0] queue;
+  logic [3:0]       filled_q;
+  logic [3:0]       kept;
+  logic [3:0]       kept_below;
 
-  assign write_slot = queue_count - {2'd0, pop};
+  assign kept       = pop ? {1'b0, filled_q[3:1]} : filled_q;
+  assign kept_below = {kept[2:0], 1'b1};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_count <= '0;
+      filled_q <= '0;
     end else if (start) begin
-      queue_count <= '0;
+      filled_q <= '0;
     end else begin
-      queue_count <= queue_count + {2'd0, fetch_valid} - {2'd0, pop};
+      filled_q <= fetch_valid ? {kept[2:0], 1'b1} : kept;
     end
   end
 
-  for (genvar slot = 0; slot < 3; slot++) begin : g_queue
-    always_ff @(posedge clk) begin
-      if (fetch_valid && (write_slot == 3'(slot))) begin
-        queue[slot] <= fetch_data;
-      end else if (pop) begin
-        queue[slot] <= queue[slot + 1];
-      end
-    end
-  end
+  for (genvar slot = 0; slot < 4; slot++) begin : g_queue
+    logic        slot_clk;
+    logic        shift;
+    logic        load;
+    logic [59:0] slot_data;
+    logic [59:0] slot_q;
 
-  always_ff @(posedge clk) begin
-    if (fetch_valid && (write_slot == 3'd3)) begin
-      queue[3] <= fetch_data;
+    if (slot < 3) begin : g_shift
+      assign shift     = filled_q[slot + 1];
+      assign slot_data = shift ? queue[slot + 1] : fetch_data;
+    end else begin : g_last
+      assign shift     = 1'b0;
+      assign slot_data = fetch_data;
     end
+
+    assign load = (pop && shift) || (fetch_valid && kept_below[slot] && !kept[slot]);
+
+    clock_gate u_slot_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_q <= slot_data;
+    end
+
+    assign queue[slot] = slot_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -127,10 +149,22 @@ module viterbi_input (
   assign pointer_sum = pointer + 4'd1 + {3'd0, both};
   assign pop         = advance && (pointer_sum >= 4'd10);
 
-  assign available = (queue_count != 3'd0) && !(both && (pointer == 4'd9) && (queue_count == 3'd1));
+  assign available = filled_q[0] && !(both && (pointer == 4'd9) && !filled_q[1]);
   assign advance   = available && (step != 11'(STEPS)) && (!branch_valid || step_go);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The branch register and the read position move only on an advance, on
+  // their own gated clock
+  logic branch_clk;
+
+  clock_gate u_branch_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (start || advance),
+    .scan_en   (scan_en),
+    .gated_clk (branch_clk)
+  );
+
+  always_ff @(posedge branch_clk or negedge rst_n) begin
     if (!rst_n) begin
       pointer <= '0;
       phase   <= '0;
@@ -139,7 +173,7 @@ module viterbi_input (
       pointer <= '0;
       phase   <= '0;
       step    <= '0;
-    end else if (advance) begin
+    end else begin
       pointer <= (pointer_sum >= 4'd10) ? pointer_sum - 4'd10 : pointer_sum;
       phase   <= (phase == (punct2 ? 2'd2 : 2'd1)) ? 2'd0 : phase + 2'd1;
       step    <= step + 11'd1;
@@ -164,15 +198,13 @@ module viterbi_input (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      llr0                   <= value0;
-      llr1                   <= value1;
-      llr_sum                <= {value0[5], value0} + {value1[5], value1};
-      llr_difference         <= {value0[5], value0} - {value1[5], value1};
-      llr_sum_negated        <= 8'd0 - {{2{value0[5]}}, value0} - {{2{value1[5]}}, value1};
-      llr_difference_negated <= {value1[5], value1} - {value0[5], value0};
-    end
+  always_ff @(posedge branch_clk) begin
+    llr0                   <= value0;
+    llr1                   <= value1;
+    llr_sum                <= {value0[5], value0} + {value1[5], value1};
+    llr_difference         <= {value0[5], value0} - {value1[5], value1};
+    llr_sum_negated        <= 8'd0 - {{2{value0[5]}}, value0} - {{2{value1[5]}}, value1};
+    llr_difference_negated <= {value1[5], value1} - {value0[5], value0};
   end
 
 endmodule

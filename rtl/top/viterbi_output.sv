@@ -4,11 +4,13 @@
 module viterbi_output (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         step_clk,
   input  logic         start,
   input  logic         step_go,
   input  logic         step_emit,
   input  logic         step_word,
   input  logic         step_final,
+  input  logic         survivor_due,
   input  logic [191:0] path_metrics,
   input  logic [15:0]  oldest_bits,
   input  logic [27:0]  survivor_zero,
@@ -72,18 +74,16 @@ module viterbi_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step_go) begin
-      held_metric <= quad_metric;
-      held_index  <= quad_index;
-    end
+  always_ff @(posedge step_clk) begin
+    held_metric <= quad_metric;
+    held_index  <= quad_index;
   end
 
   // ---------------------------------------------------------------------------
   // Best state, second half
   // ---------------------------------------------------------------------------
-  // The oldest survivor bits are taken in the cycle after the step, when the
-  // survivors hold that step's update.
+  // The survivors take a step's update in the cycle after the step, so the
+  // oldest bit of the best state is read a cycle later, while it is packed.
   logic        low_right;
   logic        high_right;
   logic        take_high;
@@ -92,7 +92,6 @@ module viterbi_output (
   logic [2:0]  low_index;
   logic [2:0]  high_index;
   logic [3:0]  best_state;
-  logic [15:0] candidate_bits;
   logic        bit_valid;
 
   assign low_right   = right_larger(held_metric[0], held_metric[1]);
@@ -115,8 +114,7 @@ module viterbi_output (
 
   always_ff @(posedge clk) begin
     if (search_valid) begin
-      best_state     <= take_high ? {1'b1, high_index} : {1'b0, low_index};
-      candidate_bits <= oldest_bits;
+      best_state <= take_high ? {1'b1, high_index} : {1'b0, low_index};
     end
   end
 
@@ -126,7 +124,8 @@ module viterbi_output (
   // Bits enter at the top, so the first bit of a word ends in bit 0, and the
   // 32nd bit goes straight to the word register. After the last step the
   // packer holds bits 992 to 995 in its top four bits, and the stored part of
-  // the survivor of state 0 holds bits 996 to 1023.
+  // the survivor of state 0 holds bits 996 to 1023 once the last survivor
+  // update is done.
   logic [30:0] packer;
   logic [4:0]  packed_bits;
   logic [31:0] packer_next;
@@ -137,9 +136,9 @@ module viterbi_output (
   logic        word_done;
   logic        final_done;
 
-  assign packer_next = {candidate_bits[best_state], packer};
+  assign packer_next = {oldest_bits[best_state], packer};
   assign word_done   = bit_valid && (packed_bits == 5'd31);
-  assign final_done  = final_pending && !bit_valid;
+  assign final_done  = final_pending && !bit_valid && !survivor_due;
 
   always_ff @(posedge clk) begin
     if (bit_valid) begin
@@ -156,7 +155,7 @@ module viterbi_output (
       final_pending <= 1'b0;
     end else begin
       packed_bits   <= packed_bits + {4'd0, bit_valid};
-      final_pending <= (final_pending && bit_valid) || (step_go && step_final);
+      final_pending <= (final_pending && !final_done) || (step_go && step_final);
     end
   end
 
@@ -176,7 +175,6 @@ module viterbi_output (
       pending_last <= 1'b0;
       dec_valid    <= 1'b0;
       dec_last     <= 1'b0;
-      dec_data     <= '0;
     end else if (start) begin
       word_owed    <= 1'b0;
       pending      <= 1'b0;
@@ -189,11 +187,18 @@ module viterbi_output (
       pending_last <= pending_last || final_done;
       dec_valid    <= send;
       dec_last     <= send && pending_last;
-      if (word_done) begin
-        dec_data <= packer_next;
-      end else if (final_done) begin
-        dec_data <= {survivor_zero, packer[30:27]};
-      end
+    end
+  end
+
+  // No word is completed in the cycle of a descriptor, so the word register
+  // does not look at start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec_data <= '0;
+    end else if (word_done) begin
+      dec_data <= packer_next;
+    end else if (final_done) begin
+      dec_data <= {survivor_zero, packer[30:27]};
     end
   end
 

@@ -452,7 +452,13 @@ The three SRAMs sit along the edge opposite the pins with their pin edges
 facing the logic. They take 1,159 um of the 1,560 um edge. The recursions are
 placed between them and the pin edge, and ``ext_scale`` in a region held at no
 more than 50% density. The partition's signal pins are on Metal4 on its pin
-edge.
+edge, within the 1,130 um of it that lies nearest the engine's own east end
+(520 to 1,650 um from its west corner), with the fetch port nearest the end.
+In all four placements that end faces the central channel, where the top's
+arbiter, scheduler and output logic sit. With the pins spread over the whole
+edge, the fetch port lay at the outer end of each engine, and the top's global
+route ran out of horizontal tracks over the bank rows, where only Metal5 runs
+horizontally.
 
 7.2 Top die
 -----------

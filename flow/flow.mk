@@ -26,9 +26,12 @@ SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 ENGINE_SLOW_LIBS = $(KIT_LIB) $(SRAM_LIB)/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib \
                    $(SRAM_LIB)/RM_IHPSG13_1P_1024x16_c2_bm_bist_slow_1p08V_125C.lib
 TOP_SLOW_LIBS    = $(KIT_LIB) $(SRAM_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
-                   $(ENGINE_RESULTS)/turbo_engine_slow.lib
+                   $(ENGINE_VIEWS)/turbo_engine_slow.lib
 
 ENGINE_RESULTS = $(FLOW_BUILD)/turbo_engine/results/ihp-sg13g2/turbo_engine/$(FLOW_VARIANT)
+# The partition's views for the top, sign-off and hand-off come from its
+# last stage, the hold ECO on the routed database.
+ENGINE_VIEWS   = $(FLOW_BUILD)/turbo_engine/results/ihp-sg13g2/turbo_engine/eco_hold
 TOP_RESULTS    = $(FLOW_BUILD)/lerma_fec/results/ihp-sg13g2/lerma_fec/$(FLOW_VARIANT)
 
 # ============================================================================
@@ -46,7 +49,7 @@ ENGINE_ROUTE_INPUTS     = $(PROJECT_DIR)/flow/lib/route_layers.tcl
 
 TOP_SYNTH_INPUTS        = $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv $(PROJECT_DIR)/rtl/common/*.sv)) \
                           $(PROJECT_DIR)/constraints/lerma_fec.sdc $(PROJECT_DIR)/flow/lerma_fec/config.mk
-TOP_FLOORPLAN_INPUTS    = $(FLOW_LIB) $(addprefix $(PROJECT_DIR)/flow/lerma_fec/,floorplan.tcl macros.tcl pins.tcl pdn.tcl)
+TOP_FLOORPLAN_INPUTS    = $(FLOW_LIB) $(addprefix $(PROJECT_DIR)/flow/lerma_fec/,floorplan.tcl macros.tcl pins.tcl pdn.tcl tracks.tcl tapcell.tcl)
 TOP_PLACE_INPUTS        = $(addprefix $(PROJECT_DIR)/flow/lerma_fec/,place.tcl legalize.tcl)
 TOP_CTS_INPUTS          = $(PROJECT_DIR)/flow/lerma_fec/clock.tcl
 TOP_ROUTE_INPUTS        = $(PROJECT_DIR)/flow/lib/route_layers.tcl $(PROJECT_DIR)/flow/lerma_fec/route.tcl
@@ -87,18 +90,18 @@ ENGINE_CORNER_LIBS_fast = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_f
 ENGINE_CORNER_LIBS_typ  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(foreach sram,RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist,$(SRAM_LIB)/$(sram)_typ_1p20V_25C.lib)
 
-turbo_engine-abstract: turbo_engine-final
+turbo_engine-abstract: turbo_engine-eco-hold
 	@stamps=$(FLOW_BUILD)/turbo_engine/stamps/$(FLOW_VARIANT); \
-	key=$$(cat $$stamps/final $(PROJECT_DIR)/flow/lib/abstract.tcl $(PROJECT_DIR)/constraints/turbo_engine.sdc | sha256sum | cut -c1-16); \
+	key=$$(cat $$stamps/eco_hold $(PROJECT_DIR)/flow/lib/abstract.tcl $(PROJECT_DIR)/constraints/turbo_engine.sdc | sha256sum | cut -c1-16); \
 	if [ "$$(cat $$stamps/abstract 2>/dev/null)" = "$$key" ]; then echo "turbo_engine abstract: up to date"; exit 0; fi; \
 	rm -f $$stamps/abstract; \
 	for corner in slow fast typ; do \
 	  lef=0; [ $$corner = slow ] && lef=1; \
 	  case $$corner in slow) libs='$(ENGINE_CORNER_LIBS_slow)';; fast) libs='$(ENGINE_CORNER_LIBS_fast)';; \
 	    *) libs='$(ENGINE_CORNER_LIBS_typ)';; esac; \
-	  cd $(PROJECT_DIR) && ABSTRACT_ODB=$(ENGINE_RESULTS)/6_final.odb ABSTRACT_SPEF=$(ENGINE_RESULTS)/6_final.spef \
+	  cd $(PROJECT_DIR) && ABSTRACT_ODB=$(ENGINE_VIEWS)/6_final.odb ABSTRACT_SPEF=$(ENGINE_VIEWS)/6_final.spef \
 	    ABSTRACT_SDC=constraints/turbo_engine.sdc \
-	    ABSTRACT_CORNER=$$corner ABSTRACT_LIBS="$$libs" ABSTRACT_OUT=$(ENGINE_RESULTS) ABSTRACT_LEF=$$lef \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_LIBS="$$libs" ABSTRACT_OUT=$(ENGINE_VIEWS) ABSTRACT_LEF=$$lef \
 	    openroad -exit -no_init -threads $(ORFS_CORES) flow/lib/abstract.tcl \
 	    > $(FLOW_BUILD)/turbo_engine/abstract_$$corner.log 2>&1 || { tail $(FLOW_BUILD)/turbo_engine/abstract_$$corner.log; exit 1; }; \
 	done; echo $$key > $$stamps/abstract; echo "turbo_engine abstract: written ($$key)"
@@ -118,11 +121,11 @@ lerma_fec-synth:
 
 lerma_fec-floorplan: lerma_fec-synth turbo_engine-abstract
 	$(call run_stage,lerma_fec) floorplan clean_floorplan floorplan synth -- $(TOP_FLOORPLAN_INPUTS) \
-	  $(ENGINE_RESULTS)/turbo_engine.lef
+	  $(ENGINE_VIEWS)/turbo_engine.lef
 
 lerma_fec-place: lerma_fec-floorplan
 	$(call run_stage,lerma_fec) place clean_place place floorplan -- $(TOP_PLACE_INPUTS) \
-	  $(addprefix $(ENGINE_RESULTS)/turbo_engine_,slow.lib fast.lib typ.lib)
+	  $(addprefix $(ENGINE_VIEWS)/turbo_engine_,slow.lib fast.lib typ.lib)
 
 lerma_fec-cts: lerma_fec-place
 	$(call run_stage,lerma_fec) cts clean_cts cts place -- $(TOP_CTS_INPUTS)
@@ -131,7 +134,7 @@ lerma_fec-route: lerma_fec-cts
 	$(call run_stage,lerma_fec) route clean_route route cts -- $(TOP_ROUTE_INPUTS)
 
 lerma_fec-final: lerma_fec-route
-	$(call run_stage,lerma_fec) final clean_finish "finish gds" route -- $(ENGINE_RESULTS)/6_final.gds
+	$(call run_stage,lerma_fec) final clean_finish "finish gds" route -- $(ENGINE_VIEWS)/6_final.gds
 
 # ============================================================================
 # Reports and checks
@@ -206,7 +209,7 @@ turbo_engine-picture: turbo_engine-place
 lerma_fec-picture: lerma_fec-place
 	$(PYTHON_EXE) $(PROJECT_DIR)/flow/lib/picture.py $(TOP_RESULTS)/3_place.odb \
 	  $(FLOW_BUILD)/lerma_fec/lerma_fec_placed.png $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef \
-	  $(SRAM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(ENGINE_RESULTS)/turbo_engine.lef
+	  $(SRAM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(ENGINE_VIEWS)/turbo_engine.lef
 
 # ============================================================================
 # Early sign-off of the placed levels
@@ -249,11 +252,11 @@ lerma_fec-signoff: lerma_fec-final turbo_engine-signoff
 HANDOFF = $(PROJECT_DIR)/build/handoff
 
 TOP_CORNER_LIBS_slow = $(ENGINE_CORNER_LIBS_slow) $(SRAM_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
-	$(ENGINE_RESULTS)/turbo_engine_slow.lib
+	$(ENGINE_VIEWS)/turbo_engine_slow.lib
 TOP_CORNER_LIBS_fast = $(ENGINE_CORNER_LIBS_fast) $(SRAM_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
-	$(ENGINE_RESULTS)/turbo_engine_fast.lib
+	$(ENGINE_VIEWS)/turbo_engine_fast.lib
 TOP_CORNER_LIBS_typ  = $(ENGINE_CORNER_LIBS_typ) $(SRAM_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
-	$(ENGINE_RESULTS)/turbo_engine_typ.lib
+	$(ENGINE_VIEWS)/turbo_engine_typ.lib
 
 .PHONY: handoff turbo_engine-handoff lerma_fec-abstract lerma_fec-handoff
 
@@ -266,7 +269,7 @@ handoff_copy = mkdir -p $(HANDOFF)/$(1) && \
 	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_fast.lib $(2)/$(1)_typ.lib $(HANDOFF)/$(1)/
 
 turbo_engine-handoff: turbo_engine-abstract
-	$(call handoff_copy,turbo_engine,$(ENGINE_RESULTS))
+	$(call handoff_copy,turbo_engine,$(ENGINE_VIEWS))
 
 # The top's own views, one corner a session, as for the partition
 lerma_fec-abstract: lerma_fec-final
@@ -292,19 +295,19 @@ lerma_fec-handoff: lerma_fec-abstract
 
 lerma_fec-clock-target:
 	cd $(PROJECT_DIR) && TARGET_ODB=$(TOP_RESULTS)/4_cts.odb TARGET_SDC=constraints/lerma_fec.sdc \
-	  TARGET_LIBS='$(TOP_SLOW_LIBS)' TARGET_MACRO=turbo_engine TARGET_MACRO_LIB=$(ENGINE_RESULTS)/turbo_engine_slow.lib \
+	  TARGET_LIBS='$(TOP_SLOW_LIBS)' TARGET_MACRO=turbo_engine TARGET_MACRO_LIB=$(ENGINE_VIEWS)/turbo_engine_slow.lib \
 	  openroad -exit -no_init -threads $(FLOW_CORES) flow/lib/clock_target.tcl \
 	  > $(FLOW_BUILD)/lerma_fec/clock_target.rpt 2>&1; tail -8 $(FLOW_BUILD)/lerma_fec/clock_target.rpt
 
 turbo_engine-picture-routed: turbo_engine-final
-	$(PYTHON_EXE) $(PROJECT_DIR)/flow/lib/picture.py --routed $(ENGINE_RESULTS)/6_final.odb \
+	$(PYTHON_EXE) $(PROJECT_DIR)/flow/lib/picture.py --routed $(ENGINE_VIEWS)/6_final.odb \
 	  $(FLOW_BUILD)/turbo_engine/turbo_engine_routed.png $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef \
 	  $(SRAM_LEF)/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_1024x16_c2_bm_bist.lef
 
 lerma_fec-picture-routed: lerma_fec-final
 	$(PYTHON_EXE) $(PROJECT_DIR)/flow/lib/picture.py --routed $(TOP_RESULTS)/6_final.odb \
 	  $(FLOW_BUILD)/lerma_fec/lerma_fec_routed.png $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef \
-	  $(SRAM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(ENGINE_RESULTS)/turbo_engine.lef
+	  $(SRAM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(ENGINE_VIEWS)/turbo_engine.lef
 
 # ============================================================================
 # Routed timing, func mode, each corner in a session of its own
@@ -322,7 +325,7 @@ report_routed = cd $(PROJECT_DIR) && for corner in slow fast; do \
 REPORT_CORES ?= 2
 
 turbo_engine-report-routed: turbo_engine-final
-	$(call report_routed,turbo_engine,$(ENGINE_RESULTS),$(ENGINE_CORNER_LIBS_slow),$(ENGINE_CORNER_LIBS_fast))
+	$(call report_routed,turbo_engine,$(ENGINE_VIEWS),$(ENGINE_CORNER_LIBS_slow),$(ENGINE_CORNER_LIBS_fast))
 
 lerma_fec-report-routed: lerma_fec-final
 	$(call report_routed,lerma_fec,$(TOP_RESULTS),$(TOP_CORNER_LIBS_slow),$(TOP_CORNER_LIBS_fast))
@@ -331,39 +334,44 @@ lerma_fec-report-routed: lerma_fec-final
 # Hold ECO on the routed partition
 # ============================================================================
 
+# The partition's last stage repairs hold on the routed database, extracted as
+# sign-off extracts it, and writes the result as a variant of its own. Its
+# 6_final views are the partition's signed-off and hand-off views.
 ECO_VARIANT = eco_hold
-ECO_RESULTS = $(FLOW_BUILD)/turbo_engine/results/ihp-sg13g2/turbo_engine/$(ECO_VARIANT)
-ECO_WORK    = $(PROJECT_DIR)/build/eco_hold
-ECO_SPEF    = $(PROJECT_DIR)/build/signoff/turbo_engine/parasitics
+ECO_RESULTS = $(ENGINE_VIEWS)
+ECO_WORK    = $(FLOW_BUILD)/turbo_engine/eco_hold
 ECO_CPUS   ?= 0-5
+ECO_RC_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+ECO_CUT_OHMS = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
 
 .PHONY: turbo_engine-eco-hold turbo_engine-eco-hold-report
 
-# The round starts from sign-off's own extraction of 6_final.odb and writes
-# its results as 6_final.* of a variant of its own, so that the stock GDS
-# merge finishes it.
-turbo_engine-eco-hold:
-	mkdir -p $(ECO_RESULTS) $(ECO_WORK) $(FLOW_BUILD)/turbo_engine/logs/ihp-sg13g2/turbo_engine/$(ECO_VARIANT)
+turbo_engine-eco-hold: turbo_engine-final
+	@stamps=$(FLOW_BUILD)/turbo_engine/stamps/$(FLOW_VARIANT); \
+	key=$$(cat $$stamps/final $(PROJECT_DIR)/flow/turbo_engine/eco_hold.tcl $(PROJECT_DIR)/constraints/turbo_engine.sdc | sha256sum | cut -c1-16); \
+	if [ "$$(cat $$stamps/eco_hold 2>/dev/null)" = "$$key" ]; then echo "turbo_engine eco_hold: up to date"; exit 0; fi; \
+	rm -f $$stamps/eco_hold; rm -rf $(ECO_RESULTS) $(ECO_WORK); \
+	mkdir -p $(ECO_RESULTS) $(ECO_WORK) $(FLOW_BUILD)/turbo_engine/logs/ihp-sg13g2/turbo_engine/$(ECO_VARIANT); \
 	cd $(PROJECT_DIR) && SIGNOFF_MODE=func FLOW_HOME=$(FLOW_HOME) \
 	  ECO_ODB=$(ENGINE_RESULTS)/6_final.odb ECO_SDC=constraints/turbo_engine.sdc \
 	  ECO_LIBS_SLOW='$(ENGINE_CORNER_LIBS_slow)' ECO_LIBS_FAST='$(ENGINE_CORNER_LIBS_fast)' \
-	  ECO_SPEF_SLOW=$(ECO_SPEF)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(ECO_SPEF)/fast_1p32V_m40C.spef \
+	  ECO_RC_RULES=$(ECO_RC_RULES) ECO_CUT_OHMS='$(ECO_CUT_OHMS)' \
 	  ECO_HOLD_MARGIN=0.1 ECO_DONT_USE='sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2' \
 	  ECO_FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  ECO_OUT=$(ECO_WORK) ECO_RESULTS=$(ECO_RESULTS) \
 	  taskset -c $(ECO_CPUS) openroad -exit -no_init -threads $(ORFS_CORES) flow/turbo_engine/eco_hold.tcl \
-	  > $(ECO_WORK)/eco_hold.log 2>&1 || { tail -20 $(ECO_WORK)/eco_hold.log; exit 1; }
-	cp $(ENGINE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	  > $(ECO_WORK)/eco_hold.log 2>&1 || { tail -20 $(ECO_WORK)/eco_hold.log; exit 1; }; \
+	cp $(ENGINE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
+	cp $(ENGINE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc; \
 	env -u MAKEFLAGS -u MAKELEVEL taskset -c $(ECO_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(PROJECT_DIR)/flow/turbo_engine/config.mk WORK_HOME=$(FLOW_BUILD)/turbo_engine \
-	  NUM_CORES=$(ORFS_CORES) FLOW_VARIANT=$(ECO_VARIANT) SKIP_REPORT_METRICS=1 do-gds \
-	  > $(ECO_WORK)/finish.log 2>&1 || { tail -20 $(ECO_WORK)/finish.log; exit 1; }
+	  NUM_CORES=$(ORFS_CORES) FLOW_VARIANT=$(ECO_VARIANT) SKIP_REPORT_METRICS=1 do-6_report do-gds \
+	  > $(ECO_WORK)/finish.log 2>&1 || { tail -20 $(ECO_WORK)/finish.log; exit 1; }; \
+	echo $$key > $$stamps/eco_hold; grep -E '^(before|after)|hold repair added|wires removed' $(ECO_WORK)/eco_hold.log
 
 # Timing of the ECO database, one corner a session
 # Extraction follows sign-off's, with the kit's via resistances set on the
 # cut layers, which the technology LEF leaves out.
-ECO_RC_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-ECO_CUT_OHMS = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
 ECO_REPORT_ODB ?= $(ECO_RESULTS)/6_final.odb
 
 turbo_engine-eco-hold-report:

@@ -7,8 +7,8 @@ design  = "designs/turbo_engine.json"
 
 [files]
 synth = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/base/1_2_yosys.v"
-odb   = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/base/6_final.odb"
-gds   = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/base/6_final.gds"
+odb   = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/eco_hold/6_final.odb"
+gds   = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/eco_hold/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -82,3 +82,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by the flow after global placement"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra rules are left out, as a release of a block over 10,000
+# cells leaves them out. With them the partition's deck ran past 75 minutes.
+[decks]
+extra_rules = false

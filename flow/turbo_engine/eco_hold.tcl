@@ -48,8 +48,17 @@ foreach lib $::env(ECO_LIBS_FAST) {
 read_db $::env(ECO_ODB)
 
 # Parasitics and constraints
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+# The routed database is extracted here with the kit's rules and via
+# resistances, as sign-off does. The rules have one corner, so both corners
+# read the same SPEF.
+dict for {layer ohms} $::env(ECO_CUT_OHMS) {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(ECO_RC_RULES)
+write_spef $::env(ECO_OUT)/routed.spef
+read_spef -corner slow $::env(ECO_OUT)/routed.spef
+read_spef -corner fast $::env(ECO_OUT)/routed.spef
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -95,7 +104,6 @@ foreach cell $::env(ECO_DONT_USE) {
 }
 
 remove_fillers
-global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose
 
 set new_cells {}
@@ -106,50 +114,46 @@ foreach inst [$block getInsts] {
 }
 puts "hold repair added [llength $new_cells] cells"
 
-# Legalize the new cells only
-# Every old cell is locked for the placer and set free again after it, so
-# that only the new buffers move.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_cells [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
-global_connect
-
-# Wires of the touched nets
-set touched [dict create]
-foreach inst $new_cells {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+if {[llength $new_cells] > 0} {
+    # Legalize the new cells only
+    # Every old cell is locked for the placer and set free again after it, so
+    # that only the new buffers move.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_cells [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
-}
-puts "wires removed on [dict size $touched] nets"
-global_route -end_incremental -congestion_report_file $::env(ECO_OUT)/congestion.rpt
+    check_placement
+    global_connect
 
-# Detailed route
-set route_args [list -output_drc $::env(ECO_OUT)/route_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-if {[check_antennas]} {
-    repair_antennas
+    # Route again
+    # Incremental detailed routing stopped on wires that it read back from the
+    # routed database as diagonal (DRT-1010, at SRAM pins), so every signal
+    # wire is removed and the unchanged placement is routed again.
+    set removed 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
+    }
+    puts "wires removed on $removed nets"
+    global_route -congestion_report_file $::env(ECO_OUT)/congestion.rpt
+
+    set route_args [list -output_drc $::env(ECO_OUT)/route_drc.rpt -droute_end_iter 64 -verbose 1]
     detailed_route {*}$route_args
+    if {[check_antennas]} {
+        repair_antennas
+        detailed_route {*}$route_args
+    }
+    check_antennas -report_file $::env(ECO_OUT)/antennas.log
 }
-check_antennas -report_file $::env(ECO_OUT)/antennas.log
 
 # Filler and supplies
 filler_placement $::env(ECO_FILL_CELLS)
@@ -159,9 +163,6 @@ global_connect
 report_slack after
 
 # Results
-# The final database, DEF and netlist are written here, so that only the GDS
-# merge is left to the stock flow.
+# The filled database goes to the stock final report of the variant, which
+# writes 6_final.odb, its DEF, netlist and SPEF, and then to the GDS merge.
 write_db $::env(ECO_RESULTS)/6_1_fill.odb
-write_db $::env(ECO_RESULTS)/6_final.odb
-write_def $::env(ECO_RESULTS)/6_final.def
-write_verilog $::env(ECO_RESULTS)/6_final.v -remove_cells {sg13g2_fill_1 sg13g2_fill_2}

@@ -66,6 +66,18 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports {scan_en test_mode}]
 }
 
+# The flow's mode leaves both free only so that shift paths get hold repair.
+# They change only while the clocks run at the shift period of 40 ns, four
+# functional periods or more, so their setup is given four cycles here. This
+# guides repair alone. Sign-off times these paths in mode shift at 40 ns and
+# holds them constant in mode func. Both counts are in cycles of the
+# capturing clock (-end), so that hold stays at the launch edge for the
+# ctrl_clk flops too.
+if {$mode eq "flow"} {
+    set_multicycle_path -setup 4 -end -from [get_ports {scan_en test_mode}]
+    set_multicycle_path -hold  3 -end -from [get_ports {scan_en test_mode}]
+}
+
 # ============================================================================
 # Drive and load
 # ============================================================================

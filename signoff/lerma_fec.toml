@@ -62,9 +62,9 @@ reason = "scan chains are stitched by the flow after global placement"
 
 [[macro]]
 name = "turbo_engine"
-lef  = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/base/turbo_engine.lef"
-gds  = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/base/6_final.gds"
-lib  = { slow = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/base/turbo_engine_slow.lib", typical = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/base/turbo_engine_typ.lib", fast = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/base/turbo_engine_fast.lib" }
+lef  = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/eco_hold/turbo_engine.lef"
+gds  = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/eco_hold/6_final.gds"
+lib  = { slow = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/eco_hold/turbo_engine_slow.lib", typical = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/eco_hold/turbo_engine_typ.lib", fast = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/eco_hold/turbo_engine_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the locked ones
@@ -97,3 +97,12 @@ output_pct = [0.0, 40.0]
 name   = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra rules are left out, as a release of a block over 10,000
+# cells leaves them out. With them the partition's deck ran past 75 minutes.
+[decks]
+extra_rules = false

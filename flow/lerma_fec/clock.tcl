@@ -1,20 +1,148 @@
 # ============================================================================
-# clock.tcl : constraints again after the tree, then repair
+# clock.tcl : clock balance and repair after the tree
 # ============================================================================
+
+source /opt/signoff/sdc.tcl
 
 # Port budgets count from the tree's mean arrival, which exists only now.
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 estimate_parasitics -placement
 
-# Setup repair is bounded. In mode flow the scan enable reaches every flop of
-# the four engines at the functional period (-11.5 ns after the tree), which
-# no repair can meet, and the full repair then ran on all 11,643 endpoints.
-# The shift mode signs scan_en off at 40 ns.
-repair_timing -setup -setup_margin 0.0 -repair_tns 0 -max_iterations 600 -match_cell_footprint -verbose
+# ============================================================================
+# Clock balance
+# ============================================================================
+
+# The clk tree is built to the engines' insertion delay and ends several
+# buffers deeper than the ctrl_clk tree, which reaches only the AXI slave and
+# register file. Paths between the two clocks are timed as synchronous, so
+# the ctrl_clk root gets a chain of buffers until both mean arrivals agree.
+# Each engine's clk pin is then delayed by single buffers until it lies within
+# 0.1 ns of its target, the top's mean arrival less the view's insertion
+# delay.
+set ::balance_cell sg13g2_buf_4
+set block [ord::get_db_block]
+
+proc mean_arrival {clock} {
+    estimate_parasitics -placement
+    return [mean_clock_arrival $clock slow]
+}
+
+proc first_load_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        }
+    }
+    return {0 0}
+}
+
+# ctrl_clk root
+# One buffer gives the delay of a stage, and the rest of the chain is added
+# at once. Each reading of the mean arrival times the whole block.
+# The flow sources this file inside a proc, so the chain's state is global.
+set ::root_net [[$block findBTerm ctrl_clk] getNet]
+set ::chain 0
+set clk_mean [mean_arrival clk]
+set lag [expr {$clk_mean - [mean_arrival ctrl_clk]}]
+proc add_root_buffers {count} {
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $::balance_cell -net [$::root_net getName] \
+            -location [first_load_location $::root_net] -buffer_name ctrl_clk_balance_$::chain
+        incr ::chain
+    }
+}
+if {$lag > 0.1} {
+    add_root_buffers 1
+    set stage [expr {$lag - ($clk_mean - [mean_arrival ctrl_clk])}]
+    add_root_buffers [expr {min(40, int(round(($lag - $stage) / $stage)))}]
+    while {$clk_mean - [mean_arrival ctrl_clk] > 0.1 && $::chain < 48} {
+        add_root_buffers 1
+    }
+}
+utl::report [format "Clock balance: %d buffers at the ctrl_clk root, clk %.3f ns, ctrl_clk %.3f ns" \
+    $::chain $clk_mean [mean_arrival ctrl_clk]]
+
+# Engine clock pins
+set engine_lib [lsearch -inline -glob $::env(ADDITIONAL_SLOW_LIBS) */turbo_engine_slow.lib]
+set text [read [open $engine_lib]]
+regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> early
+regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> late
+set insertion [expr {($early + $late) / 2.0}]
+set target [expr {$clk_mean - $insertion}]
+
+proc pin_arrival {pin_name} {
+    set pin [get_pins $pin_name]
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    return [sta::time_sta_ui [dict get $found clk slow]]
+}
+
+# A point in the pin-access strip beside an engine's clk pin
+proc strip_location {engine} {
+    lassign [[$engine findITerm clk] getAvgXY] found x y
+    set box [$engine getBBox]
+    if {$y < ([$box yMin] + [$box yMax]) / 2} {
+        set y [expr {$y - 12000}]
+    } else {
+        set y [expr {$y + 12000}]
+    }
+    return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+set engines {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "turbo_engine"} {
+        lappend engines $inst
+    }
+}
+
+# Each round adds one buffer before every engine pin still early by more
+# than 0.1 ns, and times the block once.
+set added [dict create]
+for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set early_pins 0
+    foreach engine $engines {
+        set name [$engine getName]
+        if {[pin_arrival $name/clk] < $target - 0.1} {
+            insert_buffer -buffer_cell $::balance_cell -net [get_name [get_nets -of_objects [get_pins $name/clk]]] \
+                -load_pins [get_pins $name/clk] -buffer_name ${name}_clk_balance_$round \
+                -location [strip_location $engine]
+            dict incr added $name
+            incr early_pins
+        }
+    }
+    if {$early_pins == 0} {
+        break
+    }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach engine $engines {
+    set name [$engine getName]
+    set count [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
+    utl::report [format "Clock balance: %s clk pin %.3f ns, target %.3f ns, %d buffers" \
+        $name [pin_arrival $name/clk] $target $count]
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Nets that grew in legalization and in the tree's moves are buffered and
+# sized again first. The placed design had weak fanout buffers driving up to
+# 0.2 pF with slews of 2.5 ns on the AXI to core paths.
+estimate_parasitics -placement
+repair_design -match_cell_footprint
+repair_timing -setup -setup_margin 0.0 -repair_tns 50 -max_iterations 2000 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -match_cell_footprint -verbose
-detailed_placement
+
+# Hold buffers on the AXI wires start in the channel and the corners beside
+# the engines, up to 550 um from the nearest legal row.
+detailed_placement -max_displacement {2000 1200}
 check_placement
 
-# Supplies of the tree and repair buffers
+# Supplies of the tree, balance and repair buffers
 global_connect

@@ -10,7 +10,7 @@ FLOW_DIR  = $(PROJECT_DIR)/flow
 BLOCK_DIR = $(FLOW_DIR)/lerma_fec
 SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 BANK      = RM_IHPSG13_1P_1024x64_c2_bm_bist
-ENGINE    = $(FLOW_BUILD)/turbo_engine/results/ihp-sg13g2/turbo_engine/$(FLOW_VARIANT)
+ENGINE    = $(FLOW_BUILD)/turbo_engine/results/ihp-sg13g2/turbo_engine/eco_hold
 
 # ============================================================================
 # Synthesis
@@ -52,7 +52,7 @@ export DIE_AREA   = 0 0 3474.24 3224.34
 export CORE_AREA  = 10.08 7.56 3464.16 3216.78
 export LOAD_ADDITIONAL_FILES = 0
 
-export MAKE_TRACKS         = $(FLOW_DIR)/lib/tracks.tcl
+export MAKE_TRACKS         = $(BLOCK_DIR)/tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_DIR)/lib/routing_layers.tcl
 export MIN_ROUTING_LAYER   = Metal2
 export MAX_ROUTING_LAYER   = TopMetal1
@@ -67,6 +67,7 @@ export MACRO_PLACE_HALO    = 2 2
 export IO_CONSTRAINTS      = $(BLOCK_DIR)/pins.tcl
 export IO_PLACER_V         = Metal2 Metal4
 export IO_PLACER_H         = Metal3
+export TAPCELL_TCL         = $(BLOCK_DIR)/tapcell.tcl
 export PDN_TCL             = $(BLOCK_DIR)/pdn.tcl
 
 # ============================================================================
@@ -104,7 +105,9 @@ export HOLD_SLACK_MARGIN      = 0.05
 # ============================================================================
 
 export PRE_GLOBAL_ROUTE_TCL    = $(BLOCK_DIR)/route.tcl
-# Repair at global route would chase the scan enable again, as after the tree.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair at global route times the long wires across the stripe and the bank
+# rows with their routed lengths. The scan enable no longer binds it, because
+# the flow's mode gives scan_en and test_mode their shift-mode cycles.
+export SKIP_INCREMENTAL_REPAIR = 0
 export FILL_CELLS              = sg13g2_fill_1 sg13g2_fill_2
 export ADDITIONAL_GDS         += $(ENGINE)/6_final.gds

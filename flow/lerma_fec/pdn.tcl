@@ -30,10 +30,12 @@ add_pdn_connect -grid engine -layers {TopMetal1 TopMetal2}
 
 # Banks
 # As in the engine, Metal5 straps cross the SRAMs' upright Metal4 supply pins,
-# and TopMetal1 joins them to the top's TopMetal2.
+# and TopMetal1 joins them to the top's TopMetal2. Metal5 and TopMetal1 are
+# the only signal layers over a bank row, so both sets of straps are half as
+# dense as in the engine and in the core grid.
 define_pdn_grid -name bank -macro -cells RM_IHPSG13_1P_1024x64_c2_bm_bist -grid_over_boundary
-add_pdn_stripe -grid bank -layer Metal5    -width 2.00 -pitch 12.0 -offset 3.0 -spacing 4.0
-add_pdn_stripe -grid bank -layer TopMetal1 -width 2.20 -pitch 75.6 -offset 13.6 -spacing 4.0
+add_pdn_stripe -grid bank -layer Metal5    -width 2.00 -pitch 24.0 -offset 3.0 -spacing 4.0
+add_pdn_stripe -grid bank -layer TopMetal1 -width 2.20 -pitch 151.2 -offset 13.6 -spacing 4.0
 add_pdn_connect -grid bank -layers {Metal4 Metal5}
 add_pdn_connect -grid bank -layers {Metal5 TopMetal1}
 add_pdn_connect -grid bank -layers {TopMetal1 TopMetal2}

@@ -4,6 +4,12 @@
 
 source $::env(PROJECT_DIR)/flow/lib/route_layers.tcl
 
+# TopMetal1 is the only vertical layer over a bank row, and its tracks are at
+# the layer's own pitch (flow/lerma_fec/tracks.tcl), so it keeps no reserve.
+# With the reserve of 0.15, a 7.2 um gcell over a bank offered one track, and
+# the engines' fetch wires overflowed there.
+set_global_routing_layer_adjustment TopMetal1 0.0
+
 # The engine's abstract carries no antenna figures, so check_antennas cannot
 # see a long top wire on an engine input or on a gate that an engine drives.
 # Each such pin gets a diode of its own beside it, placed here and legalized

@@ -78,14 +78,24 @@ set_load 0.010 [all_outputs]
 
 set clk_reference [at_mean_arrival clk]
 
+# Sign-off takes its reference register on the extracted tree, and in the first
+# routed run that choice moved the port paths by up to 0.2 ns of hold against
+# the flow's. The flow's mode therefore repairs port hold 0.25 ns beyond the
+# budget. Sign-off reads the budget itself.
+set port_hold_margin 0.0
+if {$mode eq "flow"} {
+    set port_hold_margin 0.25
+}
+set minimum_delay [expr {-$port_hold_margin}]
+
 set engine_inputs [get_ports {desc_valid desc_carrier* desc_punct* desc_iterations* desc_ext_scale*
                               fetch_valid fetch_data* dec_credit tbl_we tbl_addr* tbl_data*}]
 set_input_delay {*}$clk_reference -max 4.5 $engine_inputs
-set_input_delay {*}$clk_reference -min 0.0 $engine_inputs
+set_input_delay {*}$clk_reference -min $minimum_delay $engine_inputs
 
 set engine_outputs [get_ports {desc_credit fetch_req dec_valid dec_data* dec_last dec_carrier* stat_*}]
 set_output_delay {*}$clk_reference -max 4.5 $engine_outputs
-set_output_delay {*}$clk_reference -min 0.0 $engine_outputs
+set_output_delay {*}$clk_reference -min $minimum_delay $engine_outputs
 
 # ============================================================================
 # Scan ports on clk
@@ -93,9 +103,9 @@ set_output_delay {*}$clk_reference -min 0.0 $engine_outputs
 
 set scan_budget [expr {0.4 * $clk_period}]
 set_input_delay  {*}$clk_reference -max $scan_budget [get_ports {scan_in* scan_en test_mode}]
-set_input_delay  {*}$clk_reference -min 0.0          [get_ports {scan_in* scan_en test_mode}]
+set_input_delay  {*}$clk_reference -min $minimum_delay [get_ports {scan_in* scan_en test_mode}]
 set_output_delay {*}$clk_reference -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$clk_reference -min 0.0          [get_ports scan_out*]
+set_output_delay {*}$clk_reference -min $minimum_delay [get_ports scan_out*]
 
 # ============================================================================
 # Reset

@@ -361,12 +361,16 @@ turbo_engine-eco-hold: turbo_engine-final
 	  ECO_OUT=$(ECO_WORK) ECO_RESULTS=$(ECO_RESULTS) \
 	  taskset -c $(ECO_CPUS) openroad -exit -no_init -threads $(ORFS_CORES) flow/turbo_engine/eco_hold.tcl \
 	  > $(ECO_WORK)/eco_hold.log 2>&1 || { tail -20 $(ECO_WORK)/eco_hold.log; exit 1; }; \
-	cp $(ENGINE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
-	cp $(ENGINE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc; \
-	env -u MAKEFLAGS -u MAKELEVEL taskset -c $(ECO_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	  DESIGN_CONFIG=$(PROJECT_DIR)/flow/turbo_engine/config.mk WORK_HOME=$(FLOW_BUILD)/turbo_engine \
-	  NUM_CORES=$(ORFS_CORES) FLOW_VARIANT=$(ECO_VARIANT) SKIP_REPORT_METRICS=1 do-6_report do-gds \
-	  > $(ECO_WORK)/finish.log 2>&1 || { tail -20 $(ECO_WORK)/finish.log; exit 1; }; \
+	if [ -f $(ECO_RESULTS)/6_1_fill.odb ]; then \
+	  cp $(ENGINE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
+	  cp $(ENGINE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc; \
+	  env -u MAKEFLAGS -u MAKELEVEL taskset -c $(ECO_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	    DESIGN_CONFIG=$(PROJECT_DIR)/flow/turbo_engine/config.mk WORK_HOME=$(FLOW_BUILD)/turbo_engine \
+	    NUM_CORES=$(ORFS_CORES) FLOW_VARIANT=$(ECO_VARIANT) SKIP_REPORT_METRICS=1 do-6_report do-gds \
+	    > $(ECO_WORK)/finish.log 2>&1 || { tail -20 $(ECO_WORK)/finish.log; exit 1; }; \
+	else \
+	  for view in odb def v spef sdc gds; do cp $(ENGINE_RESULTS)/6_final.$$view $(ECO_RESULTS)/; done; \
+	fi; \
 	echo $$key > $$stamps/eco_hold; grep -E '^(before|after)|hold repair added|wires removed' $(ECO_WORK)/eco_hold.log
 
 # Timing of the ECO database, one corner a session

@@ -81,11 +81,10 @@ export CTS_BUF_DISTANCE     = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL          = $(BLOCK_DIR)/legalize.tcl
 export POST_CTS_TCL         = $(BLOCK_DIR)/clock.tcl
-# Sign-off reads the port budgets against a mean-arrival register of its own
-# choice on the extracted tree, which moved the port paths by up to 0.2 ns of
-# hold against the flow's choice (first routed run: -0.150 ns at sign-off
-# after a margin of 0.05 ns), so hold is repaired with 0.3 ns to spare.
-export HOLD_SLACK_MARGIN    = 0.3
+# A margin of 0.3 ns on every path took 5,871 delay cells (96,000 um2, 60%
+# utilization), most of them on scan paths. Internal paths keep 0.1 ns, and
+# the ports get their own margin in the constraints of mode flow.
+export HOLD_SLACK_MARGIN    = 0.1
 export SETUP_SLACK_MARGIN   = 0.0
 
 # ============================================================================

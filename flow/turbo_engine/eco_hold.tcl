@@ -114,46 +114,50 @@ foreach inst [$block getInsts] {
 }
 puts "hold repair added [llength $new_cells] cells"
 
-if {[llength $new_cells] > 0} {
-    # Legalize the new cells only
-    # Every old cell is locked for the placer and set free again after it, so
-    # that only the new buffers move.
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_cells [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement
-    global_connect
-
-    # Route again
-    # Incremental detailed routing stopped on wires that it read back from the
-    # routed database as diagonal (DRT-1010, at SRAM pins), so every signal
-    # wire is removed and the unchanged placement is routed again.
-    set removed 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr removed
-        }
-    }
-    puts "wires removed on $removed nets"
-    global_route -congestion_report_file $::env(ECO_OUT)/congestion.rpt
-
-    set route_args [list -output_drc $::env(ECO_OUT)/route_drc.rpt -droute_end_iter 64 -verbose 1]
-    detailed_route {*}$route_args
-    if {[check_antennas]} {
-        repair_antennas
-        detailed_route {*}$route_args
-    }
-    check_antennas -report_file $::env(ECO_OUT)/antennas.log
+# With no cell added the routed database stands as it is, and the make
+# target takes its views unchanged.
+if {[llength $new_cells] == 0} {
+    exit
 }
+
+# Legalize the new cells only
+# Every old cell is locked for the placer and set free again after it, so
+# that only the new buffers move.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_cells [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+
+# Route again
+# Incremental detailed routing stopped on wires that it read back from the
+# routed database as diagonal (DRT-1010, at SRAM pins), so every signal
+# wire is removed and the unchanged placement is routed again.
+set removed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+    }
+}
+puts "wires removed on $removed nets"
+global_route -congestion_report_file $::env(ECO_OUT)/congestion.rpt
+
+set route_args [list -output_drc $::env(ECO_OUT)/route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+if {[check_antennas]} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(ECO_OUT)/antennas.log
 
 # Filler and supplies
 filler_placement $::env(ECO_FILL_CELLS)

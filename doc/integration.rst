@@ -122,8 +122,8 @@ West   ``clk``, ``rst_n``, ``dm_*``                   Metal3, level with the cen
                                                       stripe
 East   ``fr_*``                                       Metal3, level with the central
                                                       stripe
-North  ``s_axi_*``, ``ctrl_clk``, ``ctrl_rst_n``      Metal2 and Metal4, in the
-                                                      channel mouth and the corners
+North  ``s_axi_*``, ``ctrl_clk``, ``ctrl_rst_n``      Metal2 and Metal4, in the two
+                                                      corners beside the engines
 South  ``scan_en``, ``test_mode``, ``scan_in``,       Metal2, in the channel mouth
        ``scan_out``
 ====== ============================================== ==============================

@@ -517,13 +517,20 @@ Edge              Pins                                            Count Layer
 West              ``clk``, ``rst_n``, ``dm_*``, facing the stripe 33    Metal3
 East              ``fr_*``, facing the stripe                     40    Metal3
 North             ``s_axi_*``, ``ctrl_clk``, ``ctrl_rst_n``, in   118   Metal2, Metal4
-                  the channel mouth and the two free corners
+                  the two free corners
 South             ``scan_*``, ``test_mode``, in the channel       26    Metal2
 ================= =============================================== ===== =================
 
-The channel mouth (40 um) and the two corners (45 um each) give 130 um, or 270
-slots on alternate tracks of Metal2 and Metal4, for the 118 north pins. The
-partition routes signals on Metal1 to Metal5. The top routes signals up to
+The two corners beside the engines (43 um each) give 86 um, or 178 slots on
+alternate tracks of Metal2 and Metal4, for the 118 north pins. The write
+channels and the write response take the west corner, the read channels and
+``ctrl_clk`` and ``ctrl_rst_n`` the east corner. The corners' rows are open
+to top cells, 5 um clear of the engines, so that the AXI wires can be
+buffered, and their port registers placed, along the 1,100 um between the
+pins and the stripe. The channel mouth is left to the channel's own wires, because the AXI wires
+that turned out of the channel into the pin-access strip overflowed the
+global route beside the engines' fetch pins. The partition routes signals on
+Metal1 to Metal5. The top routes signals up to
 TopMetal1 and uses TopMetal2 for power only.
 
 8. Power grid

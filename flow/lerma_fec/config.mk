@@ -74,19 +74,17 @@ export PDN_TCL             = $(BLOCK_DIR)/pdn.tcl
 # Placement
 # ============================================================================
 
-# Timing-driven placement is off. Its weights pull the AXI port cells toward
-# pins beside the engine rows, which are closed to top cells, and with the
-# current RTL the placer then diverged (overflow stuck at 0.2, wire length up
-# thirty times). Every top port is registered next to its pin, and timing is
-# repaired after the tree.
+# Timing-driven placement diverged once (overflow stuck at 0.2, wire length
+# up thirty times) while the corners beside the engines were closed to top
+# cells, because its weights pulled the AXI port cells toward pins 1,100 um
+# from any legal row. The corners are open now.
 export PLACE_DENSITY          = 0.60
-export GPL_TIMING_DRIVEN      = 0
+export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(BLOCK_DIR)/place.tcl
 export PRE_DETAIL_PLACE_TCL   = $(BLOCK_DIR)/legalize.tcl
-# The port buffers of the AXI pins, and cells that global placement pulls
-# toward them, start beside or over the engine rows, which are closed to top
-# cells. The nearest legal rows are in the strips, up to 1,100 um away.
+# Cells that global placement leaves over an engine or in the channel, which
+# are closed to top cells, can be up to 1,100 um from the nearest legal row.
 export DETAIL_PLACEMENT_ARGS  = -max_displacement {2000 1200}
 
 # ============================================================================

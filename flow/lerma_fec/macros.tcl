@@ -76,17 +76,21 @@ for {set column 0} {$column < 4} {incr column} {
 # Keep-outs
 # ============================================================================
 
-# The channel and the pin corners beside the engines stay plain, closed to top
-# cells. Banks keep 10 um clear on their pin side.
+# The channel between the engines stays plain, closed to top cells. The
+# corners beside the engines hold the AXI pins, 1,100 um from the stripe, and
+# their rows are open to the buffers and registers of those wires, 5 um clear
+# of the engine. Banks keep 10 um clear on their pin
+# side.
 set block [ord::get_db_block]
+set engine_clearance [dbu 5.0]
 foreach row {{0 1} {2 3}} {
     set west_box [[dict get $engines [lindex $row 0]] getBBox]
     set east_box [[dict get $engines [lindex $row 1]] getBBox]
     set y1 [$west_box yMin]
     set y2 [$west_box yMax]
-    odb::dbBlockage_create $block [$core xMin] $y1 [$west_box xMin] $y2
+    odb::dbBlockage_create $block [expr {[$west_box xMin] - $engine_clearance}] $y1 [$west_box xMin] $y2
     odb::dbBlockage_create $block [$west_box xMax] $y1 [$east_box xMin] $y2
-    odb::dbBlockage_create $block [$east_box xMax] $y1 [$core xMax] $y2
+    odb::dbBlockage_create $block [$east_box xMax] $y1 [expr {[$east_box xMax] + $engine_clearance}] $y2
 }
 for {set index 0} {$index < 8} {incr index} {
     set bank [dict get $banks $index]

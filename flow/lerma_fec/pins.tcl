@@ -44,14 +44,15 @@ set_io_pin_constraint -region right:$band_low-$band_high \
     -pin_names [port_names {fr_*}]
 
 # AXI4-Lite, north edge
-# The 40 um channel mouth holds about 80 pins on Metal2 and Metal4, so the
-# AXI port is shared between the mouth and the two free corners.
+# The AXI port is shared between the two free corners beside the engines,
+# whose rows hold its port registers. The channel mouth is left to the
+# channel's own wires: with pins there, the AXI wires that turned out of the
+# channel into the pin-access strip overflowed the global route beside the
+# engines' fetch pins.
 set_io_pin_constraint -region top:1.0-$corner \
-    -pin_names [port_names {s_axi_aw* s_axi_w*}]
-set_io_pin_constraint -region top:$channel_left-$channel_right \
-    -pin_names [port_names {ctrl_clk ctrl_rst_n s_axi_b* s_axi_ar*}]
+    -pin_names [port_names {s_axi_aw* s_axi_w* s_axi_b*}]
 set_io_pin_constraint -region top:[expr {$die_width - $corner}]-[expr {$die_width - 1.0}] \
-    -pin_names [port_names {s_axi_r*}]
+    -pin_names [port_names {ctrl_clk ctrl_rst_n s_axi_ar* s_axi_r*}]
 
 # Scan and test, south edge in the channel
 set_io_pin_constraint -region bottom:$channel_left-$channel_right \

@@ -40,6 +40,16 @@ lerma_fec    global placement  n/a       n/a         n/a             placer     
 lerma_fec    global route      -3.33     -784.1      +0.07           21,209 at    n/a       as above       2026-12-21-lerma_fec-route
              (stopped)         (tree)    (tree)      (tree)          pass 10,
                                                                      rising
+lerma_fec    global route,     -1.20     -39.7       n/a             9,134 at     n/a       as above       2026-12-21-lerma_fec-pin-
+             trial on moved    (tree)    (tree)                      pass 10                               trial
+             engine pins
+             (stopped)
+turbo_engine sign-off, run A   +0.723    0           +0.273 (slow),  0            4 deck,   60%            2026-12-21-turbo_engine-
+             (hold margin 0.3)                       +0.117 (fast)                9,773                    pins-hold
+                                                                                  router
+turbo_engine hold ECO, run B   +0.724    0           -0.035 before,  0            see       56% before     2026-12-21-turbo_engine-
+             (margins 0.1 and  (ECO)                 83 buffers                   record    the ECO        pins-hold
+             0.25 at ports)
 ============ ================= ========= =========== =============== ============ ========= ============== ===============================
 
 2. Pictures and paths

@@ -55,7 +55,7 @@ ci-views: flow-ci
 	  lef=0; [ $$corner = slow ] && lef=1; \
 	  case $$corner in slow) libs='$(ENGINE_CORNER_LIBS_slow)';; fast) libs='$(ENGINE_CORNER_LIBS_fast)';; \
 	    *) libs='$(ENGINE_CORNER_LIBS_typ)';; esac; \
-	  ABSTRACT_ODB=$(ENGINE_RESULTS)/4_cts.odb ABSTRACT_SDC=constraints/turbo_engine.sdc ABSTRACT_SPEF= \
+	  ABSTRACT_ODB=$(ENGINE_RESULTS)/4_cts.odb ABSTRACT_SDC=constraints/turbo_engine.sdc ABSTRACT_SPEF= ABSTRACT_OPEN_LAYERS=TopMetal1 \
 	    ABSTRACT_CORNER=$$corner ABSTRACT_LIBS="$$libs" ABSTRACT_OUT=$(CI_VIEWS) ABSTRACT_LEF=$$lef \
 	    openroad -exit -no_init -threads $(FLOW_CORES) flow/lib/abstract.tcl \
 	    > $(CI_VIEWS)/abstract_$$corner.log 2>&1 || { tail $(CI_VIEWS)/abstract_$$corner.log; exit 1; }; \

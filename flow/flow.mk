@@ -100,7 +100,7 @@ turbo_engine-abstract: turbo_engine-eco-hold
 	  case $$corner in slow) libs='$(ENGINE_CORNER_LIBS_slow)';; fast) libs='$(ENGINE_CORNER_LIBS_fast)';; \
 	    *) libs='$(ENGINE_CORNER_LIBS_typ)';; esac; \
 	  cd $(PROJECT_DIR) && ABSTRACT_ODB=$(ENGINE_VIEWS)/6_final.odb ABSTRACT_SPEF=$(ENGINE_VIEWS)/6_final.spef \
-	    ABSTRACT_SDC=constraints/turbo_engine.sdc \
+	    ABSTRACT_SDC=constraints/turbo_engine.sdc ABSTRACT_OPEN_LAYERS=TopMetal1 \
 	    ABSTRACT_CORNER=$$corner ABSTRACT_LIBS="$$libs" ABSTRACT_OUT=$(ENGINE_VIEWS) ABSTRACT_LEF=$$lef \
 	    openroad -exit -no_init -threads $(ORFS_CORES) flow/lib/abstract.tcl \
 	    > $(FLOW_BUILD)/turbo_engine/abstract_$$corner.log 2>&1 || { tail $(FLOW_BUILD)/turbo_engine/abstract_$$corner.log; exit 1; }; \

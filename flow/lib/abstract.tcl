@@ -36,5 +36,34 @@ set design [[ord::get_db_block] getName]
 write_timing_model -library_name ${design}_$::env(ABSTRACT_CORNER) \
     $::env(ABSTRACT_OUT)/${design}_$::env(ABSTRACT_CORNER).lib
 if {$::env(ABSTRACT_LEF)} {
-    write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_OUT)/${design}.lef
+    set lef_path $::env(ABSTRACT_OUT)/${design}.lef
+    write_abstract_lef -bloat_occupied_layers $lef_path
+
+    # Layers named in ABSTRACT_OPEN_LAYERS carry only the block's supply straps,
+    # which are its supply pins, so their obstruction over the whole block is
+    # dropped and the level above can route between the straps.
+    if {[info exists ::env(ABSTRACT_OPEN_LAYERS)] && $::env(ABSTRACT_OPEN_LAYERS) ne ""} {
+        set file [open $lef_path]
+        set lines [split [read $file] "\n"]
+        close $file
+        set kept {}
+        set in_obstruction 0
+        set dropping 0
+        foreach line $lines {
+            if {[string trim $line] eq "OBS"} {
+                set in_obstruction 1
+            } elseif {$in_obstruction && [string trim $line] eq "END"} {
+                set in_obstruction 0
+                set dropping 0
+            } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+                set dropping [expr {$layer in $::env(ABSTRACT_OPEN_LAYERS)}]
+            }
+            if {!$dropping} {
+                lappend kept $line
+            }
+        }
+        set file [open $lef_path w]
+        puts -nonewline $file [join $kept "\n"]
+        close $file
+    }
 }

@@ -1,0 +1,73 @@
+.. ===========================================================================
+.. 2026-12-21-lerma_fec-corners.rst : top with the partition's final views
+.. ===========================================================================
+
+================================================================
+Run Record: lerma_fec on the Final Partition, AXI in the Corners
+================================================================
+
+1. Run
+======
+
+The top was built with ``make lerma_fec-final`` on six threads at commit
+8482cb1: the top RTL of b567b9b, the partition's views from its ECO stage
+(record 2026-12-21-turbo_engine-pins-hold, run B), the AXI pins in the two
+corners beside the engines with the corners' rows open to top cells, the
+clock balance, ``repair_design`` after the tree, repair at global route, and
+timing-driven placement.
+
+2. Placement and clock tree
+===========================
+
+Timing-driven global placement started to diverge once more, at iteration
+1,940 (overflow from 0.21 to 0.32, wire length up 29% in ten iterations),
+and the placer went back to iteration 1,931 by itself
+(``GPL-0999 Revert to iter: 1931 overflow: 0.210``). Legalization then moved
+cells by 6.6 um on average and by 1,125 um at most. Placed timing in mode
+``func`` at the slow corner with ideal clocks reads +0.60 ns (TNS 0), the
+worst path being the SRAM read of ``u_bank_4`` into its data-out register
+(``runs/lerma_fec_placed_paths.txt``).
+
+The clock balance put 22 buffers at the ``ctrl_clk`` root (mean arrivals
+6.093 ns against 6.183 ns for ``clk``) and two or three before each
+engine's ``clk`` pin (3.262 to 3.322 ns against the target of 3.316 ns).
+After ``repair_design`` (20 buffers on 17 nets) the setup repair found no
+violation in mode ``flow``, and hold repair added 2,607 buffers.
+
+::
+
+   Clock balance: 22 buffers at the ctrl_clk root, clk 6.183 ns, ctrl_clk 6.093 ns
+   Clock balance: u_engine_0 clk pin 3.262 ns, target 3.316 ns, 2 buffers
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0032] Inserted 2607 hold buffers.
+
+3. Global route
+===============
+
+The overflow fell to about a tenth of the last run's, but it did not
+converge, as the congestion reports give.
+
+====== ============= ===========
+Pass   Horizontal    Vertical
+====== ============= ===========
+5      1,638         1,127
+10     1,014         1,011
+15     1,185         1,092
+====== ============= ===========
+
+The run was stopped at pass 19. The vertical overflow lay mostly in the
+west corner column beside ``u_engine_0``, 35 um wide, which carries the 61
+pins of the AXI write channels and the wires of the cells placed there. The
+rest lay in the pin-access strips at the engines' pin spans (x from 1,000
+to 1,200 um and from 2,100 to 2,400 um). The engine's abstract marked the
+whole of TopMetal1 over each engine as obstructed, although the partition
+has only its supply straps on that layer, so the only vertical tracks from
+the north edge to the strip were those of the corners and the channel.
+
+4. Fix
+======
+
+The partition's abstract now keeps the TopMetal1 supply straps (its pins)
+and drops the TopMetal1 obstruction (``ABSTRACT_OPEN_LAYERS`` in
+``flow/lib/abstract.tcl``), so the top can route on TopMetal1 over all four
+engines between straps 50.4 um apart.

@@ -15,32 +15,36 @@ along the north edge and its pins on the south edge.
 
 ## Status
 
-The design is **not signed off**. The partition is routed to GDS and its
-whole sign-off run is open only on hold; the top is placed and clocked but
-not routed. Figures below come from commit `e3a7315` (RTL of `5b2e946` for
-the top, `f7e64cc` for the partition) and the runs named in the table, all
-made on 2026-12-21. RTL freeze is not declared.
+The design is **not signed off**. The partition `turbo_engine` passes its
+whole sign-off run (`SIGNOFF PASS`, 29 checks, record
+runs/2026-12-21-turbo_engine-signoff-pass.rst). The top `lerma_fec` is placed
+and clocked with setup met, but its global route still overflows, so it has
+no routed database, GDS or sign-off run. Figures below come from commit
+`f5bf40c` (top RTL of `b567b9b`, partition RTL of `f7e64cc`) and the runs
+named in the table, all made on 2026-12-21. RTL freeze is not declared.
 
 | Target                                   | Specification        | Measured                                   | Run                                          |
 |------------------------------------------|----------------------|--------------------------------------------|----------------------------------------------|
-| turbo_engine setup, slow, routed         | >= 0 at 9.708 ns     | +0.829 ns                                  | runs/2026-12-21-turbo_engine-route.rst       |
-| turbo_engine hold, slow and fast         | >= 0                 | -0.150 / -0.113 ns routed (sign-off); +0.098 / +0.022 ns after the hold ECO (not yet signed off) | runs/2026-12-21-turbo_engine-signoff.rst, runs/2026-12-21-turbo_engine-eco-hold.rst |
-| lerma_fec setup, slow, after clock tree  | >= 0 at 9.708 ns     | -3.33 ns (open)                            | runs/2026-12-21-lerma_fec-route.rst          |
-| lerma_fec routing                        | no overflow          | global route 21,209 overflow, stopped      | runs/2026-12-21-lerma_fec-route.rst          |
+| turbo_engine setup, slow, routed         | >= 0 at 9.708 ns     | +0.730 ns (sign-off)                       | runs/2026-12-21-turbo_engine-signoff-pass.rst |
+| turbo_engine hold, slow and fast         | >= 0                 | +0.290 / +0.047 ns (sign-off)              | runs/2026-12-21-turbo_engine-signoff-pass.rst |
+| turbo_engine DRC, LVS, antenna, routing  | no marker            | pass (deck without the kit's extra rules)  | runs/2026-12-21-turbo_engine-signoff-pass.rst |
+| lerma_fec setup, slow, placed            | within 5% (-0.49 ns) | +0.60 ns (ideal clocks)                    | runs/2026-12-21-lerma_fec-corners.rst        |
+| lerma_fec setup after the clock tree     | >= 0                 | no violation (mode `flow`, placement parasitics) | runs/2026-12-21-lerma_fec-corners.rst  |
+| lerma_fec routing                        | no overflow          | global route about 2,100 overflow (open)   | runs/2026-12-21-lerma_fec-corners.rst        |
 | Block time, six iterations, all busy     | <= 16,000 cycles     | 13,819                                     | bench `test=workload`                        |
 | Load latency without contention          | <= 11 cycles         | 9                                          | bench `test=single`                          |
 | Partition aspect ratio                   | 1.5:1                | 1.5:1 (1,671.84 x 1,114.56 um)             | `scripts/check_floorplan.py`                 |
-| Partition utilization                    | 56%                  | 55% routed                                 | runs/2026-12-21-turbo_engine-route.rst       |
+| Partition utilization                    | 56%                  | 55.7% routed                               | runs/2026-12-21-turbo_engine-signoff-pass.rst |
 | Channels between partitions              | <= 40 um, plain      | 39.8 um                                    | `scripts/check_floorplan.py`                 |
-| Static IR drop, partition share          | <= 1.5%              | 0.06% VDD, 0.08% VSS (fed at every pin)    | sign-off `ir`, partition                     |
+| Static IR drop, partition share          | <= 1.5%              | 0.056%                                     | runs/2026-12-21-turbo_engine-signoff-pass.rst |
 | Static IR drop, top share                | <= 1.5%              | not measured (top not routed)              |                                              |
-| Clock offset between levels              | within 0.7 ns        | -0.10 to +0.17 ns (placement parasitics)   | `make flat-timing`                           |
-| Scan chains shift                        | every chain          | 2 partition and 12 top chains pass         | `make scan-shift`                            |
-| Mutants, partition                       | 26 of 30, 14 of 20   | 27 of 30, 18 of 20                         | `make ci`                                    |
-| Mutants, top                             | 26 of 30, 14 of 20   | 25 of 30 (open), 19 of 20                  | `make ci`                                    |
-| Coverage, lines and branches             | 90%                  | top 99.86% / 99.50%, partition 99.51% / 98.16% | sign-off `coverage`                      |
-| Partition cells (specification estimate) | 18,000               | 20,971 (flow synthesis)                    | runs/2026-12-21-first-synthesis.rst          |
-| Top cells (specification estimate)       | 14,000               | 26,732 (flow synthesis)                    | runs/2026-12-21-first-synthesis.rst          |
+| Clock offset between levels              | within 0.7 ns        | engine pins 0.06 ns early to 0.01 ns late after the balance (placement parasitics) | runs/2026-12-21-lerma_fec-corners.rst |
+| Scan chains shift                        | every chain          | 2 partition and 12 top chains pass (earlier layout) | `make scan-shift`                   |
+| Mutants, partition                       | 26 of 30, 14 of 20   | 90%, control 90%                           | runs/2026-12-21-turbo_engine-signoff-pass.rst |
+| Mutants, top                             | 26 of 30, 14 of 20   | 24 of 30 (open), 19 of 20                  | `make ci`                                    |
+| Coverage, lines and branches             | 90%                  | top 99.86% / 99.50% (earlier RTL), partition pass | sign-off `coverage`                   |
+| Partition cells (specification estimate) | 18,000               | 20,971 logic cells                         | runs/2026-12-21-turbo_engine-signoff-pass.rst |
+| Top cells (specification estimate)       | 14,000               | 24,810 (flow synthesis, buffers, ties and macros aside) | `make lerma_fec-synth`          |
 
 ## Closed and open
 
@@ -51,25 +55,26 @@ Closed:
   (`tests/cases/`).
 - Full RTL of both levels; the twelve testbench runs pass on it, and on its
   Yosys netlist from random starts.
-- Constraints of both levels and modes, floorplan, power grid, scan stitching
-  and placement of both levels, clock tree of both levels.
-- The partition routed with no overflow, no router violation and no antenna
-  violation, its GDS and its abstract (LEF, Liberty per corner).
+- Constraints of both levels and modes, floorplan, power grid, scan stitching,
+  placement and clock tree of both levels, with the top's `ctrl_clk` root and
+  engine clock pins balanced after the tree.
+- The partition routed, with its hold ECO stage, GDS, abstract (LEF, Liberty
+  per corner) and a whole sign-off run that passes.
 - Own checks: four-state reset check, scan shift through every chain, flat
   timing across both levels, floorplan and scan check; each fails on its
   spoiled input.
 
 Open (each in `signoff/pending` with its figure and cause):
-- Partition hold at its input port registers and SRAM data pins: fixed by the
-  scripted hold ECO on the routed database, which is not signed off yet.
-- Top setup after the clock tree (-3.33 ns) and top global route, which did
-  not converge over the bank rows and the central stripe; so no top GDS, no
-  top sign-off run and no `levels` pass.
-- The top's mutant bar (25 of 30 against 26).
-- The partition's DRC deck had not finished when these figures were taken.
-- The top is larger than the specification's estimate (first synthesis
-  record), and the die is larger than the plan's 3,250 x 3,110 um because
-  the partition is.
+- The top's global route, which still overflows (about 2,100 at pass 10) in
+  the west corner column that carries the AXI write pins and at the engines'
+  pin spans. The global router gives TopMetal1 over the engines no capacity
+  although the partition's abstract no longer obstructs it. So the top has no
+  detailed route, GDS or sign-off run, and `levels` cannot pass.
+- The top's mutant bar (24 of 30 against 26); each survivor is explained in
+  `signoff/pending`.
+- Flat timing and scan shift have not been run on the current layouts.
+- The top is larger than the specification's estimate, and the die is larger
+  than the plan's 3,250 x 3,110 um because the partition is.
 - The cell counts of the locked limits (36,000 and 28,000) are twice the
   specification's estimates (18,000 and 14,000); the project reports both.
 

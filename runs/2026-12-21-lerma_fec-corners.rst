@@ -64,10 +64,46 @@ whole of TopMetal1 over each engine as obstructed, although the partition
 has only its supply straps on that layer, so the only vertical tracks from
 the north edge to the strip were those of the corners and the channel.
 
-4. Fix
-======
+4. Second run: TopMetal1 open over the engines
+==============================================
 
-The partition's abstract now keeps the TopMetal1 supply straps (its pins)
-and drops the TopMetal1 obstruction (``ABSTRACT_OPEN_LAYERS`` in
-``flow/lib/abstract.tcl``), so the top can route on TopMetal1 over all four
-engines between straps 50.4 um apart.
+The partition's abstract was written again without its TopMetal1
+obstruction (``ABSTRACT_OPEN_LAYERS`` in ``flow/lib/abstract.tcl``, commit
+38e007c), since the partition has only its supply straps, which are its
+pins, on that layer. The top was then built again from its floorplan. The
+placement came out the same (the same revert at iteration 1,931), and so did
+the clock tree and repair. The global route gave the following overflow.
+
+====== ============= ===========
+Pass   Horizontal    Vertical
+====== ============= ===========
+5      1,856         1,214
+10     1,114         1,014
+15     1,286         1,076
+====== ============= ===========
+
+So the change gained nothing. The router's resource table shows why: it
+counts 144,322 TopMetal1 resources with no reduction, about the share of the
+die outside the engines, and its congestion report gives the gcells over
+``u_engine_0`` beside the west corner (x from 57 to 144 um) a vertical
+capacity of 0 with a usage of 1. The global router therefore still treats
+the whole engine as closed on TopMetal1, and the wires that do not fit in
+the corner column spill over the engine's edge.
+
+::
+
+   TopMetal1    Vertical       144322        144322          0.00%
+   violation type: Vertical congestion
+       comment: capacity:0 usage:1 overflow:1
+
+5. Open
+=======
+
+The run was stopped at pass 22 with the overflow still near 2,300, so the
+top has no detailed route. The next steps, in order:
+
+- find why the global router closes TopMetal1 over a macro whose abstract
+  leaves it open, or give the AXI wires room otherwise (wider corners, or
+  the AXI write pins split between both corners),
+- relieve the engines' pin spans in the strips (x from 1,000 to 1,200 um
+  and from 2,100 to 2,400 um), where the horizontal overflow is.

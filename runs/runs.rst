@@ -50,6 +50,14 @@ turbo_engine sign-off, run A   +0.723    0           +0.273 (slow),  0          
 turbo_engine hold ECO, run B   +0.724    0           -0.035 before,  0            see       56% before     2026-12-21-turbo_engine-
              (margins 0.1 and  (ECO)                 83 buffers                   record    the ECO        pins-hold
              0.25 at ports)
+turbo_engine sign-off, final   +0.730    0           +0.290 (slow),  0            0 deck,   55.7%          2026-12-21-turbo_engine-
+             (SIGNOFF PASS)                          +0.047 (fast)                0 router                 signoff-pass
+lerma_fec    placement         +0.60     0           n/a             n/a          n/a       3,474.24 x     2026-12-21-lerma_fec-
+             (ideal clocks)                                                                 3,224.34 um    corners
+lerma_fec    global route      met       0           met (tree,      2,362 at     n/a       as above       2026-12-21-lerma_fec-
+             (stopped)         (tree,    (tree)      flow repair)    pass 15                               corners
+                               mode
+                               flow)
 ============ ================= ========= =========== =============== ============ ========= ============== ===============================
 
 2. Pictures and paths

@@ -13,13 +13,16 @@ FLAT_TIMING = $(PROJECT_DIR)/scripts/flat_timing.py
 # Checks
 # ============================================================================
 
+# The partition is shifted on its final database, the hold ECO's, whose
+# chains are those that its placement stage stitched.
 scan-shift:
 	mkdir -p $(CHECKS_DIR)
 	status=0; \
-	for level in turbo_engine lerma_fec; do \
-	  $(SCAN_SHIFT) $$level > $(CHECKS_DIR)/scan_shift_$$level.log 2>&1 || status=1; \
-	  cat $(CHECKS_DIR)/scan_shift_$$level.log; \
-	done; \
+	FLOW_VARIANT=eco_hold STITCH_VARIANT=base $(SCAN_SHIFT) turbo_engine \
+	  > $(CHECKS_DIR)/scan_shift_turbo_engine.log 2>&1 || status=1; \
+	cat $(CHECKS_DIR)/scan_shift_turbo_engine.log; \
+	$(SCAN_SHIFT) lerma_fec > $(CHECKS_DIR)/scan_shift_lerma_fec.log 2>&1 || status=1; \
+	cat $(CHECKS_DIR)/scan_shift_lerma_fec.log; \
 	exit $$status
 
 flat-timing:

@@ -341,7 +341,9 @@ def latest_database(level):
 
 # Lengths that the flow reported when it stitched the chains
 def stitched_lengths(level):
-    logs = sorted(glob.glob(os.path.join(FLOW_BUILD, level, "logs/ihp-sg13g2", level, FLOW_VARIANT, "*.log")))
+    # An ECO variant keeps the chains of the variant that stitched them
+    variant = os.environ.get("STITCH_VARIANT", FLOW_VARIANT)
+    logs = sorted(glob.glob(os.path.join(FLOW_BUILD, level, "logs/ihp-sg13g2", level, variant, "*.log")))
     lengths = {}
     for path in logs:
         with open(path, errors="replace") as log:

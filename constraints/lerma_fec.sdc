@@ -147,9 +147,16 @@ set_output_delay {*}$ctrl_clk_reference -min 0.0                   [get_ports {s
 # Resets
 # ============================================================================
 
-# rst_n and ctrl_rst_n are asynchronous and reach only the asynchronous pins
-# of their synchronizers and, through the bypass in shift mode, of the flops,
-# so no path from them ends at a timing check and they need no exception. The
-# zero input delays keep the ports constrained.
+# rst_n is asynchronous to both clocks and is resynchronized in each domain,
+# so only its wires to the synchronizers (and to the bypass in shift mode) are
+# bounded, by one clk period; a late edge is resolved by the second stage, so
+# hold is not checked. The zero input delays only make the ports start points
+# of the bounds.
 set_input_delay {*}$clk_reference 0.0 [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# ctrl_rst_n is asynchronous to ctrl_clk and is resynchronized, as rst_n is.
 set_input_delay {*}$ctrl_clk_reference 0.0 [get_ports ctrl_rst_n]
+set_max_delay $ctrl_clk_period -ignore_clock_latency -from [get_ports ctrl_rst_n]
+set_false_path -hold -from [get_ports ctrl_rst_n]

@@ -93,12 +93,6 @@ name       = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
 input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
-# The resets are asynchronous. Recovery and removal at their synchronizers
-# are timed from a zero input delay.
-[[timing.port]]
-name     = ["rst_n", "ctrl_rst_n"]
-input_ns = [0.0, 0.0]
-
 [[timing.port]]
 name   = ["*"]
 driver = "sg13g2_buf_4"

@@ -71,11 +71,12 @@ as met. The ECO stage repaired them with 83 buffers at a margin of 0.1 ns
 3. Open
 =======
 
-- The two reset exceptions match no path, since ``rst_n`` reaches only
-  asynchronous pins. They are removed from the top's constraints; in the
-  partition's they stay until its next layout, because the constraints are
-  an input of its synthesis stage and a change would rebuild the partition
-  from RTL.
+- The sign-off of run B's database passes the same exceptions check (3 of
+  3), with the note that ``rst_n`` is timed by its ``set_max_delay`` alone,
+  so run A's finding was no fault of the constraints; its cause was not
+  found. The exceptions stay at both levels. (They were removed from the
+  top's constraints for two runs, and restored when sign-off's sdc check
+  refused a zero budget on the reset ports.)
 - The Min_Area markers of sign-off's routing check came from the ECO stage
   of run A. It extracts the routed database before its repair, and
   extraction drops the router's patches, which the stage then wrote back

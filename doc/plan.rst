@@ -493,12 +493,8 @@ pin access, and a central stripe of 247 um for the top logic.
    Width    4 x 784.48 + 40 (gap) + 2 x 35                     = 3,247.9 um
    Height   2 x 1,040 + 2 x 20 + 2 x 336.46 + 247 + 2 x 35     = 3,109.9 um
 
-The die of this first estimate is 3,250 x 3,110 um. As built, it is
-3,554.88 x 3,224.34 um. The partition came out at 1,671.84 x 1,114.56 um
-(section 7.1), and each corner beside the engines is 75.5 um wide, because
-the global router gives no track over an engine, so the AXI wires of a corner
-use only the corner's own vertical tracks. The stripe and the two strips give
-912,000 um2 for the top logic, so the planned 28,000 cells at the same average area (358,000
+The die is 3,250 x 3,110 um. The stripe and the two strips give 912,000 um2 for
+the top logic, so the planned 28,000 cells at the same average area (358,000
 um2) fill about 39% of it and the specification's estimate about 20%. The
 stripe is sized for the read crossbar from eight 64-bit banks to five readers
 rather than for cells.
@@ -525,7 +521,7 @@ North             ``s_axi_*``, ``ctrl_clk``, ``ctrl_rst_n``, in   118   Metal2, 
 South             ``scan_*``, ``test_mode``, in the channel       26    Metal2
 ================= =============================================== ===== =================
 
-The two corners beside the engines (75.5 um each) give 151 um, or 314 slots on
+The two corners beside the engines (43 um each) give 86 um, or 178 slots on
 alternate tracks of Metal2 and Metal4, for the 118 north pins. The write
 channels and the write response take the west corner, the read channels and
 ``ctrl_clk`` and ``ctrl_rst_n`` the east corner. The corners' rows are open

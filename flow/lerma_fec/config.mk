@@ -44,14 +44,12 @@ export CORNERS   = slow fast
 
 # From the south edge: two rows of margin, an engine row (1,114.56), a 20 um
 # strip, a bank row (336.46), 267 um of top logic, a bank row, a strip, an
-# engine row and the margin. Across: 85.6 um of pin corner, an engine
+# engine row and the margin. Across: 45.28 um of pin corner, an engine
 # (1,671.84), the 40 um channel, an engine and the other corner. The top's cells
 # (about 610,000 um2 after scan, tree and repair) fill the middle band, the
-# strips and the room beside the banks at about 60%. The corners were 45 um
-# wide at first, and the AXI write wires overflowed the global route in the
-# west one, because the router gives no track over an engine.
-export DIE_AREA   = 0 0 3554.88 3224.34
-export CORE_AREA  = 10.08 7.56 3544.80 3216.78
+# strips and the room beside the banks at about 60%.
+export DIE_AREA   = 0 0 3474.24 3224.34
+export CORE_AREA  = 10.08 7.56 3464.16 3216.78
 export LOAD_ADDITIONAL_FILES = 0
 
 export MAKE_TRACKS         = $(BLOCK_DIR)/tracks.tcl

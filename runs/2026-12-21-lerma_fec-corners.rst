@@ -104,6 +104,11 @@ top has no detailed route. The next steps, in order:
 
 - find why the global router closes TopMetal1 over a macro whose abstract
   leaves it open, or give the AXI wires room otherwise (wider corners, or
-  the AXI write pins split between both corners),
+  the AXI write pins split between both corners). A third run with the die
+  80.64 um wider (corners of 75.5 um) placed without trouble (the placer
+  went back to iteration 921 at an overflow of 0.19), but the stock
+  legalization inside the clock tree stage then failed on one buffer of a
+  clock wire (``DPL-0036``, ``wire16474``), and no time was left to read
+  it, so the die went back to 3,474.24 um (commit 96ad07c),
 - relieve the engines' pin spans in the strips (x from 1,000 to 1,200 um
   and from 2,100 to 2,400 um), where the horizontal overflow is.

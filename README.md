@@ -19,9 +19,11 @@ The design is **not signed off**. The partition `turbo_engine` passes its
 whole sign-off run (`SIGNOFF PASS`, 29 checks, record
 runs/2026-12-21-turbo_engine-signoff-pass.rst). The top `lerma_fec` is placed
 and clocked with setup met, but its global route still overflows, so it has
-no routed database, GDS or sign-off run. Figures below come from commit
-`f5bf40c` (top RTL of `b567b9b`, partition RTL of `f7e64cc`) and the runs
-named in the table, all made on 2026-12-21. RTL freeze is not declared.
+no routed database, GDS or sign-off run. Figures below come from the runs
+named in the table, all made on 2026-12-21: the partition's at commit
+`f5bf40c` (partition RTL of `f7e64cc`), the top's at commit `38e007c` (top
+RTL of `b567b9b`; its constraints then lacked the two reset-port exceptions
+that commit `9a6d133` restored). RTL freeze is not declared.
 
 | Target                                   | Specification        | Measured                                   | Run                                          |
 |------------------------------------------|----------------------|--------------------------------------------|----------------------------------------------|
@@ -30,7 +32,7 @@ named in the table, all made on 2026-12-21. RTL freeze is not declared.
 | turbo_engine DRC, LVS, antenna, routing  | no marker            | pass (deck without the kit's extra rules)  | runs/2026-12-21-turbo_engine-signoff-pass.rst |
 | lerma_fec setup, slow, placed            | within 5% (-0.49 ns) | +0.60 ns (ideal clocks)                    | runs/2026-12-21-lerma_fec-corners.rst        |
 | lerma_fec setup after the clock tree     | >= 0                 | no violation (mode `flow`, placement parasitics) | runs/2026-12-21-lerma_fec-corners.rst  |
-| lerma_fec routing                        | no overflow          | global route about 2,100 overflow (open)   | runs/2026-12-21-lerma_fec-corners.rst        |
+| lerma_fec routing                        | no overflow          | global route 2,362 overflow at pass 15 (open) | runs/2026-12-21-lerma_fec-corners.rst     |
 | Block time, six iterations, all busy     | <= 16,000 cycles     | 13,819                                     | bench `test=workload`                        |
 | Load latency without contention          | <= 11 cycles         | 9                                          | bench `test=single`                          |
 | Partition aspect ratio                   | 1.5:1                | 1.5:1 (1,671.84 x 1,114.56 um)             | `scripts/check_floorplan.py`                 |
@@ -65,11 +67,13 @@ Closed:
   spoiled input.
 
 Open (each in `signoff/pending` with its figure and cause):
-- The top's global route, which still overflows (about 2,100 at pass 10) in
-  the west corner column that carries the AXI write pins and at the engines'
-  pin spans. The global router gives TopMetal1 over the engines no capacity
+- The top's global route, which still overflows (2,362 at pass 15) in the
+  west corner column that carries the AXI write pins and at the engines' pin
+  spans. The global router gives TopMetal1 over the engines no capacity
   although the partition's abstract no longer obstructs it. So the top has no
-  detailed route, GDS or sign-off run, and `levels` cannot pass.
+  detailed route, GDS or sign-off run, and `levels` cannot pass. A wider die
+  for wider corners failed in the clock tree stage's legalization and was
+  taken back.
 - The top's mutant bar (24 of 30 against 26); each survivor is explained in
   `signoff/pending`.
 - Flat timing and scan shift have not been run on the current layouts.

@@ -160,3 +160,21 @@ set_false_path -hold -from [get_ports rst_n]
 set_input_delay {*}$ctrl_clk_reference 0.0 [get_ports ctrl_rst_n]
 set_max_delay $ctrl_clk_period -ignore_clock_latency -from [get_ports ctrl_rst_n]
 set_false_path -hold -from [get_ports ctrl_rst_n]
+
+# In mode flow test_mode is free, so the bypass of each reset synchronizer
+# joins both reset ports to every flop behind it: to the asynchronous reset
+# pins, and to the data pins of flops that take the reset synchronously. Those
+# paths are live only in mode shift, whose period is 40 ns, and sign-off
+# times them there. At the functional bound they would ask the flow for a
+# die-wide reset tree within about 4 ns, since the port's input delay counts
+# from the tree's mean arrival (5.7 ns) and -ignore_clock_latency leaves that
+# in (4,941 ends at -4.66 ns after the tree, record
+# 2026-12-21-lerma_fec-spread-pins). So mode flow bounds the paths from the
+# ports by the shift period, and only the wires to the synchronizers' first
+# stages keep the functional bounds.
+if {$mode eq "flow"} {
+    set synchronizer_inputs [get_pins *.stage1_n*/D]
+    set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
+    set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $synchronizer_inputs
+    set_max_delay $ctrl_clk_period -ignore_clock_latency -from [get_ports ctrl_rst_n] -to $synchronizer_inputs
+}

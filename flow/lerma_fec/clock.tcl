@@ -10,6 +10,20 @@ read_sdc $::env(BLOCK_SDC)
 estimate_parasitics -placement
 
 # ============================================================================
+# Long clock wires
+# ============================================================================
+
+# The tree is built without its long-wire repair (CTS_ARGS in config.mk),
+# because the stock legalization that follows the tree allows 100 rows: a
+# repeater that the repair put over an engine, on the ctrl_clk wire from its
+# corner pin, lay further than that from any row (DPL-0036, record
+# 2026-12-21-lerma_fec-corners). The repair runs here, and its repeaters are
+# legalized as far as the top's placement allows.
+repair_clock_nets
+detailed_placement -max_displacement {2000 1200}
+estimate_parasitics -placement
+
+# ============================================================================
 # Clock balance
 # ============================================================================
 

@@ -42,14 +42,22 @@ export CORNERS   = slow fast
 # Floorplan
 # ============================================================================
 
-# From the south edge: two rows of margin, an engine row (1,114.56), a 20 um
-# strip, a bank row (336.46), 267 um of top logic, a bank row, a strip, an
-# engine row and the margin. Across: 45.28 um of pin corner, an engine
-# (1,671.84), the 40 um channel, an engine and the other corner. The top's cells
-# (about 610,000 um2 after scan, tree and repair) fill the middle band, the
-# strips and the room beside the banks at about 60%.
-export DIE_AREA   = 0 0 3474.24 3224.34
-export CORE_AREA  = 10.08 7.56 3464.16 3216.78
+# From the south edge: a margin, an engine row (1,114.56), a 20 um strip, a
+# bank row (336.46), 272 um of top logic, a bank row, a strip, an engine row
+# and the margin. Across: 75.36 um of pin corner, an engine (1,671.84), the
+# 40 um channel, an engine and the other corner. The top's cells (about
+# 610,000 um2 after scan, tree and repair) fill the middle band, the strips,
+# the corners and the room beside the banks at about 60%.
+# The core starts and ends on whole rows (3.78 um), as the floorplan rounds
+# it. The engines' pin edges then lie 2.7 um (south row) and 3.6 um (north
+# row) inside gcells of the global router's 7.2 um grid that reach into the
+# strips. With the core's earlier bottom of 7.56 um, the north engines' pins
+# lay in gcells wholly inside the engines, where no horizontal track is left,
+# and those gcells overflowed (record 2026-12-21-lerma_fec-corners).
+# The corners are 75 um wide: at 35 um, the 61 AXI write wires and the cells
+# of the west corner overflowed the global route there.
+export DIE_AREA   = 0 0 3554.88 3231.12
+export CORE_AREA  = 10.08 11.34 3544.80 3220.56
 export LOAD_ADDITIONAL_FILES = 0
 
 export MAKE_TRACKS         = $(BLOCK_DIR)/tracks.tcl
@@ -93,6 +101,10 @@ export DETAIL_PLACEMENT_ARGS  = -max_displacement {2000 1200}
 
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+# The stock arguments without -repair_clock_nets, which flow/lerma_fec/clock.tcl
+# runs instead, with a legalization of its own (the reason is given there).
+export CTS_ARGS               = -sink_clustering_enable -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(BLOCK_DIR)/legalize.tcl
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl

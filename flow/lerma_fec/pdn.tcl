@@ -31,10 +31,14 @@ add_pdn_connect -grid engine -layers {TopMetal1 TopMetal2}
 # Banks
 # As in the engine, Metal5 straps cross the SRAMs' upright Metal4 supply pins,
 # and TopMetal1 joins them to the top's TopMetal2. Metal5 and TopMetal1 are
-# the only signal layers over a bank row, so both sets of straps are half as
-# dense as in the engine and in the core grid.
+# the only signal layers over a bank row, so both sets of straps are sparser
+# than in the engine and in the core grid. Metal5 carries the horizontal wires
+# between the pin-access strips and the bank rows: at a pitch of 24 um its
+# straps left the global router 2 to 8 tracks in a 7.2 um gcell over the west
+# end of the north bank row, which overflowed there (record
+# 2026-12-21-lerma_fec-spread-pins), so they stand 48 um apart.
 define_pdn_grid -name bank -macro -cells RM_IHPSG13_1P_1024x64_c2_bm_bist -grid_over_boundary
-add_pdn_stripe -grid bank -layer Metal5    -width 2.00 -pitch 24.0 -offset 3.0 -spacing 4.0
+add_pdn_stripe -grid bank -layer Metal5    -width 2.00 -pitch 48.0 -offset 3.0 -spacing 4.0
 add_pdn_stripe -grid bank -layer TopMetal1 -width 2.20 -pitch 151.2 -offset 13.6 -spacing 4.0
 add_pdn_connect -grid bank -layers {Metal4 Metal5}
 add_pdn_connect -grid bank -layers {Metal5 TopMetal1}

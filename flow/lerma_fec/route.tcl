@@ -10,6 +10,18 @@ source $::env(PROJECT_DIR)/flow/lib/route_layers.tcl
 # the engines' fetch wires overflowed there.
 set_global_routing_layer_adjustment TopMetal1 0.0
 
+# Metal3 and Metal5 are the horizontal layers. With the partition's reserves
+# (0.50 and 0.15) the global route stalled at about 110 to 230 overflow, one
+# or two wires an edge, in three places: the cut through the middle band at
+# the channel, where the crossbar's wires cross between the die's halves
+# (Metal3 and Metal5), the north strip beside the fetch pins of u_engine_1,
+# and the west end of the north bank row, where only Metal5 runs over the
+# bank and the register file's wires cross it to the strip (record
+# 2026-12-21-lerma_fec-spread-pins). Metal5 has no cell pins and Metal3 few
+# at the top's density, so both give the global router more of their tracks.
+set_global_routing_layer_adjustment Metal3 0.40
+set_global_routing_layer_adjustment Metal5 0.05
+
 # The engine's abstract carries no antenna figures, so check_antennas cannot
 # see a long top wire on an engine input or on a gate that an engine drives.
 # Each such pin gets a diode of its own beside it, placed here and legalized

@@ -60,6 +60,8 @@ export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
 export IO_CONSTRAINTS      = $(BLOCK_DIR)/pins.tcl
 export IO_PLACER_V         = Metal4
 export IO_PLACER_H         = Metal3
+# Signal pins at least 6 um apart (flow/turbo_engine/pins.tcl gives the reason)
+export PLACE_PINS_ARGS     = -min_distance 6
 export PDN_TCL             = $(BLOCK_DIR)/pdn.tcl
 
 # ============================================================================

@@ -1,0 +1,137 @@
+.. ===========================================================================
+.. 2026-12-21-lerma_fec-spread-pins.rst : engine pins spread, top trials
+.. ===========================================================================
+
+=========================================================
+Run Record: Engine Pins Spread, Top Trials to Global Route
+=========================================================
+
+1. Cause
+========
+
+The top's last global route (record 2026-12-21-lerma_fec-corners) stalled
+near 2,300 overflow at the engines' pin spans. The partition's abstract
+shows why: the pin placer packs each group as close to its logic as the
+group's region allows, and it had put 52 of the 66 fetch pins within 50 um
+(x from 1,150 to 1,200 um of the engine) and 84 of the 175 signal pins
+within 150 um. Over a bank row only TopMetal1 runs vertically, at 3.28 um,
+so 50 um of the strip offers about 15 tracks to cross the bank row; the
+rest of the wires ran along the strip to find a track, which overflowed
+both the strip and TopMetal1 beside the span.
+
+Congestion report of that run, pass 15, by place (own count of the report's
+entries; the 400 of one clock net are a single edge of capacity 0 at the
+engine edge):
+
+================================================ ==========
+Place                                            Overflow
+================================================ ==========
+west corner column beside the north-west engine  676 (V)
+over the south engines at x 1,100 to 1,200 um     468 (H)
+strips and bank rows at x 1,000 to 1,300 um       about 600
+================================================ ==========
+
+2. Changes
+==========
+
+- Partition: signal pins stand at least 6 um apart (``PLACE_PINS_ARGS =
+  -min_distance 6``), and the span of the pins other than the fetch port
+  starts at 440 um instead of 520 um, so that its 109 pins fit
+  (``flow/turbo_engine/pins.tcl``). The pin placement of the new run puts
+  the 175 pins from 445 to 1,556 um at a pitch of 6.24 um, eight in every
+  50 um.
+- Top die 80.64 um wider (3,554.88 x 3,231.12 um), so that each corner
+  beside the engines is 75.36 um wide; core on whole rows (bottom 11.34 um).
+- Clock tree without the stock long-wire repair (``CTS_ARGS``), which runs
+  in ``flow/lerma_fec/clock.tcl`` with a legalization that allows 2,000 by
+  1,200 um: the stock legalization after the tree allows 100 rows, and a
+  repeater on the ``ctrl_clk`` wire over an engine had failed it
+  (``DPL-0036``, record 2026-12-21-lerma_fec-corners).
+
+3. Trial 1: spread pins, wider die
+==================================
+
+The partition's new run was started at the same time. Its pin placement
+(``3_2_place_iop.tcl``) was copied into a scratch copy of the partition's
+current abstract (same outline, obstructions and timing views; only the 175
+pin positions moved), and the top was run to global route on that copy with
+ORFS in a scratch work area, on six threads, from the working tree of
+commit f772a13 with the changes above. The copy and the trial's database
+are not rebuilt by make.
+
+Placement: timing-driven placement went back to iteration 825 by itself
+(``GPL-0999 Revert to iter: 825 overflow: 0.184``); legalization moved
+cells by up to 1,118 um (cells that global placement left over an engine).
+
+Clock tree: the long-wire repair now runs after the tree and found 12 long
+wires (13 buffers); its legalization passed (largest move 833 um). The
+balance put 18 buffers at the ``ctrl_clk`` root (clk 5.752 ns, ctrl_clk
+5.695 ns) and one or two before each engine's ``clk`` pin (2.789 to 2.889 ns
+against a target of 2.885 ns).
+
+::
+
+   [INFO RSZ-0047] Found 12 long wires.
+   [INFO RSZ-0048] Inserted 13 buffers in 12 nets.
+   Clock balance: 18 buffers at the ctrl_clk root, clk 5.752 ns, ctrl_clk 5.695 ns
+   Clock balance: u_engine_1 clk pin 2.789 ns, target 2.885 ns, 1 buffers
+
+Setup after the tree, mode ``flow``: the repair started from -4.658 ns on
+4,941 end points, all reached from ``rst_n`` or ``ctrl_rst_n`` through the
+synchronizers' test bypass (asynchronous reset pins, and data pins of flops
+with a synchronous reset). The reset ports' input delay counts from the
+tree's mean arrival (the path shows ``5.678 input external delay``), and
+``-ignore_clock_latency`` of the port's bound does not remove it, so the
+bound left about 4 ns for a die-wide reset tree that placement had built as
+a chain of fourteen ``buf_1``. The repair ended at -0.752 ns, and hold
+repair added 3,220 buffers, some of them on paths that still failed setup.
+
+::
+
+   0* | ... |   -4.658 |     -161.3 |   -11743.7 |   4941 | u_scheduler.g_pointer\[5\].group_start\[2\]$_DFF_PN0_/RESET_B
+   [INFO RSZ-0032] Inserted 3220 hold buffers.
+
+Fix: mode ``flow`` bounds the paths from the reset ports by the shift
+period (40 ns), the only mode in which the bypass is live; the wires to the
+synchronizers' first stages keep the functional bounds
+(``constraints/lerma_fec.sdc``, section Resets). Timed again on the trial's
+clocked database with the new constraints: the bypass paths have +30.5 ns,
+the synchronizer inputs +3.27 ns (clk) and +11.15 ns (ctrl_clk); what is
+left (-1.07 ns, ``u_scheduler`` counters) runs through six hold delay cells
+that the repair added while those paths failed setup.
+
+Global route (congestion reports; overflow total, horizontal and vertical):
+
+====== ============== =============
+Pass   Trial 1        Trial 2
+====== ============== =============
+5      265 (215, 50)  75 (65, 10)
+10     245 (235, 10)  83 (83, 0)
+15     154 (146, 8)   70 (66, 4)
+20     123 (115, 8)   83 (80, 3)
+25     242 (229, 13)  stopped
+====== ============== =============
+
+In trial 1 the overflow fell to a fifteenth of the last run's. After pass
+30 the router took the non-default rules off clock nets and began again;
+the run was stopped there. What was left lay in three places: the cut
+through the middle band at the channel (x 1,757 to 1,771 um), where the
+crossbar's wires cross between the die's halves on Metal3 and Metal5; the
+north strip beside the fetch pins of ``u_engine_1`` (x 1,900 to 2,000 um);
+and the west end of the north bank row with its strip (x 165 to 260 um).
+
+4. Trial 2: horizontal layers
+=============================
+
+The global route alone was run again on trial 1's clocked database, with
+Metal3's reserve at 0.40 (was 0.50) and Metal5's at 0.05 (was 0.15) in
+``flow/lerma_fec/route.tcl``; Metal5 has no cell pins and Metal3 few at the
+top's density. The middle band's cut cleared. The overflow stalled at 70 to
+83, one or two wires an edge: at the west end of the north bank row and in
+the north strip there (x 165 to 260 um), where the register file's wires to
+``u_engine_0`` cross the bank's top rows on Metal5, and in the north strip
+at ``u_engine_1``'s fetch pins. Over the bank the gcells offered 2 to 8
+Metal5 tracks of 17, because the bank's Metal5 supply straps stood 24 um
+apart. The run was stopped at pass 25.
+
+Fix: the banks' Metal5 straps stand 48 um apart (``flow/lerma_fec/pdn.tcl``).

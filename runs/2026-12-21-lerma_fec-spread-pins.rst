@@ -135,3 +135,44 @@ Metal5 tracks of 17, because the bank's Metal5 supply straps stood 24 um
 apart. The run was stopped at pass 25.
 
 Fix: the banks' Metal5 straps stand 48 um apart (``flow/lerma_fec/pdn.tcl``).
+
+5. Partition laid out again
+===========================
+
+``make turbo_engine-abstract`` rebuilt the partition from synthesis with the
+spread pins (commit 4c244b2), on six threads: placement 236 s, clock tree
+61 s, routing 29 minutes, then the hold ECO stage. Before the ECO the
+extracted hold read -0.131 ns (slow) and -0.081 ns (fast) on 55 end points;
+the ECO added 158 cells and routed the block again (0 violations, 0 antenna
+violations).
+
+::
+
+   before  slow  setup    0.721 ns  hold   -0.131 ns
+   before  fast  setup    3.784 ns  hold   -0.081 ns
+   hold repair added 158 cells
+   after   slow  setup    0.721 ns  hold    0.293 ns
+   after   fast  setup    3.784 ns  hold    0.102 ns
+
+``signoff run signoff/turbo_engine.toml -j 6 --record`` on that database,
+at commit 4c244b2, in 21 minutes: ``SIGNOFF PASS turbo_engine: 28 passed``
+(not applicable: frozen, rebuilt, levels, goals, faults, record), with the
+figures in ``runs/signoff.csv``.
+
+=============================== ===================================
+Figure (sign-off)               Value
+=============================== ===================================
+Setup, func, slow / typ / fast  +0.722 / +3.273 / +3.788 ns
+Hold, func, slow / typ / fast   +0.302 / +0.177 / +0.050 ns
+Setup, shift, slow              +21.415 ns
+Utilization                     55.65%
+Logic cells                     20,971
+IR drop                         0.059% (0.707 mV)
+Power                           30.98 mW
+Mutants / control               90% / 90%
+Clock latency / skew            3.277 / 0.359 ns
+=============================== ===================================
+
+``scripts/scan_shift/scan_shift.py turbo_engine`` on the ECO database
+(chains of the placement stage) passes both chains, 2,573 and 2,574 flops,
+all 5,147 scan flops on chains.

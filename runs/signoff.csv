@@ -2,16 +2,16 @@ name,figure,value
 turbo_engine,bench_block_cycles,13819
 turbo_engine,bench_cycles,70248
 turbo_engine,bench_load_latency_cycles,9
-turbo_engine,cell_area_um2,601236
+turbo_engine,cell_area_um2,601025
 turbo_engine,core_area_um2,1.841e+06
 turbo_engine,die_area_um2,1.86337e+06
 turbo_engine,excepted_endpoints,470
 turbo_engine,exceptions,4
-turbo_engine,hold_slack_ns,0.04682
+turbo_engine,hold_slack_ns,0.050443
 turbo_engine,max_delays_ns,49.708
 turbo_engine,period_ns,9.708
-turbo_engine,power_mw,30.9924
-turbo_engine,setup_slack_ns,0.729528
+turbo_engine,power_mw,30.9761
+turbo_engine,setup_slack_ns,0.722273
 turbo_engine,synth_cells,22797
 turbo_engine,timed_endpoints,21375
-turbo_engine,wire_length_um,1.36055e+06
+turbo_engine,wire_length_um,1.347e+06

@@ -176,3 +176,58 @@ Clock latency / skew            3.277 / 0.359 ns
 ``scripts/scan_shift/scan_shift.py turbo_engine`` on the ECO database
 (chains of the placement stage) passes both chains, 2,573 and 2,574 flops,
 all 5,147 scan flops on chains.
+
+6. Top on the new partition
+===========================
+
+``make lerma_fec-final`` then built the top from synthesis on the new
+partition's views (six threads). Timing-driven placement went back to
+iteration 828 by itself; legalization moved cells by up to 1,129 um. The
+long-wire repair after the tree put 11 buffers on 10 clock wires. The
+balance put 20 buffers at the ``ctrl_clk`` root (clk 5.940 ns, ctrl_clk
+5.944 ns) and one or two before each engine's ``clk`` pin (2.810 to
+2.886 ns against 2.887 ns). With the reset bound of mode ``flow`` the setup
+repair after the tree found no violation, and hold repair added 3,228
+buffers.
+
+::
+
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0032] Inserted 3228 hold buffers.
+
+Global route, first run (reserves 0.40 and 0.05, banks' Metal5 straps at
+48 um): 44, 30, 20, 17 and 25 overflow at passes 5 to 25; the router then
+took the non-default rules off some clock nets and began again (50, 58, 24,
+27, 30, 29), and the run was stopped. Second run, reserves 0.30 and 0.0 on
+Metal3 and Metal5: 19, 25, 8, 6 and 7 at passes 5 to 25, and 31 at the end
+(27 on Metal5), all over the west end of the north bank row and its strip
+(x 165 to 245 um). There the engines' status and configuration wires
+(``stat_*``, ``tbl_addr``, ``engine_desc_*``) run east from the scheduler and
+register file cells that placement put in the corner beside the bank row,
+and Metal5 alone crosses the bank, beside its supply straps (8 tracks in a
+gcell with a strap). The rest of the die had no overflow and used 32% of the
+router's resources. None of the overflowing edges carries a net with the
+tree's non-default rule.
+
+::
+
+   Metal5         1016779        315271           31.01%             1 /  0 / 27
+   Total          2181337        707764           32.45%             3 /  1 / 31
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+A scratch trial closed the corners beside the bank rows to top cells, so
+that this logic would sit in the middle band. It failed before its global
+route: 22 cells could not be legalized within 500 by 200 um after the
+engine pin diodes were placed (``DPL-0036``), and it was not pursued.
+
+Detailed routing was therefore started from the global route with its 31
+overflow (``-allow_congestion`` in ``flow/lerma_fec/route.tcl``), since the
+detailed router sees the real tracks and the overflow is one wire an edge in
+one place. This departs from the flow's rule of routing in detail only from
+a global route without overflow; the detailed route's violation count and
+sign-off's routing check judge the result. The first such run stopped in the
+flow's repair after the global route: repair_design put 22 repeaters on long
+wires over an engine or the channel, and the stock legalization there, with
+the placer's default reach, could not place them (``DPL-0036``). Within the
+global route stage, ``detailed_placement`` without arguments now gets the
+reach of the top's placement stage (2,000 by 1,200 um).

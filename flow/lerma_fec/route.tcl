@@ -16,11 +16,25 @@ set_global_routing_layer_adjustment TopMetal1 0.0
 # the channel, where the crossbar's wires cross between the die's halves
 # (Metal3 and Metal5), the north strip beside the fetch pins of u_engine_1,
 # and the west end of the north bank row, where only Metal5 runs over the
-# bank and the register file's wires cross it to the strip (record
+# bank and the register file's wires cross it to the strip. At 0.40 and 0.05
+# about 25 such edges were left, most at that west end (record
 # 2026-12-21-lerma_fec-spread-pins). Metal5 has no cell pins and Metal3 few
-# at the top's density, so both give the global router more of their tracks.
-set_global_routing_layer_adjustment Metal3 0.40
-set_global_routing_layer_adjustment Metal5 0.05
+# at the top's density, so both give the global router nearly all their
+# tracks.
+set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal5 0.0
+
+# With these reserves the global route ended at 31 overflow, one wire an
+# edge, all over the west end of the north bank row and its strip (x 165 to
+# 245 um), where Metal5 alone carries the register file's wires east over
+# bank 0 beside that bank's supply straps; the rest of the die had none and
+# used 32% of its resources (record 2026-12-21-lerma_fec-spread-pins). The
+# detailed router, which sees the real tracks, takes it from there, so the
+# global route passes with that overflow instead of stopping the flow. This
+# is a deviation from the flow's rule of routing in detail only from a
+# global route without overflow; the detailed route's own violation count
+# and sign-off's routing check judge the result.
+set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
 
 # The engine's abstract carries no antenna figures, so check_antennas cannot
 # see a long top wire on an engine input or on a gate that an engine drives.
@@ -65,3 +79,19 @@ utl::report "Antenna: $::engine_diodes diodes at engine pins and engine loads"
 global_connect
 detailed_placement -max_displacement {500 200}
 check_placement
+
+# The flow's repair at global route legalizes its new cells with the
+# placer's default reach (500 sites, 100 rows). repair_design puts repeaters
+# on long wires where the wire runs, and over an engine or in the channel
+# that is further from any row: 22 repeaters failed so (DPL-0036, record
+# 2026-12-21-lerma_fec-spread-pins). Within this stage, detailed_placement
+# without arguments therefore gets the reach of the top's placement stage.
+if {[info commands ::orfs_detailed_placement] eq ""} {
+    rename ::detailed_placement ::orfs_detailed_placement
+    proc ::detailed_placement {args} {
+        if {[llength $args] == 0} {
+            set args {-max_displacement {2000 1200}}
+        }
+        return [::orfs_detailed_placement {*}$args]
+    }
+}

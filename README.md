@@ -16,36 +16,37 @@ along the north edge and its pins on the south edge.
 ## Status
 
 The design is **not signed off**. The partition `turbo_engine` passes its
-whole sign-off run (`SIGNOFF PASS`, 29 checks, record
-runs/2026-12-21-turbo_engine-signoff-pass.rst). The top `lerma_fec` is placed
-and clocked with setup met, but its global route still overflows, so it has
-no routed database, GDS or sign-off run. Figures below come from the runs
-named in the table, all made on 2026-12-21: the partition's at commit
-`f5bf40c` (partition RTL of `f7e64cc`), the top's at commit `38e007c` (top
-RTL of `b567b9b`; its constraints then lacked the two reset-port exceptions
-that commit `9a6d133` restored). RTL freeze is not declared.
+whole sign-off run (`SIGNOFF PASS`, 28 checks, record
+runs/2026-12-21-lerma_fec-spread-pins.rst, section 5) on its database built
+at commit `4c244b2`, with its signal pins now at least 6 um apart. The top
+`lerma_fec` is placed and clocked on that partition with setup met after the
+tree; its global route ends at 31 overflow in one place, and its detailed
+route is in progress or open (see below), so it has no sign-off run. Figures
+below come from the runs named in the table, all made on 2026-12-21: the
+partition's at commit `4c244b2` (partition RTL of `f7e64cc`), the top's at
+commits `4c244b2` to `9cdf683` (top RTL of `b567b9b`). RTL freeze is not
+declared.
 
 | Target                                   | Specification        | Measured                                   | Run                                          |
 |------------------------------------------|----------------------|--------------------------------------------|----------------------------------------------|
-| turbo_engine setup, slow, routed         | >= 0 at 9.708 ns     | +0.730 ns (sign-off)                       | runs/2026-12-21-turbo_engine-signoff-pass.rst |
-| turbo_engine hold, slow and fast         | >= 0                 | +0.290 / +0.047 ns (sign-off)              | runs/2026-12-21-turbo_engine-signoff-pass.rst |
-| turbo_engine DRC, LVS, antenna, routing  | no marker            | pass (deck without the kit's extra rules)  | runs/2026-12-21-turbo_engine-signoff-pass.rst |
-| lerma_fec setup, slow, placed            | within 5% (-0.49 ns) | +0.60 ns (ideal clocks)                    | runs/2026-12-21-lerma_fec-corners.rst        |
-| lerma_fec setup after the clock tree     | >= 0                 | no violation (mode `flow`, placement parasitics) | runs/2026-12-21-lerma_fec-corners.rst  |
-| lerma_fec routing                        | no overflow          | global route 2,362 overflow at pass 15 (open) | runs/2026-12-21-lerma_fec-corners.rst     |
+| turbo_engine setup, slow, routed         | >= 0 at 9.708 ns     | +0.722 ns (sign-off)                       | runs/2026-12-21-lerma_fec-spread-pins.rst    |
+| turbo_engine hold, slow and fast         | >= 0                 | +0.302 / +0.050 ns (sign-off)              | runs/2026-12-21-lerma_fec-spread-pins.rst    |
+| turbo_engine DRC, LVS, antenna, routing  | no marker            | pass (deck without the kit's extra rules)  | runs/2026-12-21-lerma_fec-spread-pins.rst    |
+| lerma_fec setup after the clock tree     | >= 0                 | no violation (mode `flow`, placement parasitics) | runs/2026-12-21-lerma_fec-spread-pins.rst |
+| lerma_fec routing                        | no overflow          | global route 31 overflow, one wire an edge at the west end of the north bank row (open) | runs/2026-12-21-lerma_fec-spread-pins.rst |
 | Block time, six iterations, all busy     | <= 16,000 cycles     | 13,819                                     | bench `test=workload`                        |
 | Load latency without contention          | <= 11 cycles         | 9                                          | bench `test=single`                          |
 | Partition aspect ratio                   | 1.5:1                | 1.5:1 (1,671.84 x 1,114.56 um)             | `scripts/check_floorplan.py`                 |
-| Partition utilization                    | 56%                  | 55.7% routed                               | runs/2026-12-21-turbo_engine-signoff-pass.rst |
-| Channels between partitions              | <= 40 um, plain      | 39.8 um                                    | `scripts/check_floorplan.py`                 |
-| Static IR drop, partition share          | <= 1.5%              | 0.056%                                     | runs/2026-12-21-turbo_engine-signoff-pass.rst |
-| Static IR drop, top share                | <= 1.5%              | not measured (top not routed)              |                                              |
-| Clock offset between levels              | within 0.7 ns        | engine pins 0.06 ns early to 0.01 ns late after the balance (placement parasitics) | runs/2026-12-21-lerma_fec-corners.rst |
-| Scan chains shift                        | every chain          | 2 partition and 12 top chains pass (earlier layout) | `make scan-shift`                   |
-| Mutants, partition                       | 26 of 30, 14 of 20   | 90%, control 90%                           | runs/2026-12-21-turbo_engine-signoff-pass.rst |
+| Partition utilization                    | 56%                  | 55.65% routed                              | runs/2026-12-21-lerma_fec-spread-pins.rst    |
+| Channels between partitions              | <= 40 um, plain      | 39.84 um                                   | `scripts/check_floorplan.py`                 |
+| Static IR drop, partition share          | <= 1.5%              | 0.059%                                     | runs/2026-12-21-lerma_fec-spread-pins.rst    |
+| Static IR drop, top share                | <= 1.5%              | not measured (top not signed off)          |                                              |
+| Clock offset between levels              | within 0.7 ns        | engine pins 0.08 ns early to on target after the balance (placement parasitics) | runs/2026-12-21-lerma_fec-spread-pins.rst |
+| Scan chains shift                        | every chain          | partition: 2 chains pass on its final database; top: 12 chains passed on an earlier layout | `make scan-shift` |
+| Mutants, partition                       | 26 of 30, 14 of 20   | 90%, control 90%                           | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | Mutants, top                             | 26 of 30, 14 of 20   | 24 of 30 (open), 19 of 20                  | `make ci`                                    |
 | Coverage, lines and branches             | 90%                  | top 99.86% / 99.50% (earlier RTL), partition pass | sign-off `coverage`                   |
-| Partition cells (specification estimate) | 18,000               | 20,971 logic cells                         | runs/2026-12-21-turbo_engine-signoff-pass.rst |
+| Partition cells (specification estimate) | 18,000               | 20,971 logic cells                         | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | Top cells (specification estimate)       | 14,000               | 24,810 (flow synthesis, buffers, ties and macros aside) | `make lerma_fec-synth`          |
 
 ## Closed and open
@@ -61,24 +62,28 @@ Closed:
   placement and clock tree of both levels, with the top's `ctrl_clk` root and
   engine clock pins balanced after the tree.
 - The partition routed, with its hold ECO stage, GDS, abstract (LEF, Liberty
-  per corner) and a whole sign-off run that passes.
+  per corner, each corner written in a session of its own) and a whole
+  sign-off run that passes.
 - Own checks: four-state reset check, scan shift through every chain, flat
   timing across both levels, floorplan and scan check; each fails on its
   spoiled input.
 
 Open (each in `signoff/pending` with its figure and cause):
-- The top's global route, which still overflows (2,362 at pass 15) in the
-  west corner column that carries the AXI write pins and at the engines' pin
-  spans. The global router gives TopMetal1 over the engines no capacity
-  although the partition's abstract no longer obstructs it. So the top has no
-  detailed route, GDS or sign-off run, and `levels` cannot pass. A wider die
-  for wider corners failed in the clock tree stage's legalization and was
-  taken back.
+- The top's routing. Its global route ends at 31 overflow, one wire an edge,
+  over the west end of the north bank row, where the engines' status and
+  configuration wires cross the bank on Metal5 from the logic placed in the
+  corner; the rest of the die is clear. Detailed routing is started from it
+  with `-allow_congestion`, a written departure from the flow's rule of
+  routing in detail only without overflow, and the flow's repair after the
+  global route is left out (its incremental route did not end). So the top
+  has no sign-off run, and `levels` cannot pass.
 - The top's mutant bar (24 of 30 against 26); each survivor is explained in
   `signoff/pending`.
-- Flat timing and scan shift have not been run on the current layouts.
-- The top is larger than the specification's estimate, and the die is larger
-  than the plan's 3,250 x 3,110 um because the partition is.
+- Flat timing and the top's scan shift have not been run on the current
+  layouts.
+- The top is larger than the specification's estimate, and the die
+  (3,554.88 x 3,231.12 um) is larger than the plan's 3,250 x 3,110 um,
+  because the partition is and the corners beside the engines are 75 um.
 - The cell counts of the locked limits (36,000 and 28,000) are twice the
   specification's estimates (18,000 and 14,000); the project reports both.
 

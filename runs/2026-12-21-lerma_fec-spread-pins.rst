@@ -231,3 +231,40 @@ wires over an engine or the channel, and the stock legalization there, with
 the placer's default reach, could not place them (``DPL-0036``). Within the
 global route stage, ``detailed_placement`` without arguments now gets the
 reach of the top's placement stage (2,000 by 1,200 um).
+
+7. Global route stage: the steps after the route
+================================================
+
+Three more runs of the global route stage (the same 31 overflow each time)
+stopped in the flow's steps that follow the route, so the top still has no
+detailed route.
+
+- With the flow's repair after the route, repair_design found 170 slew and
+  82 capacitance violations at global-route parasitics and inserted 296
+  buffers on 225 nets (585 s); its legalization passed with the wider
+  reach. The incremental global route that follows then ran for over 20
+  minutes on one thread without ending, and the run was stopped. That repair
+  is now left out at the top (``SKIP_INCREMENTAL_REPAIR`` set in
+  ``flow/lerma_fec/route.tcl``); the 170 slew and 82 capacitance misses that
+  it would have mended are open.
+- Without it, the incremental route after power recovery stopped the stage
+  (``GRT-0116``), because ``-allow_congestion`` had been given only to the
+  first route. Every ``global_route`` of the stage now gets it.
+- With that, antenna repair inserted 489 diodes and then 3 (its incremental
+  route took 17 minutes), found 1 net still in violation, and the stage
+  stopped when the flow estimated parasitics from the global route:
+
+::
+
+   [INFO GRT-0015] Inserted 3 diodes.
+   [INFO ANT-0002] Found 1 net violations.
+   estimate_parasitics -global_routing
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The router held no routes at that point, after the antenna repair's
+incremental route with congestion left; the cause was not found in this
+session. Each incremental route after a change spends its congestion passes
+on the same place at the west end of the north bank row, so the next step
+is to clear that overflow at the floorplan or placement (the logic that
+placement puts in the corner beside the bank row, or the supply straps over
+the bank's west end) rather than to carry it through the stage.

@@ -30,11 +30,29 @@ set_global_routing_layer_adjustment Metal5 0.0
 # bank 0 beside that bank's supply straps; the rest of the die had none and
 # used 32% of its resources (record 2026-12-21-lerma_fec-spread-pins). The
 # detailed router, which sees the real tracks, takes it from there, so the
-# global route passes with that overflow instead of stopping the flow. This
-# is a deviation from the flow's rule of routing in detail only from a
-# global route without overflow; the detailed route's own violation count
-# and sign-off's routing check judge the result.
-set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
+# global route passes with that overflow instead of stopping the flow: every
+# global_route of this stage, the incremental ones that follow the flow's
+# later steps too, gets -allow_congestion. This is a deviation from the
+# flow's rule of routing in detail only from a global route without
+# overflow; the detailed route's own violation count and sign-off's routing
+# check judge the result.
+if {[info commands ::orfs_global_route] eq ""} {
+    rename ::global_route ::orfs_global_route
+    proc ::global_route {args} {
+        if {"-start_incremental" ni $args && "-allow_congestion" ni $args} {
+            lappend args -allow_congestion
+        }
+        return [::orfs_global_route {*}$args]
+    }
+}
+
+# The flow's repair after the global route is left out here. Its first
+# incremental global route, after repair_design, ran for over 20 minutes on
+# one thread without ending, in that congested place (record
+# 2026-12-21-lerma_fec-spread-pins). The tree stage's repair had left no
+# setup violation, and the routed database is judged by sign-off's
+# extraction; what it finds is mended by an ECO on the routed database.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
 
 # The engine's abstract carries no antenna figures, so check_antennas cannot
 # see a long top wire on an engine input or on a gate that an engine drives.

@@ -2,9 +2,9 @@
 .. 2026-12-21-lerma_fec-spread-pins.rst : engine pins spread, top trials
 .. ===========================================================================
 
-=========================================================
+==========================================================
 Run Record: Engine Pins Spread, Top Trials to Global Route
-=========================================================
+==========================================================
 
 1. Cause
 ========
@@ -268,3 +268,31 @@ on the same place at the west end of the north bank row, so the next step
 is to clear that overflow at the floorplan or placement (the logic that
 placement puts in the corner beside the bank row, or the supply straps over
 the bank's west end) rather than to carry it through the stage.
+
+8. Own checks on the current layouts
+====================================
+
+``scripts/scan_shift/scan_shift.py lerma_fec`` on the top's clocked
+database (``4_cts.odb``) passes all 12 chains, 5,914 of 5,914 scan flops on
+chains (218 s).
+
+``scripts/flat_timing.py`` with the partition's sign-off netlist and
+extracted parasitics and the top's clocked database (parasitics estimated
+from placement; the top has no sign-off parasitics) fails in mode ``func``
+at the slow corner:
+
+::
+
+   mode   corner  setup WNS   setup TNS  fails   hold WNS    hold TNS  fails unannotated
+   func   slow       -0.787      -5.977     19      0.052       0.000      0           0
+   func   fast        3.194       0.000      0      0.023       0.000      0           0
+   shift  slow       18.182       0.000      0      0.052       0.000      0           0
+   shift  fast       20.063       0.000      0      0.023       0.000      0           0
+
+The worst of the 19 ends is ``scan_in[1]`` into the first flop of an
+engine's chain (``u_engine_0/u_siso.line[0][897]``, data pin SCD): the top's
+scan input budget (40% of the period from the mean clock arrival), the wire
+across the die and two hold delay cells inside the engine (2.7 ns, from the
+partition's hold margin on its ports). The clock offset at the engines'
+``clk`` pins is +0.13 to +0.30 ns (engine registers later than the top's),
+within the 0.7 ns budget; hold is met at both corners (+0.023 ns fast).

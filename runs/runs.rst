@@ -58,6 +58,17 @@ lerma_fec    global route      met       0           met (tree,      2,362 at   
              (stopped)         (tree,    (tree)      flow repair)    pass 15                               corners
                                mode
                                flow)
+lerma_fec    global route,     -0.752    -157.4      +0.05 (flow     154 at pass  n/a       3,554.88 x     2026-12-21-lerma_fec-spread-
+             trial on spread   (tree,    (tree)      repair)         15           n/a       3,231.12 um    pins
+             engine pins       reset                                                                       
+             (stopped)         bound)                                                                      
+turbo_engine sign-off, spread  +0.722    0           +0.302 (slow),  0            0 deck,   55.65%         2026-12-21-lerma_fec-spread-
+             pins (SIGNOFF                           +0.050 (fast)                0 router                 pins
+             PASS)
+lerma_fec    global route      met       0           met (tree,      31 at the    n/a       3,554.88 x     2026-12-21-lerma_fec-spread-
+             (stage stopped    (tree,    (tree)      flow repair)    end, one     n/a       3,231.12 um    pins
+             after the route)  mode                                  place
+                               flow)
 ============ ================= ========= =========== =============== ============ ========= ============== ===============================
 
 2. Pictures and paths

@@ -21,10 +21,10 @@ runs/2026-12-21-lerma_fec-spread-pins.rst, section 5) on its database built
 at commit `4c244b2`, with its signal pins now at least 6 um apart. The top
 `lerma_fec` is placed and clocked on that partition with setup met after the
 tree; its global route ends at 31 overflow in one place, and its detailed
-route is in progress or open (see below), so it has no sign-off run. Figures
+route has not been reached (see below), so it has no sign-off run. Figures
 below come from the runs named in the table, all made on 2026-12-21: the
 partition's at commit `4c244b2` (partition RTL of `f7e64cc`), the top's at
-commits `4c244b2` to `9cdf683` (top RTL of `b567b9b`). RTL freeze is not
+commits `4c244b2` to `b1297c3` (top RTL of `b567b9b`). RTL freeze is not
 declared.
 
 | Target                                   | Specification        | Measured                                   | Run                                          |
@@ -41,8 +41,9 @@ declared.
 | Channels between partitions              | <= 40 um, plain      | 39.84 um                                   | `scripts/check_floorplan.py`                 |
 | Static IR drop, partition share          | <= 1.5%              | 0.059%                                     | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | Static IR drop, top share                | <= 1.5%              | not measured (top not signed off)          |                                              |
-| Clock offset between levels              | within 0.7 ns        | engine pins 0.08 ns early to on target after the balance (placement parasitics) | runs/2026-12-21-lerma_fec-spread-pins.rst |
-| Scan chains shift                        | every chain          | partition: 2 chains pass on its final database; top: 12 chains passed on an earlier layout | `make scan-shift` |
+| Clock offset between levels              | within 0.7 ns        | +0.13 to +0.30 ns (flat timing, top on placement parasitics) | runs/2026-12-21-lerma_fec-spread-pins.rst |
+| Flat timing, both levels                 | setup and hold >= 0  | fails: func slow setup -0.787 ns at 19 ends (scan inputs into the engines' chains); hold +0.023 ns fast | runs/2026-12-21-lerma_fec-spread-pins.rst |
+| Scan chains shift                        | every chain          | partition: 2 chains pass on its final database; top: 12 chains pass on its clocked database | runs/2026-12-21-lerma_fec-spread-pins.rst |
 | Mutants, partition                       | 26 of 30, 14 of 20   | 90%, control 90%                           | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | Mutants, top                             | 26 of 30, 14 of 20   | 24 of 30 (open), 19 of 20                  | `make ci`                                    |
 | Coverage, lines and branches             | 90%                  | top 99.86% / 99.50% (earlier RTL), partition pass | sign-off `coverage`                   |
@@ -75,12 +76,17 @@ Open (each in `signoff/pending` with its figure and cause):
   corner; the rest of the die is clear. Detailed routing is started from it
   with `-allow_congestion`, a written departure from the flow's rule of
   routing in detail only without overflow, and the flow's repair after the
-  global route is left out (its incremental route did not end). So the top
-  has no sign-off run, and `levels` cannot pass.
+  global route is left out (its incremental route did not end). The stage
+  then stopped after antenna repair, when the router held no routes
+  (`EST-0005`), so `make lerma_fec-final` stops there today, the top has no
+  detailed route, GDS or sign-off run, and `levels` cannot pass.
 - The top's mutant bar (24 of 30 against 26); each survivor is explained in
   `signoff/pending`.
-- Flat timing and the top's scan shift have not been run on the current
-  layouts.
+- Flat timing on the current layouts (the partition's sign-off views, the
+  top's clocked database with placement parasitics) fails in mode `func` at
+  the slow corner: 19 scan-input paths into the engines' first chain flops
+  miss by up to 0.787 ns, through the partition's hold delay cells on its
+  scan inputs. It has not been run on a routed top.
 - The top is larger than the specification's estimate, and the die
   (3,554.88 x 3,231.12 um) is larger than the plan's 3,250 x 3,110 um,
   because the partition is and the corners beside the engines are 75 um.

@@ -263,7 +263,12 @@ detailed route.
 
 The router held no routes at that point, after the antenna repair's
 incremental route with congestion left; the cause was not found in this
-session. Each incremental route after a change spends its congestion passes
+session. A scratch run of the stage alone on the same clocked database,
+with the antenna repair of this stage also left out (``SKIP_ANTENNA_REPAIR``
+in a copy of the hook), ended normally in 897 s and wrote the global route
+and its guides. The hook now leaves antenna repair to the detailed route
+stage, which repairs and routes again after the detailed route. Detailed
+routing itself has not been run. Each incremental route after a change spends its congestion passes
 on the same place at the west end of the north bank row, so the next step
 is to clear that overflow at the floorplan or placement (the logic that
 placement puts in the corner beside the bank row, or the supply straps over

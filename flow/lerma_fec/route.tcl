@@ -54,6 +54,13 @@ if {[info commands ::orfs_global_route] eq ""} {
 # extraction; what it finds is mended by an ECO on the routed database.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
 
+# Antenna repair is left to the detailed route stage, which repairs and
+# routes again after the detailed route (SKIP_ANTENNA_REPAIR_POST_DRT stays
+# 0). Here, after 489 and then 3 diodes, its incremental route left the
+# router without routes and the stage stopped (EST-0005); without it the
+# stage ended in 897 s (record 2026-12-21-lerma_fec-spread-pins, section 7).
+set ::env(SKIP_ANTENNA_REPAIR) 1
+
 # The engine's abstract carries no antenna figures, so check_antennas cannot
 # see a long top wire on an engine input or on a gate that an engine drives.
 # Each such pin gets a diode of its own beside it, placed here and legalized

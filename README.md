@@ -24,7 +24,7 @@ tree; its global route ends at 31 overflow in one place, and its detailed
 route has not been reached (see below), so it has no sign-off run. Figures
 below come from the runs named in the table, all made on 2026-12-21: the
 partition's at commit `4c244b2` (partition RTL of `f7e64cc`), the top's at
-commits `4c244b2` to `b1297c3` (top RTL of `b567b9b`). RTL freeze is not
+commits `4c244b2` to `b1297c3`, with a scratch run of the global route stage on the hook that followed (top RTL of `b567b9b`). RTL freeze is not
 declared.
 
 | Target                                   | Specification        | Measured                                   | Run                                          |
@@ -78,8 +78,10 @@ Open (each in `signoff/pending` with its figure and cause):
   routing in detail only without overflow, and the flow's repair after the
   global route is left out (its incremental route did not end). The stage
   then stopped after antenna repair, when the router held no routes
-  (`EST-0005`), so `make lerma_fec-final` stops there today, the top has no
-  detailed route, GDS or sign-off run, and `levels` cannot pass.
+  (`EST-0005`); with that repair left to the detailed route stage, a scratch
+  run of the stage ended normally, but detailed routing has not been run.
+  So the top has no detailed route, GDS or sign-off run, and `levels`
+  cannot pass.
 - The top's mutant bar (24 of 30 against 26); each survivor is explained in
   `signoff/pending`.
 - Flat timing on the current layouts (the partition's sign-off views, the

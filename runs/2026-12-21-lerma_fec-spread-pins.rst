@@ -301,3 +301,8 @@ across the die and two hold delay cells inside the engine (2.7 ns, from the
 partition's hold margin on its ports). The clock offset at the engines'
 ``clk`` pins is +0.13 to +0.30 ns (engine registers later than the top's),
 within the 0.7 ns budget; hold is met at both corners (+0.023 ns fast).
+
+``signoff run signoff/lerma_fec.toml -j 8 --only coverage`` on the top's
+current RTL (commit 2ff4d59; a partial run, no sign-off) passes: lines
+99.87%, branches 99.49% (bar 90%), with one point in constant code not
+counted.

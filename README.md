@@ -46,7 +46,7 @@ declared.
 | Scan chains shift                        | every chain          | partition: 2 chains pass on its final database; top: 12 chains pass on its clocked database | runs/2026-12-21-lerma_fec-spread-pins.rst |
 | Mutants, partition                       | 26 of 30, 14 of 20   | 90%, control 90%                           | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | Mutants, top                             | 26 of 30, 14 of 20   | 24 of 30 (open), 19 of 20                  | `make ci`                                    |
-| Coverage, lines and branches             | 90%                  | top 99.86% / 99.50% (earlier RTL), partition pass | sign-off `coverage`                   |
+| Coverage, lines and branches             | 90%                  | top 99.87% / 99.49% (current RTL, `--only coverage`), partition pass | runs/2026-12-21-lerma_fec-spread-pins.rst |
 | Partition cells (specification estimate) | 18,000               | 20,971 logic cells                         | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | Top cells (specification estimate)       | 14,000               | 24,810 (flow synthesis, buffers, ties and macros aside) | `make lerma_fec-synth`          |
 

@@ -278,6 +278,15 @@ carriers whose next word is available. The order of words of different
 carriers is therefore free, and a checker must compare each carrier's stream
 alone.
 
+4.7 Bank access
+---------------
+
+Every bank serves one access per cycle. Ingest, the four engines and the
+Viterbi decoder request words from the banks. When several of them request the
+same bank in a cycle, the bank grants the first requester after the one that
+it granted last, in the circular order ingest, engines 0 to 3, Viterbi
+decoder. A waiting request is therefore granted within five cycles.
+
 5. Registers
 ============
 
@@ -413,6 +422,12 @@ The load latency counts the cycles from the one in which the engine registers a
 descriptor to the one in which the first trellis step of the block is in the
 input register of the SISO, both included, without contention. It must be at
 most 11 cycles.
+With contention, the first word of the block waits at most five more cycles for
+its bank (section 4.7), so the load latency is then at most 16 cycles.
 The block time counts from the same first cycle to ``desc_credit``. It must be
 at most 16,000 cycles for six iterations, with all four engines busy and
 ingest at one LLR per cycle.
+
+While convolutional blocks wait for the Viterbi decoder, with ``fr_ready`` high
+and no contention, the first words of consecutive blocks leave on ``fr_`` at
+most 1,047 cycles apart.

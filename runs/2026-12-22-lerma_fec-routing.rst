@@ -1,0 +1,97 @@
+.. ===========================================================================
+.. 2026-12-22-lerma_fec-routing.rst : top mutants, corner trial, detailed route
+.. ===========================================================================
+
+=====================================================
+Run Record: Top Mutants, Corner Trial, Detailed Route
+=====================================================
+
+1. Mutants of the top
+=====================
+
+Sign-off's mutant check of the top caught 24 of 30 mutants (bar 26) and 19
+of 20 of the control draw. Three survivors change behaviour that the
+interface specification had not stated, although the RTL implements it and
+users of the block rely on it. The specification now states it (Lerma-FEC
+Interface Specification, sections 4.7 and 7), as implemented:
+
+- every bank grants its requesters round robin, in the order ingest,
+  engines 0 to 3, Viterbi decoder, so a waiting request is granted within
+  five cycles and a block's load latency is at most 16 cycles with
+  contention;
+- with blocks waiting and ``fr_ready`` high, the first words of
+  consecutive convolutional blocks leave at most 1,047 cycles apart.
+
+The bench checks both, and that ``ENGINE_STATUS`` shows every carrier that a
+case does not use as idle. The bound of 1,047 cycles is the figure that the
+RTL gives in every run (the same gap for every puncturing), so it has no
+margin. Each new check was seen to fail on its mutant, applied by hand to a
+scratch copy of the RTL, and to pass on the RTL.
+
+========= ======================================= ====================================
+Mutant    Change                                  Outcome
+========= ======================================= ====================================
+27        bank 1 round robin becomes fixed        caught by ``test=single`` (load
+          priority                                latency 255 against 9)
+17        Viterbi fetch request term stuck at 0   caught by ``test=registers`` (gap
+                                                  1,048 against 1,047)
+108       scheduler fetch carrier compare         caught by ``test=punct``
+          inverted (control draw)                 (``ENGINE_STATUS`` 0x0000F80F)
+7         ``u_ingest.beat_sos_q`` never reset     survives: read only while
+                                                  ``beat_valid_q`` is set, which the
+                                                  same edge loads
+8         ``stat_block_cycles`` never reset       survives: reloaded every cycle from
+                                                  a counter held at zero in reset
+11        clock gate closed during reset          survives: the register behind it
+                                                  has no reset and is read only after
+                                                  a fetched word loads it
+22        load latency saturation term stuck      survives: needs a latency of 256
+                                                  cycles, and round robin keeps it at
+                                                  16 or below
+========= ======================================= ====================================
+
+``signoff run signoff/lerma_fec.toml --only lock,design,bench,mutants -j 3``
+on this testbench and the top RTL of ``b567b9b``:
+
+::
+
+   all pass 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   control pass 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+The bench took 70 s in sign-off before and after, and 525,294 simulated
+cycles against 509,940.
+
+2. Corners beside the bank rows closed to placement
+===================================================
+
+The last global route of the top ended at 31 overflow over the west end of
+the north bank row, where scheduler and register file cells placed in the
+corner beside the bank row send their wires east over bank 0 on Metal5
+(record 2026-12-21-lerma_fec-spread-pins, section 6). A scratch trial
+closed the four corners beside the bank rows to global placement with hard
+blockages and made them soft after it, so that legalization, repair and the
+engine pin diodes could still use them.
+
+The logic left the corners, but it moved into the strips beside the engines'
+pin edges and into the middle band (own count of cell area on the clocked
+databases):
+
+============================ ============ ============
+Place                        Last run     Trial
+============================ ============ ============
+corner beside bank 0         25.1%        1.9%
+north strip                  32.9%        48.3%
+south strip                  15.8%        32.0%
+middle band                  70.6%        71.3%
+============================ ============ ============
+
+With the fuller north strip, legalization after the 695 engine pin diodes
+failed on 22 cells within 500 by 200 um (``DPL-0036``: crossbar and
+output arbiter boundary flops and wire buffers). With the reach of the
+placement stage it passed, but the global route then overflowed by 495,
+427, 309, 446 and 556 at passes 5 to 25 (30 in the last run at pass 25),
+most of it vertical over the north bank row at x 1,000 to 1,600 um, where the
+logic that had moved into the middle band now crosses the bank row on
+TopMetal1 beside the engines' fetch wires. The run was stopped and the trial
+was not pursued. The corners stay open: their logic costs 31 overflow in
+one place, and moving it costs more across the bank row.

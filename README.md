@@ -45,7 +45,7 @@ declared.
 | Flat timing, both levels                 | setup and hold >= 0  | fails: func slow setup -0.787 ns at 19 ends (scan inputs into the engines' chains); hold +0.023 ns fast | runs/2026-12-21-lerma_fec-spread-pins.rst |
 | Scan chains shift                        | every chain          | partition: 2 chains pass on its final database; top: 12 chains pass on its clocked database | runs/2026-12-21-lerma_fec-spread-pins.rst |
 | Mutants, partition                       | 26 of 30, 14 of 20   | 90%, control 90%                           | runs/2026-12-21-lerma_fec-spread-pins.rst    |
-| Mutants, top                             | 26 of 30, 14 of 20   | 24 of 30 (open), 19 of 20                  | `make ci`                                    |
+| Mutants, top                             | 26 of 30, 14 of 20   | 26 of 30, 20 of 20                         | runs/2026-12-22-lerma_fec-routing.rst        |
 | Coverage, lines and branches             | 90%                  | top 99.87% / 99.49% (current RTL, `--only coverage`), partition pass | runs/2026-12-21-lerma_fec-spread-pins.rst |
 | Partition cells (specification estimate) | 18,000               | 20,971 logic cells                         | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | Top cells (specification estimate)       | 14,000               | 24,810 (flow synthesis, buffers, ties and macros aside) | `make lerma_fec-synth`          |
@@ -82,8 +82,6 @@ Open (each in `signoff/pending` with its figure and cause):
   run of the stage ended normally, but detailed routing has not been run.
   So the top has no detailed route, GDS or sign-off run, and `levels`
   cannot pass.
-- The top's mutant bar (24 of 30 against 26); each survivor is explained in
-  `signoff/pending`.
 - Flat timing on the current layouts (the partition's sign-off views, the
   top's clocked database with placement parasitics) fails in mode `func` at
   the slow corner: 19 scan-input paths into the engines' first chain flops

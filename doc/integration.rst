@@ -10,7 +10,8 @@ Lerma-FEC Integration Notes
 convolutional channels of eight carriers at 103 MHz. The chip carries two
 copies, which work independently.
 The block contains four copies of the hardened partition ``turbo_engine`` and
-20 SRAMs, and its planned outline is 3,250 x 3,110 um. Its ports, registers
+20 SRAMs, and its outline is 3,554.88 x 3,231.12 um (fixed at RTL freeze,
+larger than the plan's 3,250 x 3,110 um). Its ports, registers
 and behaviour are specified in the Lerma-FEC Interface Specification, and its
 floorplan and budgets in the Lerma-FEC Implementation Plan. These notes give
 what the chip team needs to place, connect and time it.
@@ -187,10 +188,10 @@ should use the same derates.
 
 The following limits apply to this release of the block.
 
-- The outline, the cell counts, the insertion delays and the power are
-  derived from the plan's estimates until the first synthesis and layout. The
-  run records give the measured values, and the outline is fixed at RTL
-  freeze.
+- The outline is fixed at RTL freeze: 3,554.88 x 3,231.12 um for the
+  block and 1,671.84 x 1,114.56 um for ``turbo_engine``. The block's
+  insertion delays and power are not measured yet, because the block has no
+  routed sign-off run. The run records give the measured values.
 - With six iterations and the planned block time of about 14,000 cycles, the
   four engines decode about 29,400 turbo blocks a second (30 Mbit/s), and
   25,800 at the specification's limit of 16,000 cycles. Rate-1/3 frames

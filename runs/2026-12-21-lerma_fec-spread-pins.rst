@@ -294,13 +294,17 @@ at the slow corner:
    shift  slow       18.182       0.000      0      0.052       0.000      0           0
    shift  fast       20.063       0.000      0      0.023       0.000      0           0
 
-The worst of the 19 ends is ``scan_in[1]`` into the first flop of an
-engine's chain (``u_engine_0/u_siso.line[0][897]``, data pin SCD): the top's
-scan input budget (40% of the period from the mean clock arrival), the wire
-across the die and two hold delay cells inside the engine (2.7 ns, from the
-partition's hold margin on its ports). The clock offset at the engines'
-``clk`` pins is +0.13 to +0.30 ns (engine registers later than the top's),
-within the 0.7 ns budget; hold is met at both corners (+0.023 ns fast).
+The 19 failing ends are inside the top: the worst is
+``u_core_regs.other_word_q[0]`` (-0.787 ns), a ``ctrl_clk`` to ``clk`` path
+from ``u_axi_lite_slave.access_address[2]``, whose launching register is
+clocked 1.35 ns later than the capturing one, through unrepaired long wires
+estimated from placement, and another is the enable of ``u_bank_4``'s input
+clock gate. The worst path across an engine boundary, ``scan_in[1]`` into
+the first flop of ``u_engine_0``'s chain (data pin SCD), passes by
++0.806 ns. An earlier version of this section named the scan input path as
+the failing one; that was a misreading of the report. The clock offset at
+the engines' ``clk`` pins is +0.13 to +0.30 ns (engine registers later than
+the top's), within the 0.7 ns budget; hold is met at both corners (+0.023 ns fast).
 
 ``signoff run signoff/lerma_fec.toml -j 8 --only coverage`` on the top's
 current RTL (commit 2ff4d59; a partial run, no sign-off) passes: lines

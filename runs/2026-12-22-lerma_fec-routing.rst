@@ -95,3 +95,66 @@ logic that had moved into the middle band now crosses the bank row on
 TopMetal1 beside the engines' fetch wires. The run was stopped and the trial
 was not pursued. The corners stay open: their logic costs 31 overflow in
 one place, and moving it costs more across the bank row.
+
+3. Detailed route from the global route with overflow
+=====================================================
+
+``make lerma_fec-final`` (six threads) ran the global route stage again on
+the clocked database of the last run, with the hook of commit ``2ff4d59``.
+It ended as before, at 31 overflow (27 on Metal5), in 12.6 minutes:
+
+::
+
+   Metal5         1016779        315271           31.01%             1 /  0 / 27
+   Total          2181337        707764           32.45%             3 /  1 / 31
+
+The detailed route started from it and converged to no violation:
+
+========= =========== ============ ========= ===========
+Iteration Violations  Time (min)   Iteration Violations
+========= =========== ============ ========= ===========
+0         33,087      12.5         6         1,424
+1         8,827       11.4         7         1,248
+2         8,002       13.1         9         1,123
+3         2,230       11.5         10        563
+4         1,862       6.0          12        71
+5         1,695       3.9          14 to 63  1, then 0
+========= =========== ============ ========= ===========
+
+The report of iteration 5 (1,695 violations, 1,326 of them Metal5 shorts)
+placed nearly all of them at the north edge of the north bank row and in the
+north pin-access strip (y 2,056 to 2,106 um), spread along the whole row,
+and none in the south. The nets were wires running along that strip: the
+AXI read channel, whose pins were in the north-east corner while
+``u_axi_lite_slave`` was placed in the north-west one, repeaters of those
+wires, and the status registers of ``u_core_regs`` placed beside the
+engines' pins. The router cleared them by iteration 14.
+
+The flow's antenna repair after the route then stopped the stage, and the
+routed database was not written:
+
+::
+
+   [INFO DRT-0180] Post processing.
+   Took 5825 seconds: detailed_route ...
+   [INFO GRT-0012] Found 266 antenna violations.
+   [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
+   Total cells:                     289
+   Diamond Move Success:            288 ( 99.65%)
+   [INFO DPL-0035]  ANTENNA_154
+   [ERROR DPL-0036] Detailed placement failed.
+   Elapsed time: 1:37:28[h:]min:sec.
+
+The repair legalizes its diodes with the placer's default reach, which no
+script can widen, and one diode found no site. The detailed route stage now
+skips that repair (``SKIP_ANTENNA_REPAIR_POST_DRT`` in
+``flow/lerma_fec/config.mk``), so that it writes the routed database, and
+the 266 antenna violations are open until a stage of their own repairs them.
+The setting acts only in the detailed route stage, so the synthesis to
+clock tree databases of this run were kept, and their stamps were renewed
+without running them again. The stage's log of this run was deleted by the
+next run's clean step; the lines above are copied from the console.
+
+A scratch run with every AXI pin, ``ctrl_clk`` and ``ctrl_rst_n`` in the
+north-west corner (``flow/lerma_fec/pins.tcl``) was started beside it, to
+take the read channel off the north strip.

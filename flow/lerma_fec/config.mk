@@ -120,4 +120,12 @@ export PRE_GLOBAL_ROUTE_TCL    = $(BLOCK_DIR)/route.tcl
 # the flow's mode gives scan_en and test_mode their shift-mode cycles.
 export SKIP_INCREMENTAL_REPAIR = 0
 export FILL_CELLS              = sg13g2_fill_1 sg13g2_fill_2
+
+# The detailed route stage writes its database without the flow's antenna
+# repair. That repair legalizes its diodes with the placer's default reach
+# (500 sites, 100 rows), and after a route that had reached no violation one
+# diode found no site (DPL-0036), which stopped the stage before it wrote the
+# routed database (record 2026-12-22-lerma_fec-routing). Antennas of the
+# routed top are open until a stage of its own repairs them.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ADDITIONAL_GDS         += $(ENGINE)/6_final.gds

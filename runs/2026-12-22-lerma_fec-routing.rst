@@ -118,7 +118,7 @@ Iteration Violations  Time (min)   Iteration Violations
 2         8,002       13.1         9         1,123
 3         2,230       11.5         10        563
 4         1,862       6.0          12        71
-5         1,695       3.9          14 to 63  1, then 0
+5         1,695       3.9          14 on     1, then 0
 ========= =========== ============ ========= ===========
 
 The report of iteration 5 (1,695 violations, 1,326 of them Metal5 shorts)

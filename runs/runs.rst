@@ -69,6 +69,15 @@ lerma_fec    global route      met       0           met (tree,      31 at the  
              (stage stopped    (tree,    (tree)      flow repair)    end, one     n/a       3,231.12 um    pins
              after the route)  mode                                  place
                                flow)
+lerma_fec    global route,     n/a       n/a         n/a             556 at pass  n/a       3,554.88 x     2026-12-22-lerma_fec-
+             trial with the                                          25           n/a       3,231.12 um    routing
+             bank-row corners
+             closed (stopped)
+lerma_fec    detailed route    n/a       n/a         n/a             31 (global)  0 router  3,554.88 x     2026-12-22-lerma_fec-
+             (stage stopped                                                       after 97  3,231.12 um    routing
+             in antenna                                                           min
+             repair, no
+             database)
 ============ ================= ========= =========== =============== ============ ========= ============== ===============================
 
 2. Pictures and paths

@@ -18,14 +18,21 @@ along the north edge and its pins on the south edge.
 The design is **not signed off**. The partition `turbo_engine` passes its
 whole sign-off run (`SIGNOFF PASS`, 28 checks, record
 runs/2026-12-21-lerma_fec-spread-pins.rst, section 5) on its database built
-at commit `4c244b2`, with its signal pins now at least 6 um apart. The top
-`lerma_fec` is placed and clocked on that partition with setup met after the
-tree; its global route ends at 31 overflow in one place, and its detailed
-route has not been reached (see below), so it has no sign-off run. Figures
-below come from the runs named in the table, all made on 2026-12-21: the
-partition's at commit `4c244b2` (partition RTL of `f7e64cc`), the top's at
-commits `4c244b2` to `b1297c3`, with a scratch run of the global route stage on the hook that followed (top RTL of `b567b9b`). RTL freeze is not
-declared.
+at commit `4c244b2`. The top `lerma_fec` is placed and clocked on that
+partition. Its detailed route converged to no violation from a global route
+with 31 overflow, but the flow's antenna repair after it stopped the stage
+before it wrote the routed database (record
+runs/2026-12-22-lerma_fec-routing.rst, section 3), so the top still has no
+routed database, GDS or sign-off run. The detailed route stage now skips
+that repair. Figures below come from the runs named in the table, made on
+2026-12-21 and 2026-12-22: the partition's at commit `4c244b2`, the top's
+at commits `4c244b2` to `73b2b5e`, and the top bench at `acdf8cc`.
+
+RTL freeze is declared at commit `acdf8cc`: the partition's RTL is that of
+`f7e64cc` and the top's that of `b567b9b`. Later RTL changes need a reason
+from a report, a review or a failing test. The outline is fixed at the same
+point: 3,554.88 x 3,231.12 um for the top and 1,671.84 x 1,114.56 um for
+the partition.
 
 | Target                                   | Specification        | Measured                                   | Run                                          |
 |------------------------------------------|----------------------|--------------------------------------------|----------------------------------------------|
@@ -33,7 +40,7 @@ declared.
 | turbo_engine hold, slow and fast         | >= 0                 | +0.302 / +0.050 ns (sign-off)              | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | turbo_engine DRC, LVS, antenna, routing  | no marker            | pass (deck without the kit's extra rules)  | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | lerma_fec setup after the clock tree     | >= 0                 | no violation (mode `flow`, placement parasitics) | runs/2026-12-21-lerma_fec-spread-pins.rst |
-| lerma_fec routing                        | no overflow          | global route 31 overflow, one wire an edge at the west end of the north bank row (open) | runs/2026-12-21-lerma_fec-spread-pins.rst |
+| lerma_fec routing                        | no overflow, no violation | global route 31 overflow (west end of the north bank row); detailed route 0 violations, database lost in the antenna repair after it (open) | runs/2026-12-22-lerma_fec-routing.rst |
 | Block time, six iterations, all busy     | <= 16,000 cycles     | 13,819                                     | bench `test=workload`                        |
 | Load latency without contention          | <= 11 cycles         | 9                                          | bench `test=single`                          |
 | Partition aspect ratio                   | 1.5:1                | 1.5:1 (1,671.84 x 1,114.56 um)             | `scripts/check_floorplan.py`                 |
@@ -42,7 +49,7 @@ declared.
 | Static IR drop, partition share          | <= 1.5%              | 0.059%                                     | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | Static IR drop, top share                | <= 1.5%              | not measured (top not signed off)          |                                              |
 | Clock offset between levels              | within 0.7 ns        | +0.13 to +0.30 ns (flat timing, top on placement parasitics) | runs/2026-12-21-lerma_fec-spread-pins.rst |
-| Flat timing, both levels                 | setup and hold >= 0  | fails: func slow setup -0.787 ns at 19 ends (scan inputs into the engines' chains); hold +0.023 ns fast | runs/2026-12-21-lerma_fec-spread-pins.rst |
+| Flat timing, both levels                 | setup and hold >= 0  | fails: func slow setup -0.787 ns at 19 ends inside the top (top on placement parasitics); hold +0.023 ns fast | runs/2026-12-21-lerma_fec-spread-pins.rst |
 | Scan chains shift                        | every chain          | partition: 2 chains pass on its final database; top: 12 chains pass on its clocked database | runs/2026-12-21-lerma_fec-spread-pins.rst |
 | Mutants, partition                       | 26 of 30, 14 of 20   | 90%, control 90%                           | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | Mutants, top                             | 26 of 30, 14 of 20   | 26 of 30, 20 of 20                         | runs/2026-12-22-lerma_fec-routing.rst        |
@@ -57,8 +64,9 @@ Closed:
   (`doc/plan.rst`), integration notes and the review record.
 - Bit-exact reference model (`model/`) and the generated cases
   (`tests/cases/`).
-- Full RTL of both levels; the twelve testbench runs pass on it, and on its
-  Yosys netlist from random starts.
+- Full RTL of both levels, frozen at `acdf8cc`; the twelve testbench runs
+  pass on it, and on its Yosys netlist from random starts. The top's mutant
+  check passes (26 of 30, control 20 of 20).
 - Constraints of both levels and modes, floorplan, power grid, scan stitching,
   placement and clock tree of both levels, with the top's `ctrl_clk` root and
   engine clock pins balanced after the tree.
@@ -70,23 +78,22 @@ Closed:
   spoiled input.
 
 Open (each in `signoff/pending` with its figure and cause):
-- The top's routing. Its global route ends at 31 overflow, one wire an edge,
-  over the west end of the north bank row, where the engines' status and
-  configuration wires cross the bank on Metal5 from the logic placed in the
-  corner; the rest of the die is clear. Detailed routing is started from it
-  with `-allow_congestion`, a written departure from the flow's rule of
-  routing in detail only without overflow, and the flow's repair after the
-  global route is left out (its incremental route did not end). The stage
-  then stopped after antenna repair, when the router held no routes
-  (`EST-0005`); with that repair left to the detailed route stage, a scratch
-  run of the stage ended normally, but detailed routing has not been run.
-  So the top has no detailed route, GDS or sign-off run, and `levels`
-  cannot pass.
+- The top's routed database. Its global route ends at 31 overflow, one wire
+  an edge, over the west end of the north bank row, and the detailed route
+  is started from it with `-allow_congestion`, a written departure from the
+  flow's rule of routing in detail only without overflow; the flow's repair
+  after the global route is left out (its incremental route did not end).
+  The detailed route then reached no violation in 97 minutes, but the
+  flow's antenna repair after it failed to legalize one diode and the stage
+  stopped without a database. The stage now skips that repair, so the 266
+  antenna violations of that route are open until a stage of its own
+  repairs them. Until the top is routed it has no GDS or sign-off run, and
+  `levels` cannot pass.
 - Flat timing on the current layouts (the partition's sign-off views, the
   top's clocked database with placement parasitics) fails in mode `func` at
-  the slow corner: 19 scan-input paths into the engines' first chain flops
-  miss by up to 0.787 ns, through the partition's hold delay cells on its
-  scan inputs. It has not been run on a routed top.
+  the slow corner by up to 0.787 ns at 19 ends inside the top (`ctrl_clk` to
+  `clk` paths into `u_core_regs`, the enable of a bank's input clock gate).
+  It has not been run on a routed top.
 - The top is larger than the specification's estimate, and the die
   (3,554.88 x 3,231.12 um) is larger than the plan's 3,250 x 3,110 um,
   because the partition is and the corners beside the engines are 75 um.
@@ -109,7 +116,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make cases`         | Regenerates the test cases from the reference model                      |
 | `make lerma_fec-place` | Both levels from RTL through placement                                 |
 | `make turbo_engine-final` | The partition to its routed database and GDS                          |
-| `make signoff`       | Every level from RTL to GDS and the sign-off command on each level (the top stops at global route today) |
+| `make signoff`       | Every level from RTL to GDS and the sign-off command on each level (the top has not reached its GDS yet) |
 | `make handoff`       | Hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/handoff/` |
 | `make scan-shift`, `make flat-timing`, `make checks-bad` | The project's own scan and flat-timing checks, and their spoiled inputs |
 

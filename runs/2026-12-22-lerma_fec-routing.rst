@@ -158,3 +158,40 @@ next run's clean step; the lines above are copied from the console.
 A scratch run with every AXI pin, ``ctrl_clk`` and ``ctrl_rst_n`` in the
 north-west corner (``flow/lerma_fec/pins.tcl``) was started beside it, to
 take the read channel off the north strip.
+
+4. AXI port in one corner
+=========================
+
+The violations of the detailed route and the 31 overflow of the global route
+had one cause in common. The AXI write channel had its pins in the free
+corner beside ``u_engine_0`` and the read channel, ``ctrl_clk`` and
+``ctrl_rst_n`` theirs in the corner beside ``u_engine_1``, 3,400 um away,
+while placement put ``u_axi_lite_slave`` and the register file beside the
+write channel. The read data, the read address and their repeaters
+therefore ran the length of the die along the north pin-access strip, the
+only way between the two corners, and filled Metal5 there and over the
+north bank row. Every AXI pin, ``ctrl_clk`` and ``ctrl_rst_n`` now stand in
+the corner beside ``u_engine_0`` (118 pins from x 2.3 to 83.9 um, 86 on
+Metal2 and 32 on Metal4, ``flow/lerma_fec/pins.tcl``).
+
+A run of the whole top flow on that pin placement (scratch area, six
+threads, the flow of commit ``73b2b5e`` with the new ``pins.tcl``) reached
+the detailed route:
+
+=============================== ================ ================
+Figure                          Pins split       Pins in one corner
+=============================== ================ ================
+Hold buffers after the tree     3,228            3,046
+Setup after the tree (flow)     no violation     no violation
+Global route overflow           31               0
+Global route use (all layers)   32.45%           23.62%
+Global route use (Metal5)       31.01%           16.05%
+Global route wire length        6,015,348 um     4,545,943 um
+Global route stage time         12.6 min         5.9 min
+=============================== ================ ================
+
+::
+
+   Metal5         1016779        163185           16.05%             0 /  0 /  0
+   TopMetal1         155273         28611           18.43%             0 /  0 /  0
+   Total          2181337        515196           23.62%             0 /  0 /  0

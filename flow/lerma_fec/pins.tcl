@@ -44,15 +44,17 @@ set_io_pin_constraint -region right:$band_low-$band_high \
     -pin_names [port_names {fr_*}]
 
 # AXI4-Lite, north edge
-# The AXI port is shared between the two free corners beside the engines,
-# whose rows hold its port registers. The channel mouth is left to the
-# channel's own wires: with pins there, the AXI wires that turned out of the
-# channel into the pin-access strip overflowed the global route beside the
-# engines' fetch pins.
+# Every AXI pin and the control clock and reset stand in the free corner
+# beside u_engine_0, whose rows hold the port registers. With the read
+# channel in the other corner, the read data and address crossed the die
+# along the north pin-access strip, the only way between the two corners,
+# and detailed routing left over a thousand Metal5 shorts there (record
+# 2026-12-22-lerma_fec-routing). The channel mouth is left to the channel's
+# own wires: with pins there, the AXI wires that turned out of the channel
+# into the pin-access strip overflowed the global route beside the engines'
+# fetch pins.
 set_io_pin_constraint -region top:1.0-$corner \
-    -pin_names [port_names {s_axi_aw* s_axi_w* s_axi_b*}]
-set_io_pin_constraint -region top:[expr {$die_width - $corner}]-[expr {$die_width - 1.0}] \
-    -pin_names [port_names {ctrl_clk ctrl_rst_n s_axi_ar* s_axi_r*}]
+    -pin_names [port_names {ctrl_clk ctrl_rst_n s_axi_*}]
 
 # Scan and test, south edge in the channel
 set_io_pin_constraint -region bottom:$channel_left-$channel_right \

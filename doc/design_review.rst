@@ -54,7 +54,7 @@ No.  Failing case                               Severity Fix                    
      clock offset between levels                         target arrival at each engine's ``clk`` pin          -0.10 to +0.17 ns on the clocked
                                                                                                               top (routed top open)
 13   120 AXI pins did not fit the channel on    medium   14-bit address, pins on Metal2 and Metal4 in the     pin placement and
-     one layer                                           two free corners beside the engines                  ``scripts/check_floorplan.py``
+     one layer                                           free corner beside ``u_engine_0``                    ``scripts/check_floorplan.py``
 14   Load latency counted 8 cycles, it is 9     medium   Count corrected; next address computed ahead         bench ``single`` and
                                                                                                               ``FIGURE load_latency_cycles``
 ==== ========================================== ======== ==================================================== ==================================

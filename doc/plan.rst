@@ -517,17 +517,19 @@ Edge              Pins                                            Count Layer
 West              ``clk``, ``rst_n``, ``dm_*``, facing the stripe 33    Metal3
 East              ``fr_*``, facing the stripe                     40    Metal3
 North             ``s_axi_*``, ``ctrl_clk``, ``ctrl_rst_n``, in   118   Metal2, Metal4
-                  the two free corners
+                  the free corner beside ``u_engine_0``
 South             ``scan_*``, ``test_mode``, in the channel       26    Metal2
 ================= =============================================== ===== =================
 
-The two corners beside the engines (43 um each) give 86 um, or 178 slots on
-alternate tracks of Metal2 and Metal4, for the 118 north pins. The write
-channels and the write response take the west corner, the read channels and
-``ctrl_clk`` and ``ctrl_rst_n`` the east corner. The corners' rows are open
-to top cells, 5 um clear of the engines, so that the AXI wires can be
-buffered, and their port registers placed, along the 1,100 um between the
-pins and the stripe. The channel mouth is left to the channel's own wires, because the AXI wires
+The corner beside ``u_engine_0`` is 75 um wide and gives 82 um of the north
+edge, or about 170 slots on each of Metal2 and Metal4, for the 118 north
+pins. All of them stand there, because the AXI slave's logic is one block:
+with the read channel in the other corner, its wires ran the length of the
+north pin-access strip, the only way between the corners, and overflowed it
+(record 2026-12-22-lerma_fec-routing). The corners' rows are open to top
+cells, 5 um clear of the engines, so that the AXI wires can be buffered, and
+their port registers placed, along the 1,100 um between the pins and the
+stripe. The channel mouth is left to the channel's own wires, because the AXI wires
 that turned out of the channel into the pin-access strip overflowed the
 global route beside the engines' fetch pins. The partition routes signals on
 Metal1 to Metal5. The top routes signals up to

@@ -45,11 +45,10 @@ No.  Failing case                               Severity Fix                    
      domains                                             a control reset does not                             ``ctrl_reset``
 10   Frame length changed while an engine       medium   Changes only while disabled and idle, otherwise      bench ``reconfig``
      fetched a block                                     SLVERR; beats of a disabled carrier discarded
-11   Engine pins unreachable across the bank    high     20 um pin-access strips, TopMetal1 over the banks,   top-level global route (open:
-     rows                                                engine pins on Metal4 on the inner 1,210 um of the   31 overflow at the west end
-                                                         pin edge, at least 6 um apart                        of the north bank row, record
-                                                                                                              2026-12-21-lerma_fec-spread-
-                                                                                                              pins)
+11   Engine pins unreachable across the bank    high     20 um pin-access strips, TopMetal1 over the banks,   top-level global route with no
+     rows                                                engine pins on Metal4 on the inner 1,210 um of the   overflow and detailed route
+                                                         pin edge, at least 6 um apart; the AXI port in one   with no violation, record
+                                                         corner                                               2026-12-22-lerma_fec-routing
 12   Partition budgets left 8 ps for the        medium   4.5 ns outside and 4.2 ns inside, 0.7 ns kept;       ``make flat-timing``: offset
      clock offset between levels                         target arrival at each engine's ``clk`` pin          -0.10 to +0.17 ns on the clocked
                                                                                                               top (routed top open)

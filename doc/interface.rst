@@ -102,7 +102,8 @@ clocked by ``ctrl_clk`` and reset by ``ctrl_rst_n``. Its signals are
 ``s_axi_bready``, ``s_axi_araddr[13:0]``, ``s_axi_arprot[2:0]``,
 ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_rdata[31:0]``,
 ``s_axi_rresp[1:0]``, ``s_axi_rvalid`` and ``s_axi_rready``. The protection
-inputs are ignored.
+inputs are ignored. Every register is a 32-bit word, so address bits 1:0 are
+ignored as well.
 
 The slave serves one access at a time. A write is accepted when the address
 and the data are both valid, and ``s_axi_awready`` and ``s_axi_wready`` rise

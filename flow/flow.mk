@@ -388,3 +388,40 @@ turbo_engine-eco-hold-report:
 	  > $(ECO_WORK)/timing_$$corner.rpt 2>&1 & \
 	done; wait; for corner in slow fast; do \
 	  echo "$$corner:"; grep -E '^(corner|wns|worst|setup end|hold end|hold tns)' $(ECO_WORK)/timing_$$corner.rpt; done
+
+# ============================================================================
+# ECO on the routed top
+# ============================================================================
+
+# The top's route stages leave out the flow's repair after the global route
+# and its antenna repair. This stage repairs limits, setup, hold and antennas
+# on the routed database and writes it as a variant of its own, whose
+# 6_final views go to sign-off and hand-off.
+TOP_ECO_VARIANT = eco
+TOP_ECO_RESULTS = $(FLOW_BUILD)/lerma_fec/results/ihp-sg13g2/lerma_fec/$(TOP_ECO_VARIANT)
+TOP_ECO_WORK    = $(FLOW_BUILD)/lerma_fec/eco
+
+.PHONY: lerma_fec-eco
+
+lerma_fec-eco: lerma_fec-final
+	@stamps=$(FLOW_BUILD)/lerma_fec/stamps/$(FLOW_VARIANT); \
+	key=$$(cat $$stamps/final $(PROJECT_DIR)/flow/lerma_fec/eco.tcl $(PROJECT_DIR)/constraints/lerma_fec.sdc | sha256sum | cut -c1-16); \
+	if [ "$$(cat $$stamps/eco 2>/dev/null)" = "$$key" ]; then echo "lerma_fec eco: up to date"; exit 0; fi; \
+	rm -f $$stamps/eco; rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_WORK); \
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_WORK) $(FLOW_BUILD)/lerma_fec/logs/ihp-sg13g2/lerma_fec/$(TOP_ECO_VARIANT); \
+	cd $(PROJECT_DIR) && SIGNOFF_MODE=func FLOW_HOME=$(FLOW_HOME) \
+	  ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SDC=constraints/lerma_fec.sdc \
+	  ECO_LIBS_SLOW='$(TOP_CORNER_LIBS_slow)' ECO_LIBS_FAST='$(TOP_CORNER_LIBS_fast)' \
+	  ECO_RC_RULES=$(ECO_RC_RULES) ECO_CUT_OHMS='$(ECO_CUT_OHMS)' \
+	  ECO_HOLD_MARGIN=0.1 ECO_DONT_USE='sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2' \
+	  ECO_FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	  ECO_OUT=$(TOP_ECO_WORK) ECO_RESULTS=$(TOP_ECO_RESULTS) \
+	  openroad -exit -no_init -threads $(ORFS_CORES) flow/lerma_fec/eco.tcl \
+	  > $(TOP_ECO_WORK)/eco.log 2>&1 || { tail -20 $(TOP_ECO_WORK)/eco.log; exit 1; }; \
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc; \
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc; \
+	env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(PROJECT_DIR)/flow/lerma_fec/config.mk WORK_HOME=$(FLOW_BUILD)/lerma_fec \
+	  NUM_CORES=$(ORFS_CORES) FLOW_VARIANT=$(TOP_ECO_VARIANT) SKIP_REPORT_METRICS=1 do-6_report do-gds \
+	  > $(TOP_ECO_WORK)/finish.log 2>&1 || { tail -20 $(TOP_ECO_WORK)/finish.log; exit 1; }; \
+	echo $$key > $$stamps/eco; grep -E '^(before|repaired|antenna violations|violating gate pins|diodes added|nets routed)' $(TOP_ECO_WORK)/eco.log

@@ -195,3 +195,82 @@ Global route stage time         12.6 min         5.9 min
    Metal5         1016779        163185           16.05%             0 /  0 /  0
    TopMetal1         155273         28611           18.43%             0 /  0 /  0
    Total          2181337        515196           23.62%             0 /  0 /  0
+
+5. Routed top and its first sign-off run
+========================================
+
+On the pins of section 4 the detailed route converged from 22,079
+violations at iteration 0 (14.9 minutes) and 4,977 at iteration 1 to none,
+in 67 minutes; the stage wrote its database, the final stage its GDS (255 s).
+The route left 184 nets over the antenna rule (200 pins), which the stage
+no longer repairs:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Elapsed time: 1:07:07[h:]min:sec. CPU time: user 20059.51 sys 25.50 (498%).
+   [INFO ANT-0002] Found 184 net violations.
+   [INFO ANT-0001] Found 200 pin violations.
+
+``signoff run signoff/lerma_fec.toml -j 8 --record`` on that database (the
+flow of commit ``212c9bc``, 48 minutes) ended in ``SIGNOFF FAIL``: 22 checks
+passed, among them placement, grid, ``ir``, power, ``gatesim``, equivalence,
+crossings, clocks, mutants and coverage. The checks routing, ``drc``, ``lvs``
+and ``levels`` found nothing wrong and failed only on their pending rows,
+which said that the top had no routed database; those rows are removed.
+``structure`` failed on ten unread AXI inputs, the protection inputs and
+address bits 1:0, which the interface specification now names as ignored;
+they are listed under ``[[allow]]``, and ``--only structure`` then passed.
+The remaining misses:
+
+=================== =================================================== ==========================================
+Check               Figure                                              Cause
+=================== =================================================== ==========================================
+slack, setup        -1.623 ns slow, 76 of 13,403 ends, 38.63 ns in all  no repair after the global route; the worst
+                                                                        path (a clock gate enable) carries two hold
+                                                                        delay cells and weak drivers on long wires
+slack, hold         -0.168 ns slow, -0.114 ns fast, 126 ends fast       hold repaired on placement parasitics; the
+                                                                        worst is a scan stitch between gated
+                                                                        branches 0.3 ns apart
+electrical          4 slew, 18 capacitance and 1 fanout pins over       unrepaired long wires; one gated clock's
+                                                                        root buffer with 16 loads
+antenna             184 nets, worst ratio 345 against 200               repair left out of the route stage
+=================== =================================================== ==========================================
+
+The worst paths are in ``runs/lerma_fec_routed_paths.txt``. The top scan
+shift on the routed database passes (12 chains, 5,914 flops, 234 s). Flat
+timing (``make flat-timing``, both levels' sign-off netlists and extracted
+parasitics) repeats sign-off's figures and adds that every path across an
+engine boundary passes:
+
+::
+
+   mode   corner  setup WNS   setup TNS  fails   hold WNS    hold TNS  fails unannotated
+   func   slow       -1.623     -38.633     76     -0.168      -1.263     28           0
+   func   fast        3.849       0.000      0     -0.115      -4.398    127           0
+   func   fast   hold  in     0.368  u_deint_arbiter.fetch_valid[2]$_DFF_PN0_/Q -> u_engine_2/fetch_valid_q$_DFF_PN0_/D
+   func   slow   u_engine_0    2.696     3.195       5.891     5.745   0.146
+
+The clock offset between the levels is -0.060 to +0.146 ns at the slow
+corner (budget 0.7 ns).
+
+6. ECO stage on the routed top
+==============================
+
+``make lerma_fec-eco`` (``flow/lerma_fec/eco.tcl``) extracts the routed
+database as sign-off does, repairs limits, setup and hold, puts a diode
+beside each gate pin over the antenna rule, legalizes the new cells alone and
+routes the touched nets again. Its first run repaired everything on the
+extracted parasitics (45 setup and 118 hold ends before; repair_design 3
+buffers, 14 cells resized for setup, 771 hold buffers at a 0.1 ns margin)
+and placed 203 diodes on 184 nets (largest move 62 um). The detailed route
+of the 1,741 touched nets then stopped at once:
+
+::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(0.48, 1536.78) end=(0.96, 1537.2), layer Metal4 on net dm_ready
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2950.48, 1749.67) end=(2950.56, 1748.88), layer Metal2 on net net16602
+
+All 48 such wires end on a pin of a bank, an engine or the die. The stage
+now routes every net on such a pin again too. That run had not finished
+when this record was written.

@@ -78,6 +78,14 @@ lerma_fec    detailed route    n/a       n/a         n/a             31 (global)
              in antenna                                                           min
              repair, no
              database)
+lerma_fec    detailed route,   met       0           met (tree,      0            0 router  3,554.88 x     2026-12-22-lerma_fec-
+             AXI port in one   (tree,    (tree)      flow repair)                 after 67  3,231.12 um    routing
+             corner            mode                                               min
+                               flow)
+lerma_fec    sign-off, routed  -1.623    -38.63      -0.168 (slow),  0            0 deck,   as above,      2026-12-22-lerma_fec-
+             (SIGNOFF FAIL)                          -0.114 (fast)                0 router, 772,584 um2    routing
+                                                                                  184       cells
+                                                                                  antenna
 ============ ================= ========= =========== =============== ============ ========= ============== ===============================
 
 2. Pictures and paths
@@ -94,4 +102,6 @@ File                               Contents
 ``turbo_engine_routed_paths.txt``  Worst setup and hold paths of the routed partition
 ``lerma_fec_placed.png``           Top after placement, current RTL
 ``lerma_fec_placed_paths.txt``     Worst setup path of the placed top, ideal clocks
+``lerma_fec_routed.png``           Top after detailed route
+``lerma_fec_routed_paths.txt``     Worst setup and hold paths of the routed top (sign-off)
 ================================== ================================================

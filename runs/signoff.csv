@@ -1,4 +1,20 @@
 name,figure,value
+lerma_fec,bench_block_cycles,13819
+lerma_fec,bench_cycles,70248
+lerma_fec,bench_load_latency_cycles,9
+lerma_fec,cell_area_um2,772584
+lerma_fec,core_area_um2,1.13437e+07
+lerma_fec,die_area_um2,1.14862e+07
+lerma_fec,excepted_endpoints,10446
+lerma_fec,exceptions,6
+lerma_fec,hold_slack_ns,-0.168369
+lerma_fec,max_delays_ns,69.124
+lerma_fec,period_ns,9.708
+lerma_fec,power_mw,150.84
+lerma_fec,setup_slack_ns,-1.62344
+lerma_fec,synth_cells,27455
+lerma_fec,timed_endpoints,37052
+lerma_fec,wire_length_um,3.71733e+06
 turbo_engine,bench_block_cycles,13819
 turbo_engine,bench_cycles,70248
 turbo_engine,bench_load_latency_cycles,9

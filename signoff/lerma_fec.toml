@@ -56,6 +56,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by the flow after global placement"
 
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "registers are 32-bit words and the protection inputs are ignored (Lerma-FEC Interface Specification, section 2.4)"
+
 # ----------------------------------------------------------------------------
 # Hardened partition
 # ----------------------------------------------------------------------------

@@ -8,25 +8,28 @@ blocks of 1,024 bits in four copies of the hardened partition `turbo_engine`
 16-state Viterbi decoder, and hands 32-bit decoded words to the framer. It is
 built in IHP SG13G2 at 103 MHz, with 20 SRAMs, as the top level `lerma_fec`.
 
-![turbo_engine routed](runs/turbo_engine_routed.png)
+![lerma_fec routed](runs/lerma_fec_routed.png)
 
-The picture shows the routed partition `turbo_engine`, with its three SRAMs
-along the north edge and its pins on the south edge.
+The picture shows the routed top `lerma_fec`: the four engines north and
+south, the eight banks in two rows around the middle band of top logic, and
+the AXI port in the north-west corner. The routed partition is in
+`runs/turbo_engine_routed.png`.
 
 ## Status
 
 The design is **not signed off**. The partition `turbo_engine` passes its
 whole sign-off run (`SIGNOFF PASS`, 28 checks, record
 runs/2026-12-21-lerma_fec-spread-pins.rst, section 5) on its database built
-at commit `4c244b2`. The top `lerma_fec` is placed and clocked on that
-partition. Its detailed route converged to no violation from a global route
-with 31 overflow, but the flow's antenna repair after it stopped the stage
-before it wrote the routed database (record
-runs/2026-12-22-lerma_fec-routing.rst, section 3), so the top still has no
-routed database, GDS or sign-off run. The detailed route stage now skips
-that repair. Figures below come from the runs named in the table, made on
-2026-12-21 and 2026-12-22: the partition's at commit `4c244b2`, the top's
-at commits `4c244b2` to `73b2b5e`, and the top bench at `acdf8cc`.
+at commit `4c244b2`. The top `lerma_fec` is routed, with no routing
+violation, on the flow of commit `212c9bc`, and its first whole sign-off
+run ends in `SIGNOFF FAIL` (record runs/2026-12-22-lerma_fec-routing.rst,
+section 5): DRC, LVS, routing, grid, IR drop, equivalence, gate-level bench
+and levels pass, and setup (-1.623 ns), hold (-0.168 ns), slew, capacitance,
+fanout and antennas miss. The ECO stage that repairs them on the routed
+database (`make lerma_fec-eco`) is written and its reroute has not finished
+yet, so no run of sign-off has seen its result. Figures below come from the
+runs named in the table, made on 2026-12-21 and 2026-12-22: the partition's
+at commit `4c244b2`, the top's at `212c9bc`.
 
 RTL freeze is declared at commit `acdf8cc`: the partition's RTL is that of
 `f7e64cc` and the top's that of `b567b9b`. Later RTL changes need a reason
@@ -39,21 +42,24 @@ the partition.
 | turbo_engine setup, slow, routed         | >= 0 at 9.708 ns     | +0.722 ns (sign-off)                       | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | turbo_engine hold, slow and fast         | >= 0                 | +0.302 / +0.050 ns (sign-off)              | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | turbo_engine DRC, LVS, antenna, routing  | no marker            | pass (deck without the kit's extra rules)  | runs/2026-12-21-lerma_fec-spread-pins.rst    |
-| lerma_fec setup after the clock tree     | >= 0                 | no violation (mode `flow`, placement parasitics) | runs/2026-12-21-lerma_fec-spread-pins.rst |
-| lerma_fec routing                        | no overflow, no violation | global route 31 overflow (west end of the north bank row); detailed route 0 violations, database lost in the antenna repair after it (open) | runs/2026-12-22-lerma_fec-routing.rst |
+| lerma_fec setup, slow, routed            | >= 0 at 9.708 ns     | -1.623 ns, 76 ends (sign-off, open)        | runs/2026-12-22-lerma_fec-routing.rst        |
+| lerma_fec hold, slow and fast            | >= 0                 | -0.168 / -0.114 ns (sign-off, open)        | runs/2026-12-22-lerma_fec-routing.rst        |
+| lerma_fec DRC, LVS, routing              | no marker            | pass (deck without the kit's extra rules)  | runs/2026-12-22-lerma_fec-routing.rst        |
+| lerma_fec antenna, slew, capacitance     | no violation         | 184 nets, 4 slew, 18 capacitance, 1 fanout (open) | runs/2026-12-22-lerma_fec-routing.rst |
+| lerma_fec routing                        | no overflow, no violation | global route 0 overflow, detailed route 0 violations | runs/2026-12-22-lerma_fec-routing.rst |
 | Block time, six iterations, all busy     | <= 16,000 cycles     | 13,819                                     | bench `test=workload`                        |
 | Load latency without contention          | <= 11 cycles         | 9                                          | bench `test=single`                          |
 | Partition aspect ratio                   | 1.5:1                | 1.5:1 (1,671.84 x 1,114.56 um)             | `scripts/check_floorplan.py`                 |
 | Partition utilization                    | 56%                  | 55.65% routed                              | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | Channels between partitions              | <= 40 um, plain      | 39.84 um                                   | `scripts/check_floorplan.py`                 |
 | Static IR drop, partition share          | <= 1.5%              | 0.059%                                     | runs/2026-12-21-lerma_fec-spread-pins.rst    |
-| Static IR drop, top share                | <= 1.5%              | not measured (top not signed off)          |                                              |
-| Clock offset between levels              | within 0.7 ns        | +0.13 to +0.30 ns (flat timing, top on placement parasitics) | runs/2026-12-21-lerma_fec-spread-pins.rst |
-| Flat timing, both levels                 | setup and hold >= 0  | fails: func slow setup -0.787 ns at 19 ends inside the top (top on placement parasitics); hold +0.023 ns fast | runs/2026-12-21-lerma_fec-spread-pins.rst |
-| Scan chains shift                        | every chain          | partition: 2 chains pass on its final database; top: 12 chains pass on its clocked database | runs/2026-12-21-lerma_fec-spread-pins.rst |
+| Static IR drop, top                      | <= 1.5%              | pass (sign-off `ir`, ideal supplies on the TopMetal2 pins) | runs/2026-12-22-lerma_fec-routing.rst |
+| Clock offset between levels              | within 0.7 ns        | -0.060 to +0.146 ns (flat timing, both levels extracted) | runs/2026-12-22-lerma_fec-routing.rst |
+| Flat timing, both levels                 | setup and hold >= 0  | fails inside the top as sign-off does (-1.623 / -0.168 ns); every path across an engine boundary passes | runs/2026-12-22-lerma_fec-routing.rst |
+| Scan chains shift                        | every chain          | partition: 2 chains, top: 12 chains, each on its routed database | runs/2026-12-22-lerma_fec-routing.rst |
 | Mutants, partition                       | 26 of 30, 14 of 20   | 90%, control 90%                           | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | Mutants, top                             | 26 of 30, 14 of 20   | 26 of 30, 20 of 20                         | runs/2026-12-22-lerma_fec-routing.rst        |
-| Coverage, lines and branches             | 90%                  | top 99.87% / 99.49% (current RTL, `--only coverage`), partition pass | runs/2026-12-21-lerma_fec-spread-pins.rst |
+| Coverage, lines and branches             | 90%                  | pass at both levels (sign-off `coverage`)  | runs/2026-12-22-lerma_fec-routing.rst        |
 | Partition cells (specification estimate) | 18,000               | 20,971 logic cells                         | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | Top cells (specification estimate)       | 14,000               | 24,810 (flow synthesis, buffers, ties and macros aside) | `make lerma_fec-synth`          |
 
@@ -68,7 +74,8 @@ Closed:
   pass on it, and on its Yosys netlist from random starts. The top's mutant
   check passes (26 of 30, control 20 of 20).
 - Constraints of both levels and modes, floorplan, power grid, scan stitching,
-  placement and clock tree of both levels, with the top's `ctrl_clk` root and
+  placement, clock tree and detailed route of both levels (the top with no
+  overflow and no routing, DRC or LVS violation), with the top's `ctrl_clk` root and
   engine clock pins balanced after the tree.
 - The partition routed, with its hold ECO stage, GDS, abstract (LEF, Liberty
   per corner, each corner written in a session of its own) and a whole
@@ -78,22 +85,18 @@ Closed:
   spoiled input.
 
 Open (each in `signoff/pending` with its figure and cause):
-- The top's routed database. Its global route ends at 31 overflow, one wire
-  an edge, over the west end of the north bank row, and the detailed route
-  is started from it with `-allow_congestion`, a written departure from the
-  flow's rule of routing in detail only without overflow; the flow's repair
-  after the global route is left out (its incremental route did not end).
-  The detailed route then reached no violation in 97 minutes, but the
-  flow's antenna repair after it failed to legalize one diode and the stage
-  stopped without a database. The stage now skips that repair, so the 266
-  antenna violations of that route are open until a stage of its own
-  repairs them. Until the top is routed it has no GDS or sign-off run, and
-  `levels` cannot pass.
-- Flat timing on the current layouts (the partition's sign-off views, the
-  top's clocked database with placement parasitics) fails in mode `func` at
-  the slow corner by up to 0.787 ns at 19 ends inside the top (`ctrl_clk` to
-  `clk` paths into `u_core_regs`, the enable of a bank's input clock gate).
-  It has not been run on a routed top.
+- Setup, hold, slew, capacitance, fanout and antennas of the routed top.
+  The route stages leave out the flow's repair after the global route
+  (its incremental route did not end on the congested earlier layout) and
+  its antenna repair after the detailed route (its diode legalization
+  failed), so these are mended by the ECO stage on the routed database,
+  whose reroute has not finished. The one fanout miss is a clock tree
+  buffer, which that stage does not repair.
+- Flat timing fails where sign-off does, inside the top.
+- The route stage still gives every global route `-allow_congestion`, a
+  written departure from the rule of routing in detail only without
+  overflow. The global route of the current pins has no overflow, so the
+  option has no effect there; it stays until the stage is run again.
 - The top is larger than the specification's estimate, and the die
   (3,554.88 x 3,231.12 um) is larger than the plan's 3,250 x 3,110 um,
   because the partition is and the corners beside the engines are 75 um.
@@ -116,7 +119,8 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make cases`         | Regenerates the test cases from the reference model                      |
 | `make lerma_fec-place` | Both levels from RTL through placement                                 |
 | `make turbo_engine-final` | The partition to its routed database and GDS                          |
-| `make signoff`       | Every level from RTL to GDS and the sign-off command on each level (the top has not reached its GDS yet) |
+| `make signoff`       | Every level from RTL to GDS and the sign-off command on each level (the top's ECO stage is not yet part of it) |
+| `make lerma_fec-eco` | The ECO stage on the routed top: limits, setup, hold and antenna diodes, touched nets routed again |
 | `make handoff`       | Hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/handoff/` |
 | `make scan-shift`, `make flat-timing`, `make checks-bad` | The project's own scan and flat-timing checks, and their spoiled inputs |
 

@@ -237,12 +237,21 @@ SIGNOFF_OUT    = $(PROJECT_DIR)/build/signoff
 .PHONY: signoff turbo_engine-signoff lerma_fec-signoff
 
 # The top's run reads the partition's report, so the partition goes first.
-signoff: turbo_engine-signoff lerma_fec-signoff
+# Every level's sign-off run, then the project's own scan and flat-timing
+# checks, which read those runs' netlists and parasitics. A miss in one does
+# not stop the others, and any miss fails the target.
+signoff: turbo_engine-abstract lerma_fec-final
+	status=0; \
+	$(MAKE) --no-print-directory turbo_engine-signoff || status=1; \
+	$(MAKE) --no-print-directory lerma_fec-signoff || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	exit $$status
 
 turbo_engine-signoff: turbo_engine-abstract
 	cd $(PROJECT_DIR) && $(SIGNOFF) run $(ENGINE_SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/turbo_engine
 
-lerma_fec-signoff: lerma_fec-final turbo_engine-signoff
+lerma_fec-signoff: lerma_fec-final turbo_engine-abstract
 	cd $(PROJECT_DIR) && $(SIGNOFF) run $(TOP_SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/lerma_fec
 
 # ============================================================================

@@ -272,5 +272,24 @@ of the 1,741 touched nets then stopped at once:
    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2950.48, 1749.67) end=(2950.56, 1748.88), layer Metal2 on net net16602
 
 All 48 such wires end on a pin of a bank, an engine or the die. The stage
-now routes every net on such a pin again too. That run had not finished
-when this record was written.
+now routes every net on such a pin again too, 4,962 nets in all. That run
+passed the repair as before (setup +0.093 ns and hold +0.100 ns on the
+stage's own extraction, nominal RC, against -1.153 and -0.171 ns before),
+but its detailed route diverged and was stopped after iteration 1:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 434347.
+   Viol/Layer      Metal1 Metal2 Metal3 Metal4   Via4 Metal5 To..l1
+   Min Area             0  91970  19961  10709      0    660      0
+   Short                0  15878 151345  53373      0  65940   1863
+
+The cause was not found in this session. The same reroute on the routed
+partition had failed on the same DRT-1010 and was then made by removing
+every signal wire and routing the unchanged placement again; that is the
+next thing to try here (about an hour of routing). A second copy of the
+run, started by mistake by a dry run of make (whose recipe calls make),
+shared its work folder and was stopped with it, so the first run's log is
+partly lost; the figures above come from the second copy, which had the
+same inputs. No sign-off run has seen an ECO result, and the stage is not
+part of ``make signoff``.

@@ -26,8 +26,9 @@ run ends in `SIGNOFF FAIL` (record runs/2026-12-22-lerma_fec-routing.rst,
 section 5): DRC, LVS, routing, grid, IR drop, equivalence, gate-level bench
 and levels pass, and setup (-1.623 ns), hold (-0.168 ns), slew, capacitance,
 fanout and antennas miss. The ECO stage that repairs them on the routed
-database (`make lerma_fec-eco`) is written and its reroute has not finished
-yet, so no run of sign-off has seen its result. Figures below come from the
+database (`make lerma_fec-eco`) repairs timing and places the diodes, but
+its reroute of the touched nets diverged, so no sign-off run has seen an
+ECO result. Figures below come from the
 runs named in the table, made on 2026-12-21 and 2026-12-22: the partition's
 at commit `4c244b2`, the top's at `212c9bc`.
 
@@ -119,8 +120,8 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make cases`         | Regenerates the test cases from the reference model                      |
 | `make lerma_fec-place` | Both levels from RTL through placement                                 |
 | `make turbo_engine-final` | The partition to its routed database and GDS                          |
-| `make signoff`       | Every level from RTL to GDS and the sign-off command on each level (the top's ECO stage is not yet part of it) |
-| `make lerma_fec-eco` | The ECO stage on the routed top: limits, setup, hold and antenna diodes, touched nets routed again |
+| `make signoff`       | Every level from RTL to GDS and the sign-off command on each level and then the scan-shift and flat-timing checks (the top's ECO stage is not yet part of it) |
+| `make lerma_fec-eco` | The ECO stage on the routed top: limits, setup, hold and antenna diodes, touched nets routed again (its reroute does not converge yet) |
 | `make handoff`       | Hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/handoff/` |
 | `make scan-shift`, `make flat-timing`, `make checks-bad` | The project's own scan and flat-timing checks, and their spoiled inputs |
 

@@ -254,6 +254,10 @@ engine boundary passes:
 The clock offset between the levels is -0.060 to +0.146 ns at the slow
 corner (budget 0.7 ns).
 
+``make lerma_fec-handoff`` then wrote the top's hand-off views from this
+database (GDS, LEF, Liberty of each corner in a session of its own, netlist,
+SPEF and SDC in ``build/handoff/lerma_fec``). They carry the misses above.
+
 6. ECO stage on the routed top
 ==============================
 

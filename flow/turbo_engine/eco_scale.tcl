@@ -20,8 +20,9 @@
 #            repairs the touched nets (limits, setup, hold, both corners),
 #            with every other net and every frozen cell dont_touch, legalizes
 #            the repair's cells with the frozen ones locked, routes the
-#            touched nets again incrementally, repairs antennas and writes
-#            roundN.odb.
+#            touched nets again globally (incremental global route), lays
+#            out every signal wire again on the guides, puts diodes where
+#            the antenna rule is broken and writes roundN.odb.
 #   fill     fills the rows, connects supplies and writes 6_1_fill.odb of the
 #            variant to ECO_RESULTS.
 
@@ -212,10 +213,9 @@ proc eco_place_added {known margin} {
     return [llength $added]
 }
 
-# Nets whose wires the router must not read back: those that it would read
-# as diagonal (DRT-1010, pin stubs at the SRAM pins; eco_diagonal_nets finds
-# them ahead), and those whose pin it finds no access point for (DRT-1231).
-# Their wires are removed and the route runs again on their guides.
+# Nets named by a stopped detailed route: those whose wires it read as
+# diagonal (DRT-1010) and those whose pin it found no access point for
+# (DRT-1231). Their wires are removed and the route runs again.
 proc eco_nets_of_log {log} {
     set block [ord::get_db_block]
     set nets [dict create]
@@ -263,37 +263,24 @@ proc eco_restore_guides {net} {
 }
 
 set route_args [list -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1]
+# Every signal wire is removed and the router lays out the whole partition
+# again on its guides: those of the frozen global route for the unchanged
+# nets and the incremental global route's for the changed ones. Routing only
+# the changed nets, with the guides of the kept nets dropped so that the
+# router would not route them twice, left 53 to 58 violations that the
+# router could not clear, since it may not move a net that has no guide. The
+# partition's hold ECO routes its placement again the same way. No cell moves.
 proc eco_detailed_route {args} {
-    set ahead [eco_diagonal_nets]
-    puts "ECO: wires removed ahead of the route on [eco_destroy_wires $ahead] nets that the router would read as diagonal"
-    foreach net $ahead {
+    set signal {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} {
+            lappend signal $net
+        }
+    }
+    puts "ECO: wires removed on [eco_destroy_wires $signal] nets ahead of the route"
+    foreach net $signal {
         eco_restore_guides $net
     }
-    # The router routes every net that has a guide, whether it has wires or
-    # not, and a net routed twice shorts with itself. The guides of the nets
-    # that keep their wires are dropped, so that it routes only the others
-    # and takes the kept wires as they are.
-    set kept 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]]} {
-            set saved {}
-            foreach guide [$net getGuides] {
-                set box [$guide getBox]
-                lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                    [$guide isCongested] [$guide isConnectedToTerm]]
-            }
-            dict set ::eco_guides [$net getName] $saved
-            $net clearGuides
-            incr kept
-        }
-    }
-    set open 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            incr open
-        }
-    }
-    puts "ECO: guides dropped on $kept routed nets; $open nets to route"
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route {*}$args} message]
@@ -307,35 +294,41 @@ proc eco_detailed_route {args} {
         }
         puts "ECO: detailed route stopped ($message); wires removed on [dict size $nets] nets: [dict keys $nets]"
         eco_destroy_wires [dict values $nets]
-        dict for {name net} $nets {
-            eco_restore_guides $net
-        }
     }
     utl::error FLW 937 "ECO: detailed route stopped again after four attempts"
 }
 
-# Rerouted long nets can break the antenna rule: diodes, each beside a gate
-# of the net, where filler gives way to them, and the route again.
-proc eco_antennas {route_args nets margin} {
-    set block [ord::get_db_block]
-    for {set round 1} {$round <= 3} {incr round} {
-        if {![check_antennas]} {
+# Rerouted long nets can break the antenna rule. Each gate pin over the rule
+# gets a diode on the free site nearest to it, where filler gives way beside
+# its cell (flow/lib/antenna_diodes.tcl), and the router, in the same
+# session, routes only the nets that changed. The flow's own repair
+# legalizes its diodes and stopped here on the filled rows (DPL-0036).
+source $::env(PROJECT_DIR)/flow/lib/antenna_diodes.tcl
+proc eco_antennas {route_args margin} {
+    global out round
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set report $out/antennas_${round}_$pass.log
+        set violations [check_antennas -report_file $report]
+        puts "ECO: antenna pass $pass, $violations nets over the rule"
+        if {$violations == 0} {
             return
         }
+        set pins [antenna_violating_pins $report]
         set cleared 0
-        foreach name $nets {
-            set net [eco_find_net $name]
-            if {$net eq "NULL"} {
-                continue
-            }
-            foreach iterm [$net getITerms] {
-                incr cleared [eco_clear_fillers [[$iterm getInst] getBBox] $margin]
+        set block [ord::get_db_block]
+        dict for {pin net_name} $pins {
+            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+            if {$inst ne "NULL"} {
+                incr cleared [eco_clear_fillers [$inst getBBox] $margin]
             }
         }
-        puts "ECO: antenna round $round, $cleared filler cells gave way beside the rerouted nets"
-        repair_antennas
-        eco_detailed_route {*}$route_args
+        set nets [antenna_add_diodes $pins eco_antenna_${round}_$pass]
+        antenna_finish "ECO antenna pass $pass"
+        puts "ECO: antenna pass $pass, diodes on [dict size $nets] nets, $cleared filler cells gave way"
+        detailed_route {*}$route_args
     }
+    set violations [check_antennas -report_file $out/antennas_${round}_end.log]
+    puts "ECO: antenna passes done, $violations nets over the rule"
 }
 
 
@@ -625,6 +618,15 @@ foreach name $reroute {
 }
 puts "ECO round $round: [llength $reroute] nets routed again, $destroyed old wires removed"
 global_route -end_incremental -congestion_report_file $out/congestion_$round.rpt
+set unguided 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+        incr unguided
+    }
+}
+if {$unguided} {
+    utl::error FLW 938 "ECO round $round: $unguided nets with pins have no route guide after the global route"
+}
 foreach name $reroute {
     set net [eco_find_net $name]
     if {$net ne "NULL"} {
@@ -632,5 +634,5 @@ foreach name $reroute {
     }
 }
 eco_detailed_route {*}$route_args
-eco_antennas $route_args $reroute [expr {$fence_margin / 2}]
+eco_antennas $route_args [expr {$fence_margin / 2}]
 write_db $out/round$round.odb

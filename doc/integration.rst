@@ -40,6 +40,46 @@ block (section 2.1). The routed databases of both levels, frozen and ECO, are
 handed over with their budgets. The ECO keeps the outline and the pins, so its
 LEF is the same as the frozen one.
 
+``make handoff`` writes the views into ``build/handoff``, one folder for each
+design and level, as the following table gives. Each folder holds the
+level's OpenROAD database (``.odb``), GDS, LEF, Liberty of each corner
+(``_slow``, ``_fast``, ``_typ``), routed netlist (``.v``), SPEF and SDC.
+
+=================================== ============================================
+Folder                              Content
+=================================== ============================================
+``frozen/lerma_fec``                The frozen block, with the frozen engines
+``frozen/turbo_engine``             The frozen partition, and
+                                    ``turbo_engine_budgets.txt``
+``eco/lerma_fec``                   The frozen block's database, netlist, SPEF
+                                    and SDC, its GDS merged with the ECO
+                                    partition and its Liberty written with the
+                                    ECO partition's timing
+``eco/turbo_engine``                The ECO partition, and
+                                    ``turbo_engine_budgets.txt``
+=================================== ============================================
+
+``turbo_engine_budgets.txt`` gives the partition's clock and port budgets, as
+its SDC states them, and the target arrival of the clock at each engine's
+``clk`` pin that the block's tree was built to: the mean arrival at the
+block's registers less the partition's insertion delay from its slow-corner
+Liberty. ``make handoff-frozen`` and ``make handoff-eco`` build one design
+each.
+
+1.1 The ECO's compatibility with the frozen views
+-------------------------------------------------
+
+The extrinsic-scaling ECO changes only the gates of the scaling unit inside
+``turbo_engine`` and the repair cells on the nets that they touch. It keeps
+the partition's ports, pin shapes and layers, pin order and outline, and its
+build fails when its LEF differs from the frozen one in any byte. The
+block's LEF is therefore unchanged too, and a chip floorplan made with the
+frozen views takes the ECO without change. The Liberty models, GDS, netlist
+and SPEF of the partition change, and those of the block with them; the
+block's own database, netlist and SPEF stay as frozen. The descriptor
+field ``desc_ext_scale`` selects the scale from the next dispatch on
+(Lerma-FEC Interface Specification).
+
 2. Clocks and resets
 ====================
 

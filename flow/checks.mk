@@ -7,7 +7,7 @@ CHECKS_DIR  ?= $(PROJECT_DIR)/build/checks
 SCAN_SHIFT  = $(PROJECT_DIR)/scripts/scan_shift/scan_shift.py
 FLAT_TIMING = $(PROJECT_DIR)/scripts/flat_timing.py
 
-.PHONY: scan-shift flat-timing checks-bad
+.PHONY: scan-shift flat-timing flat-timing-eco checks-bad
 
 # ============================================================================
 # Checks
@@ -25,9 +25,18 @@ scan-shift:
 	cat $(CHECKS_DIR)/scan_shift_lerma_fec.log; \
 	exit $$status
 
+# Both read the netlists and parasitics of the levels' sign-off runs
+# (build/signoff/LEVEL-VARIANT): the frozen design's, and the ECO's
 flat-timing:
 	mkdir -p $(CHECKS_DIR)
-	$(FLAT_TIMING) > $(CHECKS_DIR)/flat_timing.log 2>&1; status=$$?; cat $(CHECKS_DIR)/flat_timing.log; exit $$status
+	$(FLAT_TIMING) --require-signoff > $(CHECKS_DIR)/flat_timing.log 2>&1; status=$$?; \
+	cat $(CHECKS_DIR)/flat_timing.log; exit $$status
+
+flat-timing-eco:
+	mkdir -p $(CHECKS_DIR)
+	$(FLAT_TIMING) --require-signoff --engine-variant eco --top-variant eco \
+	  --work $(CHECKS_DIR)/flat_timing_eco > $(CHECKS_DIR)/flat_timing_eco.log 2>&1; status=$$?; \
+	cat $(CHECKS_DIR)/flat_timing_eco.log; exit $$status
 
 # ============================================================================
 # Spoiled inputs, each of which must fail its check

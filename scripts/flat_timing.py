@@ -93,8 +93,9 @@ def timer_parasitics(source, target, scale=None):
     return target
 
 
-def signoff_views(level, corners, work):
-    out = os.path.join(SIGNOFF_BUILD, level)
+def signoff_views(level, variant, corners, work):
+    # A sign-off run writes to build/signoff/LEVEL-VARIANT (make LEVEL-signoff)
+    out = os.path.join(SIGNOFF_BUILD, f"{level}-{variant}")
     netlist = os.path.join(out, "layout", "final.v")
     spefs = {corner: os.path.join(out, "parasitics", f"{SIGNOFF_CORNERS[corner]}.spef") for corner in corners}
     if not (os.path.exists(netlist) and all(os.path.exists(path) for path in spefs.values())):
@@ -220,6 +221,12 @@ def main():
     parser.add_argument("--clocks", default="auto", choices=["auto", "propagated", "ideal"],
                         help="auto propagates the clocks once both levels have a clock tree")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "flat_timing"))
+    parser.add_argument("--engine-variant", default="base",
+                        help="the partition's sign-off run to read: base (frozen) or eco")
+    parser.add_argument("--top-variant", default="base",
+                        help="the top's sign-off run to read: base (frozen) or eco")
+    parser.add_argument("--require-signoff", action="store_true",
+                        help="fail unless both levels' sign-off netlists and parasitics are found")
     arguments = parser.parse_args()
     work = os.path.abspath(arguments.work)
     os.makedirs(work, exist_ok=True)
@@ -228,12 +235,16 @@ def main():
     # Views of both levels
     views = {}
     notes = []
+    variants = {"turbo_engine": arguments.engine_variant, "lerma_fec": arguments.top_variant}
     for level in LEVELS:
-        signed = signoff_views(level, arguments.corners, work)
+        signed = signoff_views(level, variants[level], arguments.corners, work)
+        if not signed and arguments.require_signoff:
+            sys.exit(f"FAIL flat timing: no sign-off netlist and parasitics of {level}-{variants[level]} "
+                     f"in {os.path.relpath(SIGNOFF_BUILD, ROOT)}")
         if signed:
             netlist, spefs = signed
             views[level] = (netlist, spefs)
-            print(f"{level}: {os.path.relpath(netlist, ROOT)} with its extracted parasitics")
+            print(f"{level}-{variants[level]}: {os.path.relpath(netlist, ROOT)} with its extracted parasitics")
             continue
         netlist, spefs, source, tree = flow_views(level, arguments.corners, work)
         views[level] = (netlist, spefs)

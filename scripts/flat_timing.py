@@ -153,6 +153,7 @@ PATTERNS = {
     "annotation": re.compile(r"^annotation (\d+) (\d+)$"),
     "boundary": re.compile(rf"^boundary (setup|hold) (in|out) {NAME} (?:none|{NUMBER} {NAME} {NAME})$"),
     "clock": re.compile(rf"^clock {NAME} {NUMBER} {NUMBER} (\d+) {NUMBER} (\d+)$"),
+    "treecost": re.compile(rf"^treecost {NUMBER} {NUMBER}$"),
     "end": re.compile(r"^end$"),
 }
 
@@ -188,6 +189,8 @@ def parse(path, log):
                 engine, pin, inside, inside_count, outside, outside_count = values
                 found["clock"].append((engine, float(pin), float(inside), int(inside_count), float(outside),
                                        int(outside_count)))
+            elif kind == "treecost":
+                found["treecost"] = (float(values[0]), float(values[1]))
             else:
                 found["end"] = True
     # A name of the parasitics that the netlist lacks means that the two
@@ -335,6 +338,17 @@ def main():
                 elif abs(offset) > OFFSET_ALLOWANCE_NS:
                     failures.append(f"{mode}/{corner}: {engine} clock offset {offset:.3f} ns exceeds "
                                     f"{OFFSET_ALLOWANCE_NS} ns")
+
+        # What the trees' length costs the worst setup path under the SDC's
+        # derate of the clock paths
+        print("\nCost of the clock trees' length (worst setup slack, ns)")
+        print(f"{'mode':6} {'corner':6} {'derated':>8} {'clock paths underated':>22} {'cost':>6}")
+        for (mode, corner), found in runs.items():
+            if "treecost" not in found:
+                failures.append(f"{mode}/{corner}: no tree cost result")
+                continue
+            derated, underated = found["treecost"]
+            print(f"{mode:6} {corner:6} {derated:8.3f} {underated:22.3f} {underated - derated:6.3f}")
 
     print()
     for note in notes:

@@ -216,5 +216,28 @@ foreach {check side} {setup max hold min} {
         -digits 3 >> $report
 }
 
+# ============================================================================
+# Cost of the clock trees' length
+# ============================================================================
+
+# The SDC derates every cell and net by 5% early and late, the clock paths
+# too, so the part of the launch and capture trees that a path does not share
+# costs it 5% of its length on each side. The worst setup slack is read again
+# with the clock paths underated (derate 1.0 on clock cells and nets, data
+# paths as before); the difference is what the trees' length costs the
+# worst path under that derate. It runs last, since it changes the derates.
+if {$tree} {
+    set derated [ns [sta::worst_slack_cmd max]]
+    note $report "\n==== worst setup path with the clock paths underated"
+    foreach side {-early -late} {
+        foreach kind {-cell_delay -net_delay} {
+            set_timing_derate -clock $side $kind 1.0
+        }
+    }
+    set underated [ns [sta::worst_slack_cmd max]]
+    report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 3 >> $report
+    puts $result "treecost $derated $underated"
+}
+
 puts $result "end"
 close $result

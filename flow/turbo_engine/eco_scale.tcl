@@ -300,7 +300,8 @@ proc eco_detailed_route {args} {
 
 # Rerouted long nets can break the antenna rule. Each gate pin over the rule
 # gets a diode on the free site nearest to it, where filler gives way beside
-# its cell (flow/lib/antenna_diodes.tcl), and the router, in the same
+# its cell (flow/lib/antenna_diodes.tcl), an incremental global route gives
+# the changed nets guides that reach the diodes, and the router, in the same
 # session, routes only the nets that changed. The flow's own repair
 # legalizes its diodes and stopped here on the filled rows (DPL-0036).
 source $::env(PROJECT_DIR)/flow/lib/antenna_diodes.tcl
@@ -322,8 +323,12 @@ proc eco_antennas {route_args margin} {
                 incr cleared [eco_clear_fillers [$inst getBBox] $margin]
             }
         }
+        # The changed nets get guides that reach their new diodes: without
+        # them the router left the diodes unjoined (an open net).
+        global_route -start_incremental
         set nets [antenna_add_diodes $pins eco_antenna_${round}_$pass]
         antenna_finish "ECO antenna pass $pass"
+        global_route -end_incremental
         puts "ECO: antenna pass $pass, diodes on [dict size $nets] nets, $cleared filler cells gave way"
         detailed_route {*}$route_args
     }

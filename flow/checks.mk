@@ -13,7 +13,8 @@ FLAT_TIMING = $(PROJECT_DIR)/scripts/flat_timing.py
 # Checks
 # ============================================================================
 
-# The partition is shifted on its final database, the hold ECO's, whose
+# Each level is shifted on its final database, that of its ECO stage on the
+# routed database (eco_hold for the partition, eco for the top), whose
 # chains are those that its placement stage stitched.
 scan-shift:
 	mkdir -p $(CHECKS_DIR)
@@ -21,7 +22,7 @@ scan-shift:
 	FLOW_VARIANT=eco_hold STITCH_VARIANT=base $(SCAN_SHIFT) turbo_engine \
 	  > $(CHECKS_DIR)/scan_shift_turbo_engine.log 2>&1 || status=1; \
 	cat $(CHECKS_DIR)/scan_shift_turbo_engine.log; \
-	$(SCAN_SHIFT) lerma_fec > $(CHECKS_DIR)/scan_shift_lerma_fec.log 2>&1 || status=1; \
+	FLOW_VARIANT=eco STITCH_VARIANT=base $(SCAN_SHIFT) lerma_fec > $(CHECKS_DIR)/scan_shift_lerma_fec.log 2>&1 || status=1; \
 	cat $(CHECKS_DIR)/scan_shift_lerma_fec.log; \
 	exit $$status
 

@@ -33,6 +33,9 @@ ENGINE_RESULTS = $(FLOW_BUILD)/turbo_engine/results/ihp-sg13g2/turbo_engine/$(FL
 # last stage, the hold ECO on the routed database.
 ENGINE_VIEWS   = $(FLOW_BUILD)/turbo_engine/results/ihp-sg13g2/turbo_engine/eco_hold
 TOP_RESULTS    = $(FLOW_BUILD)/lerma_fec/results/ihp-sg13g2/lerma_fec/$(FLOW_VARIANT)
+# The top's signed-off and hand-off views come from its last stage, the ECO
+# on the routed database (variant eco, make lerma_fec-eco).
+TOP_FROZEN     = $(FLOW_BUILD)/lerma_fec/results/ihp-sg13g2/lerma_fec/eco
 
 # ============================================================================
 # Inputs of each stage
@@ -289,7 +292,7 @@ SIGNOFF_OUT    = $(PROJECT_DIR)/build/signoff
 # Every level's sign-off run, then the project's own scan and flat-timing
 # checks, which read those runs' netlists and parasitics. A miss in one does
 # not stop the others, and any miss fails the target.
-signoff: turbo_engine-abstract lerma_fec-final
+signoff: turbo_engine-abstract lerma_fec-eco
 	status=0; \
 	$(MAKE) --no-print-directory turbo_engine-signoff || status=1; \
 	$(MAKE) --no-print-directory lerma_fec-signoff || status=1; \
@@ -300,7 +303,7 @@ signoff: turbo_engine-abstract lerma_fec-final
 turbo_engine-signoff: turbo_engine-abstract
 	cd $(PROJECT_DIR) && $(SIGNOFF) run $(ENGINE_SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/turbo_engine-$(FLOW_VARIANT)
 
-lerma_fec-signoff: lerma_fec-final turbo_engine-abstract
+lerma_fec-signoff: lerma_fec-eco turbo_engine-abstract
 	cd $(PROJECT_DIR) && $(SIGNOFF) run $(TOP_SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/lerma_fec-$(FLOW_VARIANT)
 
 # The extrinsic-scaling ECO: the partition's variant "eco", and the frozen top
@@ -380,11 +383,11 @@ top_abstract = for corner in slow fast typ; do \
 	    > $(2)/abstract_$$corner.log 2>&1 || { tail $(2)/abstract_$$corner.log; exit 1; }; \
 	done
 
-lerma_fec-abstract: lerma_fec-final
-	$(call top_abstract,$(ENGINE_VIEWS),$(TOP_RESULTS))
+lerma_fec-abstract: lerma_fec-eco
+	$(call top_abstract,$(ENGINE_VIEWS),$(TOP_FROZEN))
 
 lerma_fec-handoff: lerma_fec-abstract
-	$(call handoff_copy,lerma_fec,$(TOP_RESULTS),frozen)
+	$(call handoff_copy,lerma_fec,$(TOP_FROZEN),frozen)
 
 turbo_engine-eco-handoff: turbo_engine-eco lerma_fec-cts
 	$(call handoff_copy,turbo_engine,$(SCALE_RESULTS),eco)
@@ -397,9 +400,9 @@ turbo_engine-eco-handoff: turbo_engine-eco lerma_fec-cts
 TOP_SCALE_VARIANT = scale
 TOP_SCALE_RESULTS = $(FLOW_BUILD)/lerma_fec/results/ihp-sg13g2/lerma_fec/$(TOP_SCALE_VARIANT)
 
-lerma_fec-scale: lerma_fec-final turbo_engine-eco
+lerma_fec-scale: lerma_fec-eco turbo_engine-eco
 	rm -rf $(TOP_SCALE_RESULTS) && mkdir -p $(TOP_SCALE_RESULTS) $(FLOW_BUILD)/lerma_fec/logs/ihp-sg13g2/lerma_fec/$(TOP_SCALE_VARIANT)
-	for view in odb def v spef sdc; do cp $(TOP_RESULTS)/6_final.$$view $(TOP_SCALE_RESULTS)/; done
+	for view in odb def v spef sdc; do cp $(TOP_FROZEN)/6_final.$$view $(TOP_SCALE_RESULTS)/; done
 	$(call orfs_make,lerma_fec) FLOW_VARIANT=$(TOP_SCALE_VARIANT) ENGINE=$(SCALE_RESULTS) do-gds \
 	  > $(TOP_SCALE_RESULTS)/gds.log 2>&1 || { tail -20 $(TOP_SCALE_RESULTS)/gds.log; exit 1; }
 	@grep -c turbo_engine $(TOP_SCALE_RESULTS)/gds.log >/dev/null; ls -l $(TOP_SCALE_RESULTS)/6_final.gds
@@ -426,9 +429,9 @@ lerma_fec-clock-target:
 turbo_engine-picture-routed: turbo_engine-eco-hold
 	$(PICTURE) $(ENGINE_VIEWS)/6_final.odb $(PROJECT_DIR)/runs/turbo_engine_routed.png 1600
 
-lerma_fec-picture-routed: lerma_fec-final
-	$(PICTURE) $(TOP_RESULTS)/6_final.odb $(PROJECT_DIR)/runs/lerma_fec_routed.png 1600
-	$(PICTURE) $(TOP_RESULTS)/6_final.odb $(PROJECT_DIR)/runs/lerma_fec_small.png 500
+lerma_fec-picture-routed: lerma_fec-eco
+	$(PICTURE) $(TOP_FROZEN)/6_final.odb $(PROJECT_DIR)/runs/lerma_fec_routed.png 1600
+	$(PICTURE) $(TOP_FROZEN)/6_final.odb $(PROJECT_DIR)/runs/lerma_fec_small.png 500
 
 # ============================================================================
 # Routed timing, func mode, each corner in a session of its own
@@ -525,27 +528,33 @@ TOP_ECO_WORK    = $(FLOW_BUILD)/lerma_fec/eco
 
 lerma_fec-eco: lerma_fec-final
 	@stamps=$(FLOW_BUILD)/lerma_fec/stamps/$(FLOW_VARIANT); \
-	key=$$(cat $$stamps/final $(addprefix $(PROJECT_DIR)/flow/,lerma_fec/eco.tcl lerma_fec/antennas_routed.tcl lib/antenna_diodes.tcl lib/signoff_rc.tcl) \
+	key=$$(cat $$stamps/final $(addprefix $(PROJECT_DIR)/flow/,lerma_fec/eco.tcl lerma_fec/eco_finish.tcl lerma_fec/eco_route.tcl lib/antenna_diodes.tcl lib/signoff_rc.tcl \
+	  lib/routing_layers.tcl lib/route_layers.tcl) \
 	  $(PROJECT_DIR)/constraints/lerma_fec.sdc | sha256sum | cut -c1-16); \
 	if [ "$$(cat $$stamps/eco 2>/dev/null)" = "$$key" ]; then echo "lerma_fec eco: up to date"; exit 0; fi; \
 	rm -f $$stamps/eco; rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_WORK); \
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_WORK) $(FLOW_BUILD)/lerma_fec/logs/ihp-sg13g2/lerma_fec/$(TOP_ECO_VARIANT); \
-	cd $(PROJECT_DIR) && SIGNOFF_MODE=func FLOW_HOME=$(FLOW_HOME) \
+	cd $(PROJECT_DIR) && export SIGNOFF_MODE=func FLOW_HOME=$(FLOW_HOME) \
 	  ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SDC=constraints/lerma_fec.sdc \
 	  ECO_LIBS_SLOW='$(TOP_CORNER_LIBS_slow)' ECO_LIBS_FAST='$(TOP_CORNER_LIBS_fast)' \
 	  ECO_RC_RULES=$(ECO_RC_RULES) ECO_CUT_OHMS='$(ECO_CUT_OHMS)' \
 	  ECO_HOLD_MARGIN=0.1 ECO_DONT_USE='sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2' \
 	  ECO_FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
-	  ECO_OUT=$(TOP_ECO_WORK) ECO_RESULTS=$(TOP_ECO_RESULTS) \
-	  openroad -exit -no_init -threads $(ORFS_CORES) flow/lerma_fec/eco.tcl \
+	  ECO_OUT=$(TOP_ECO_WORK) ECO_RESULTS=$(TOP_ECO_RESULTS); \
+	openroad -exit -no_init -threads $(ORFS_CORES) flow/lerma_fec/eco.tcl \
 	  > $(TOP_ECO_WORK)/eco.log 2>&1 || { tail -20 $(TOP_ECO_WORK)/eco.log; exit 1; }; \
+	round=1; while [ -f $(TOP_ECO_WORK)/antenna_route.odb ]; do \
+	  ECO_ANTENNA_ROUND=$$round openroad -exit -no_init -threads $(ORFS_CORES) flow/lerma_fec/eco_route.tcl \
+	    > $(TOP_ECO_WORK)/eco_route_$$round.log 2>&1 || { tail -20 $(TOP_ECO_WORK)/eco_route_$$round.log; exit 1; }; \
+	  round=$$((round + 1)); \
+	done; test -f $(TOP_ECO_RESULTS)/6_1_fill.odb; \
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc; \
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc; \
 	env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(PROJECT_DIR)/flow/lerma_fec/config.mk WORK_HOME=$(FLOW_BUILD)/lerma_fec \
 	  NUM_CORES=$(ORFS_CORES) FLOW_VARIANT=$(TOP_ECO_VARIANT) SKIP_REPORT_METRICS=1 do-6_report do-gds \
 	  > $(TOP_ECO_WORK)/finish.log 2>&1 || { tail -20 $(TOP_ECO_WORK)/finish.log; exit 1; }; \
-	echo $$key > $$stamps/eco; grep -E '^(before|repaired|antenna violations|diodes added|wires removed)' $(TOP_ECO_WORK)/eco.log
+	echo $$key > $$stamps/eco; grep -hE '^(before|repaired|antenna violations|diodes added|wires removed|ECO: antenna)' $(TOP_ECO_WORK)/eco*.log
 
 # ============================================================================
 # Extrinsic-scaling ECO on the frozen partition

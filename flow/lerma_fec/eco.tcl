@@ -265,17 +265,10 @@ puts "wires removed on $removed nets"
 set ::all_args [list -output_drc $::env(ECO_OUT)/route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$::all_args
 
-# Nets that break the antenna rule after the route, as in the route stage
-set ::env(REPORTS_DIR) $::env(ECO_OUT)
-source $::env(PROJECT_DIR)/flow/lerma_fec/antennas_routed.tcl
-set violations [check_antennas -report_file $::env(ECO_OUT)/antennas_after.log]
-puts "antenna violations after: $violations"
-
-# Filler and supplies
-filler_placement $::env(ECO_FILL_CELLS)
-check_placement
-global_connect
-
-# The filled database goes to the stock final report of the variant, which
-# writes 6_final.odb, its DEF, netlist and SPEF, and then to the GDS merge.
-write_db $::env(ECO_RESULTS)/6_1_fill.odb
+# Antenna check after the route, and filler or another route
+# A detailed route run a second time in the same session, on the nets that
+# the post-route diodes changed, stalled on one thread for over 20 minutes
+# (31 nets, 95 violations left). Post-route diodes are therefore routed by a
+# whole new detailed route in a session of its own (eco_route.tcl).
+set ::env(ECO_ANTENNA_ROUND) 0
+source $::env(PROJECT_DIR)/flow/lerma_fec/eco_finish.tcl

@@ -417,7 +417,18 @@ lerma_fec-eco-handoff: lerma_fec-scale-abstract
 # Clock targets and routed reports
 # ============================================================================
 
-.PHONY: lerma_fec-clock-target turbo_engine-picture-routed lerma_fec-picture-routed
+.PHONY: lerma_fec-clock-target turbo_engine-picture-routed lerma_fec-picture-routed lerma_fec-clock-groups
+
+# Clock arrival of the top's registers behind a clock gate and of the others,
+# on the layout and slow-corner parasitics of the top's sign-off run
+GROUPS_RUN ?= $(PROJECT_DIR)/build/signoff/lerma_fec-base
+lerma_fec-clock-groups:
+	cd $(PROJECT_DIR) && GROUPS_ODB=$(GROUPS_RUN)/layout/final.odb GROUPS_SPEF=$(GROUPS_RUN)/parasitics/slow_1p08V_125C.spef \
+	  GROUPS_LIBS='$(TOP_SLOW_LIBS)' GROUPS_SDC=constraints/lerma_fec.sdc GROUPS_MODE=func \
+	  GROUPS_OUT=$(FLOW_BUILD)/lerma_fec/clock_groups.rpt \
+	  openroad -exit -no_init -threads 2 $(PROJECT_DIR)/flow/lib/clock_groups.tcl > $(FLOW_BUILD)/lerma_fec/clock_groups.log 2>&1
+	@grep -q '^group' $(FLOW_BUILD)/lerma_fec/clock_groups.rpt || { echo "clock groups: no register arrival found"; exit 1; }
+	cat $(FLOW_BUILD)/lerma_fec/clock_groups.rpt
 
 lerma_fec-clock-target:
 	cd $(PROJECT_DIR) && TARGET_ODB=$(TOP_RESULTS)/4_cts.odb TARGET_SDC=constraints/lerma_fec.sdc \

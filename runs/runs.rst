@@ -99,6 +99,16 @@ lerma_fec    global route      n/a       n/a         n/a             14 after 30
 lerma_fec    global route,     +0.102    0           +0.032 (flow    0 after 4    n/a       as above       2026-12-22-lerma_fec-
              diodes before     (margin               repair at GR)   extra                                 closure
              placement         0.1)                                  passes
+lerma_fec    sign-off of the   -2.014    -108.9      -0.031 (slow),  0            0 deck,   as above       2026-12-22-lerma_fec-
+             route stage,                            met (fast)                   0 router,                closure,
+             flow of b4f1483                                                      0                        section 7
+             (SIGNOFF FAIL)                                                       antenna
+turbo_engine extrinsic-scaling +0.720    0           +0.312 (slow),  0            0 router  as above,      2026-12-22-turbo_engine-
+             ECO, flow of                            +0.066 (fast)                          99.57%         eco-physical
+             b4f1483                                                                        unmoved
+turbo_engine sign-off of the   +0.720    0           +0.066 (worst)  0            0 deck,   as above       2026-12-22-turbo_engine-
+             ECO (SIGNOFF                                                         0 router                 eco-physical
+             PASS)
 ============ ================= ========= =========== =============== ============ ========= ============== ===============================
 
 2. Pictures and paths

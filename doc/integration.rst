@@ -111,7 +111,32 @@ chip's tree must therefore deliver ``clk`` and ``ctrl_clk`` to the block's pins
 earlier than to the chip's registers on these paths, by that insertion
 delay. The delay is in the Liberty model and the run records.
 
-2.2 Resets
+2.2 Clock latency and the engines' clock pins
+---------------------------------------------
+
+The block's tree brings ``clk`` to its registers 7.06 ns after the ``clk``
+pin on average at the slow corner, and to the engines' ``clk`` pins about
+4.0 ns after it. Each engine adds its own insertion delay of 3.05 ns (2.81 to
+3.29 ns in its slow-corner Liberty), so that the engines' registers are
+clocked with the block's. ``make lerma_fec-clock-target`` gives the figures
+of the tree stage's database (placement parasitics, slow corner):
+
+======================================== ==========================
+Figure                                   Value
+======================================== ==========================
+Mean arrival at the block's registers    7.059 ns
+Insertion delay of the engine's view     3.053 ns (2.812 to 3.294)
+Target arrival at each engine ``clk``    4.006 ns
+Arrival at ``u_engine_0`` to ``_3``      4.015, 4.003, 3.994, 4.024 ns
+======================================== ==========================
+
+The hand-off's ``turbo_engine_budgets.txt`` repeats this table for each
+design. Registers behind the block's clock gates are clocked 0.38 ns later
+on average than the others (7.055 against 6.673 ns on the route stage's
+sign-off layout, ``make lerma_fec-clock-groups``), and the block's timing
+includes that skew.
+
+2.3 Resets
 ----------
 
 ``rst_n`` resets the core and ``ctrl_rst_n`` the AXI4-Lite slave. Both are
@@ -229,9 +254,10 @@ should use the same derates.
 The following limits apply to this release of the block.
 
 - The outline is fixed at RTL freeze: 3,554.88 x 3,231.12 um for the
-  block and 1,671.84 x 1,114.56 um for ``turbo_engine``. The block's
-  insertion delays and power are not measured yet, because the block has no
-  routed sign-off run. The run records give the measured values.
+  block and 1,671.84 x 1,114.56 um for ``turbo_engine``. The block's clock
+  latency (section 2.2) is long: 5% of derate on each side of a path costs
+  the block's own paths part of their setup time, which the run records
+  measure.
 - With six iterations and the planned block time of about 14,000 cycles, the
   four engines decode about 29,400 turbo blocks a second (30 Mbit/s), and
   25,800 at the specification's limit of 16,000 cycles. Rate-1/3 frames

@@ -176,13 +176,143 @@ old wires, and shorts and minimum-area faults followed. The stage now removes
 every signal wire before it routes, as the partition's hold ECO does. It has
 not been run since.
 
-6. Not done
-===========
+6. Route stage, on a new machine
+================================
 
-The top has not been routed by this flow, so no sign-off run, flat timing,
-scan shift or four-state check exists for it, and the frozen design is not
-declared. The cost of the clock tree's length on the worst paths was not
-measured on a routed database. As an estimate from the tree's latency, the 5%
-derate on both sides of a path that shares 6.4 ns of clock tree, with no
-reconvergence credit, costs about 0.05 x (6.4 + 6.4) = 0.64 ns of setup at
-the slow corner.
+The next session's machine was new, and both levels were built from an
+empty build folder: the partition (section 1 of record
+2026-12-22-turbo_engine-eco-physical gives its sign-off) and then the top,
+with ``make lerma_fec-final`` on commit ``7929e30``. The stages took 24 s
+(synthesis), 9 s (floorplan), 229 s (placement), 253 s (tree), 1,207 s
+(global route and its repairs), 2,340 s (detailed route and antennas) and
+121 s (final report and GDS). The tree and global route stages have the keys
+of section 4 and give its figures again: 0 overflow, 4.83 m, setup
++0.102 ns and hold +0.032 ns on the global route, diodes on 237 and 2 nets.
+
+The tree's structure explains its long latency. The tree builder puts the
+engines and the banks on a macro tree and the registers on a register tree,
+and balances the two with delay buffers (``CTS-0036 inserted 920 delay
+buffers``). The register tree's root (``clkbuf_regs_0_clk``) sits behind a
+chain of 42 ``sg13g2_buf_16`` (``delaybuf_878_clk`` to ``delaybuf_919_clk``)
+and is reached 4.96 ns after the ``clk`` port at the slow corner, and the
+registers 7.07 ns after it. The hold repair of the tree stage started at
+-1.443 ns on the banks' ``A_DIN`` pins, whose macro clock comes earlier than
+the registers that launch their data, and put 1,191 buffers on 3,490 ends.
+Why the latency differs from that of the run of ``8d1ea98`` (6.418 ns) was
+not looked into; that run's database no longer exists.
+
+The detailed route ended with 0 violations. The post-route antenna check
+found 62 nets over the rule, gave them 66 diodes (17.0 um from their pins on
+average, 105.1 um at most) with guides from an incremental global route, and
+the router's second pass ended with 0 violations and 0 nets over the rule.
+The routed top has 4.07 m of signal wire and 329,175 vias.
+
+The incremental global route around the post-route diodes (commit
+``b4f1483``) was written while this stage's detailed route ran, and the
+stage sourced the changed file after its detailed route (the file changed at
+21:06:36 UTC, and the detailed route's last pass ended later). The stamps of
+the route and final stages were set to the keys of the changed file, by the
+same hash that ``flow/lib/run_stage.sh`` makes.
+
+7. Sign-off of the route stage's database
+=========================================
+
+``signoff run signoff/lerma_fec.toml -j 8 --record --out
+build/signoff/lerma_fec-base`` on that database:
+
+::
+
+    SIGNOFF FAIL lerma_fec-base (not signed off): 26 passed; failed: antenna, slack, clocks, electrical
+
+Routing, LVS, DRC, grid, IR drop, equivalence, the gate-level bench and the
+levels pass. Against the sign-off of ``212c9bc`` (record
+2026-12-22-lerma_fec-routing):
+
+============================================ ==================== ====================
+Item                                         ``212c9bc``          This run
+============================================ ==================== ====================
+Setup, func, slow                            -1.623 ns, 76 ends   -2.014 ns, 173 ends
+Recovery, func, slow                         met                  -0.274 ns, 15 ends
+Hold, slow / fast                            -0.168 / -0.114 ns   -0.031 ns (1 end) / met
+Antenna nets                                 184                  0
+Fanout                                       1 pin (16 loads)     0
+Slew, slow                                   4 pins               8 pins (2.849 ns)
+Capacitance, slow                            18 pins              7 pins (392.1 fF)
+Clock slew, typical                          met                  1 pin, 302.94 ps
+============================================ ==================== ====================
+
+The antenna and fanout items now fail only because their pending rows no
+longer match a miss. The worst setup path runs from
+``u_deint_arbiter.g_port[3].u_port.address[2]`` through 17 stages of mostly
+single-drive gates (slews up to 1.02 ns) to the enable of the clock gate
+``u_bank_4.u_input_gate.u_cell_copy_5``, whose clock arrives 1.18 ns before
+that of the launching register (6.235 against 7.414 ns). The path to
+``u_ingest.second_pending_q`` (-0.881 ns) carries two hold delay cells of
+1.43 ns (``hold17946``, ``hold17947``) after 3 stages of logic. The recovery
+misses are the reset tree: ``u_core_reset.stage2_n`` drives 14 levels of
+``sg13g2_buf_1`` with up to 169 fF each. The clock slew miss is a register
+(``u_deint_arbiter.fetch_valid[3]``) that the tree builder left on a net of
+its upper levels (``clknet_5_20_1_clk_regs``), about 800 um from that net's
+driver.
+
+The global route's repair had read setup as +0.102 ns; the extraction reads
+2.1 ns worse on the same cells. This gap was not explained in this run.
+
+8. ECO on the routed top
+========================
+
+``make lerma_fec-eco`` reads the route stage's database, extracts it as
+sign-off does (the kit's rules, the cut resistances, capacitance times 1.12
+slow and 0.88 fast), repairs it, and routes it again. Its start equals
+sign-off's reading:
+
+::
+
+    before   slow setup   -2.014 ns  hold   -0.031 ns
+    before   fast setup    3.383 ns  hold    0.039 ns
+    before setup endpoints below 0: 188, hold: 1
+
+The 188 ends are sign-off's 173 setup and 15 recovery ends. Its steps, each
+fixed at the cause found in section 7:
+
+- Registers that the tree builder left on a net of its upper levels move
+  to the output of the nearest tree buffer (``clkbuf_*``) on the same net
+  whose net has room (fewer than eight loads), where that buffer is within
+  200 um and nearer than the net's driver: 6 of 18 such registers, among
+  them ``u_deint_arbiter.fetch_valid[3]``, whose clock had 303 ps of slew.
+  A first version that also moved clock gates and used the delay chains'
+  nets moved 254 pins and was stopped; a second that took any leaf moved
+  some registers 684 um and was stopped.
+- Hold delay cells whose output has less than 0.1 ns of setup slack are
+  bypassed by hand (31 cells). ``remove_buffers`` stopped on this database
+  (``GRT-0703`` under the incremental global route, ``EST-0104`` with the
+  extraction read over an estimate). A repair that kept them had stopped at
+  -0.127 ns on the path through ``hold17946`` and ``hold17947``.
+- New nets get the placement estimate at sign-off's RC, every routed net
+  its extraction (a repair without it timed new nets without wires,
+  ``EST-0027``).
+- ``repair_design``, setup repair with 0.1 ns of margin, hold repair with
+  0.1 ns of margin and 0.05 ns of setup margin:
+
+::
+
+    delay cells bypassed slow setup   -2.013 ns  hold   -0.717 ns
+    repaired slow setup    0.098 ns  hold    0.154 ns
+    repaired fast setup    3.383 ns  hold    0.100 ns
+    repaired setup endpoints below 0: 0, hold: 0
+
+- Diodes on the 8 nets over the rule on the old wires, an incremental global
+  route that keeps the route stage's guides for every unchanged net, and a
+  whole detailed route (every signal wire removed): 0 violations.
+
+After that route 31 nets were over the antenna rule. A second detailed route
+in the same session, on the nets that their diodes changed, went from 1,498
+to 95 violations and then ran on one thread for over 20 minutes without a
+report, and was stopped. Post-route diodes are since routed by a whole
+detailed route in a new session (``flow/lerma_fec/eco_route.tcl``): the
+first such route ended with 0 violations and 16 nets over the rule, and the
+second was under way when this section was written. From the third route
+on, the remaining pins get their diodes and a route of the changed nets in
+the same session, as the route stage does; that part of
+``flow/lerma_fec/eco_finish.tcl`` was written while the second route ran,
+and is sourced after it.

@@ -15,6 +15,22 @@ lerma_fec,setup_slack_ns,-1.62344
 lerma_fec,synth_cells,27455
 lerma_fec,timed_endpoints,37052
 lerma_fec,wire_length_um,3.71733e+06
+lerma_fec-base,bench_block_cycles,13819
+lerma_fec-base,bench_cycles,70248
+lerma_fec-base,bench_load_latency_cycles,9
+lerma_fec-base,cell_area_um2,858338
+lerma_fec-base,core_area_um2,1.13437e+07
+lerma_fec-base,die_area_um2,1.14862e+07
+lerma_fec-base,excepted_endpoints,11598
+lerma_fec-base,exceptions,6
+lerma_fec-base,hold_slack_ns,-0.031402
+lerma_fec-base,max_delays_ns,69.124
+lerma_fec-base,period_ns,9.708
+lerma_fec-base,power_mw,163.899
+lerma_fec-base,setup_slack_ns,-2.01415
+lerma_fec-base,synth_cells,27455
+lerma_fec-base,timed_endpoints,38188
+lerma_fec-base,wire_length_um,4.05962e+06
 turbo_engine,bench_block_cycles,13819
 turbo_engine,bench_cycles,70248
 turbo_engine,bench_load_latency_cycles,9
@@ -47,3 +63,19 @@ turbo_engine-base,setup_slack_ns,0.722273
 turbo_engine-base,synth_cells,22797
 turbo_engine-base,timed_endpoints,21375
 turbo_engine-base,wire_length_um,1.347e+06
+turbo_engine-eco,bench_block_cycles,13819
+turbo_engine-eco,bench_cycles,70248
+turbo_engine-eco,bench_load_latency_cycles,9
+turbo_engine-eco,cell_area_um2,602098
+turbo_engine-eco,core_area_um2,1.841e+06
+turbo_engine-eco,die_area_um2,1.86337e+06
+turbo_engine-eco,excepted_endpoints,470
+turbo_engine-eco,exceptions,4
+turbo_engine-eco,hold_slack_ns,0.066161
+turbo_engine-eco,max_delays_ns,49.708
+turbo_engine-eco,period_ns,9.708
+turbo_engine-eco,power_mw,30.8279
+turbo_engine-eco,setup_slack_ns,0.720301
+turbo_engine-eco,synth_cells,22954
+turbo_engine-eco,timed_endpoints,21375
+turbo_engine-eco,wire_length_um,1.3564e+06

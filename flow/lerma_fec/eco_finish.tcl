@@ -7,8 +7,9 @@
 # get a diode on the free site nearest to them, the changed nets new guides
 # from an incremental global route, every signal wire is removed, and the
 # database is written to ECO_OUT/antenna_route.odb for eco_route.tcl to route
-# in a new session. With no pin over the rule, or after two such rounds, the
-# rows are filled and the result is written.
+# in a new session. After two such rounds, the remaining pins get their
+# diodes and a route of the changed nets in the same session instead. With
+# no pin over the rule, the rows are filled and the result is written.
 
 source $::env(PROJECT_DIR)/flow/lib/antenna_diodes.tcl
 set antenna_round $::env(ECO_ANTENNA_ROUND)
@@ -30,6 +31,23 @@ if {$violations > 0 && $antenna_round < 2} {
     write_db $::env(ECO_OUT)/antenna_route.odb
     puts "ECO: antenna round $antenna_round, diodes on [dict size $nets] nets, wires removed on $removed nets for a new route"
     exit
+}
+
+# Each whole route lays out some nets otherwise, so that new pins break the
+# rule (31 nets after the first route, 16 after the second). From the third
+# route on, the remaining pins get their diodes and the router routes only
+# the changed nets in this session, as the route stage does after its
+# detailed route, twice at most.
+for {set pass 0} {$violations > 0 && $pass < 2} {incr pass} {
+    global_route -start_incremental
+    set nets [antenna_add_diodes [antenna_violating_pins $report] antenna_eco_route_${antenna_round}_$pass]
+    antenna_finish "ECO route round $antenna_round, pass $pass"
+    global_route -end_incremental -congestion_report_file $::env(ECO_OUT)/congestion_antenna_${antenna_round}_$pass.rpt
+    puts "ECO: antenna round $antenna_round, pass $pass, diodes on [dict size $nets] nets, routed in this session"
+    detailed_route {*}$::all_args
+    set report $::env(ECO_OUT)/drt_antennas_${antenna_round}_$pass.log
+    set violations [check_antennas -report_file $report]
+    puts "ECO: antenna round $antenna_round, pass $pass, $violations nets over the rule"
 }
 
 filler_placement $::env(ECO_FILL_CELLS)

@@ -10,50 +10,47 @@ built in IHP SG13G2 at 103 MHz, with 20 SRAMs, as the top level `lerma_fec`.
 
 ![lerma_fec routed](runs/lerma_fec_small.png)
 
-Routed top `lerma_fec` (flow of commit `212c9bc`): four `turbo_engine`
-partitions (blue) around eight 1024 x 64 deinterleaver banks (orange), with
-the top's cells (green) in the central band and the corners, and the 40 um
-channel between the engines. Larger pictures of both levels are
+Routed top `lerma_fec` (route stage of the flow of commit `b4f1483`): four
+`turbo_engine` partitions (blue) around eight 1024 x 64 deinterleaver banks
+(orange), with the top's cells (green) in the central band and the corners,
+and the 40 um channel between the engines. Larger pictures of both levels are
 `runs/lerma_fec_routed.png` and `runs/turbo_engine_routed.png`.
 
 ## Status
 
-The design is **not signed off**, and no frozen design is declared yet.
+The design is **not signed off at the top**, and no frozen design or
+release is declared yet. Figures below come from runs of this session's
+commits, each named with its record.
 
 - The partition `turbo_engine` passes its whole sign-off run
   (`SIGNOFF PASS turbo_engine-base: 29 passed`), on its database rebuilt
-  from an empty build folder with the flow of commit `8d1ea98`, with the same
-  figures as the database of commit `4c244b2` (record
-  runs/2026-12-22-lerma_fec-closure.rst, section 1).
-- The top `lerma_fec` was last routed with the flow of commit `212c9bc`, and
-  that sign-off run ends in `SIGNOFF FAIL` (record
-  runs/2026-12-22-lerma_fec-routing.rst, section 5): DRC, LVS, routing,
-  grid, IR drop, equivalence, gate-level bench and levels pass, and setup
-  (-1.623 ns), hold (-0.168 ns), slew, capacitance, fanout and antennas miss.
-- The flow of commit `8d1ea98` repairs after the global route, puts antenna
-  diodes on after both routes, copies clock gates per eight registers
-  (no clock net over eight loads) and builds the tree without non-default
-  rules. Its global route failed with 14 overflowing edges at the south edge
-  of the north engines, and its engine pin diodes land up to 691 um from
-  their pins because placement packs the strips beside the engines' pin
-  edges (record runs/2026-12-22-lerma_fec-closure.rst, section 4), so it
-  has no routed top yet. The engines' input diodes are now placed before
-  global placement, 6.6 um from their pins on average, and with that and a
-  Metal3 reserve of 0.20 the flow of commit `7f90001` routes globally with
-  no overflow (4.83 m of wire) and repairs setup to +0.102 ns on the global
-  route's parasitics, with hold met (+0.032 ns) and no antenna violation
-  on the global routes. Its detailed route and sign-off run have not been
-  made (record, section 4).
-- The extrinsic-scaling ECO: the patch (`eco/`), model, cases, bench and
-  interface text are in, the ECO cases fail on the frozen RTL as they must,
-  and the ECO RTL passes bench, coverage and mutants at both levels
-  (record runs/2026-12-22-eco-function.rst). The partition's ECO stage
-  (`make turbo_engine-eco`) does not run through yet (detailed route left
-  53 to 58 violations and its antenna repair stopped on DPL-0036), so
-  there is no ECO database, sign-off run or hand-off of it.
-
-Figures in the table come from the runs it names: the partition's at commit
-`8d1ea98` (equal to those of `4c244b2`), the top's at `212c9bc`.
+  from an empty build folder with the flow of commit `7929e30`: setup
+  +0.722 ns, hold +0.050 ns, 22,797 cells (record
+  runs/2026-12-22-turbo_engine-eco-physical.rst, section 1).
+- The extrinsic-scaling ECO of the partition runs through (`make
+  turbo_engine-eco`, flow of commit `b4f1483`): 149 frozen cells replaced by
+  262, 11 repair cells, every signal wire routed again on the guides with
+  0 violations, 99.57% of the frozen instances unmoved (the project's own
+  check), the LEF equal to the frozen one, and its sign-off run passes
+  (`SIGNOFF PASS turbo_engine-eco: 30 passed`, the `frozen` item included):
+  setup +0.720 ns, hold +0.066 ns (same record, sections 3 and 4).
+- The top `lerma_fec` was built through its route stage with the flow of
+  commit `b4f1483`: global route with 0 overflow, detailed route with 0
+  violations, 0 antenna nets. Its sign-off run ends in `SIGNOFF FAIL` on
+  setup (-2.014 ns, 173 ends, func slow), recovery (-0.274 ns, 15 ends), hold
+  (-0.031 ns, 1 end), 8 slew and 7 capacitance pins and one clock pin's slew
+  (302.94 ps at the typical corner); routing, LVS, DRC, antennas, fanout,
+  IR drop, equivalence and the gate-level bench pass (record
+  runs/2026-12-22-lerma_fec-closure.rst, sections 6 and 7).
+- The ECO stage on the routed top (`make lerma_fec-eco`) repairs these on
+  an extraction made as sign-off makes it: setup -2.014 to +0.098 ns, hold to
+  +0.154 ns (slow) and +0.100 ns (fast), 0 ends below zero, after moving 6
+  registers from upper tree nets to a leaf and bypassing 31 hold delay
+  cells on setup-critical paths. Its routes end with 0 violations; post-route
+  antenna diodes took further whole routes (31 nets, then 16). The sign-off
+  runs of its database and of the top with the ECO partition had not ended
+  when this was written (record runs/2026-12-22-lerma_fec-closure.rst,
+  section 8).
 
 RTL freeze is declared at commit `acdf8cc`: the partition's RTL is that of
 `f7e64cc` and the top's that of `b567b9b`. Later RTL changes need a reason
@@ -63,24 +60,26 @@ the partition.
 
 | Target                                   | Specification        | Measured                                   | Run                                          |
 |------------------------------------------|----------------------|--------------------------------------------|----------------------------------------------|
-| turbo_engine setup, slow, routed         | >= 0 at 9.708 ns     | +0.722 ns (sign-off)                       | runs/2026-12-22-lerma_fec-closure.rst        |
+| turbo_engine setup, slow, routed         | >= 0 at 9.708 ns     | +0.722 ns (sign-off)                       | runs/2026-12-22-turbo_engine-eco-physical.rst, section 1 |
 | turbo_engine hold, slow and fast         | >= 0                 | +0.302 / +0.050 ns (sign-off)              | runs/2026-12-21-lerma_fec-spread-pins.rst, worst +0.050 again in runs/2026-12-22-lerma_fec-closure.rst |
 | turbo_engine DRC, LVS, antenna, routing  | no marker            | pass (deck without the kit's extra rules)  | runs/2026-12-21-lerma_fec-spread-pins.rst    |
-| lerma_fec setup, slow, routed            | >= 0 at 9.708 ns     | -1.623 ns, 76 ends (sign-off, open)        | runs/2026-12-22-lerma_fec-routing.rst        |
-| lerma_fec hold, slow and fast            | >= 0                 | -0.168 / -0.114 ns (sign-off, open)        | runs/2026-12-22-lerma_fec-routing.rst        |
-| lerma_fec DRC, LVS, routing              | no marker            | pass (deck without the kit's extra rules)  | runs/2026-12-22-lerma_fec-routing.rst        |
-| lerma_fec antenna, slew, capacitance     | no violation         | 184 nets, 4 slew, 18 capacitance, 1 fanout (open) | runs/2026-12-22-lerma_fec-routing.rst |
-| lerma_fec routing                        | no overflow, no violation | global route 0 overflow, detailed route 0 violations | runs/2026-12-22-lerma_fec-routing.rst |
+| turbo_engine ECO: setup, hold           | >= 0                 | +0.720 / +0.066 ns (SIGNOFF PASS turbo_engine-eco) | runs/2026-12-22-turbo_engine-eco-physical.rst |
+| turbo_engine ECO: unmoved instances      | >= 95%               | 99.57% (251,149 of 252,223), LEF equal      | runs/2026-12-22-turbo_engine-eco-physical.rst |
+| lerma_fec setup, slow, routed            | >= 0 at 9.708 ns     | -2.014 ns, 173 ends, recovery -0.274 ns (sign-off of the route stage, open) | runs/2026-12-22-lerma_fec-closure.rst, section 7 |
+| lerma_fec hold, slow and fast            | >= 0                 | -0.031 ns (1 end) / met (sign-off of the route stage, open) | runs/2026-12-22-lerma_fec-closure.rst, section 7 |
+| lerma_fec DRC, LVS, routing              | no marker            | pass (deck without the kit's extra rules)  | runs/2026-12-22-lerma_fec-closure.rst, section 7 |
+| lerma_fec antenna, slew, capacitance     | no violation         | 0 antenna nets, 0 fanout; 8 slew, 7 capacitance pins, 1 clock pin at 302.94 ps (open) | runs/2026-12-22-lerma_fec-closure.rst, section 7 |
+| lerma_fec routing                        | no overflow, no violation | global route 0 overflow, detailed route 0 violations | runs/2026-12-22-lerma_fec-closure.rst, section 6 |
 | Block time, six iterations, all busy     | <= 16,000 cycles     | 13,819                                     | bench `test=workload`                        |
 | Load latency without contention          | <= 11 cycles         | 9                                          | bench `test=single`                          |
 | Partition aspect ratio                   | 1.5:1                | 1.5:1 (1,671.84 x 1,114.56 um)             | `scripts/check_floorplan.py`                 |
 | Partition utilization                    | 56%                  | 55.65% routed                              | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | Channels between partitions              | <= 40 um, plain      | 39.84 um                                   | `scripts/check_floorplan.py`                 |
 | Static IR drop, partition share          | <= 1.5%              | 0.059%                                     | runs/2026-12-21-lerma_fec-spread-pins.rst    |
-| Static IR drop, top                      | <= 1.5%              | pass (sign-off `ir`, ideal supplies on the TopMetal2 pins) | runs/2026-12-22-lerma_fec-routing.rst |
-| Clock offset between levels              | within 0.7 ns        | -0.060 to +0.146 ns (flat timing, both levels extracted) | runs/2026-12-22-lerma_fec-routing.rst |
-| Flat timing, both levels                 | setup and hold >= 0  | fails inside the top as sign-off does (-1.623 / -0.168 ns); every path across an engine boundary passes | runs/2026-12-22-lerma_fec-routing.rst |
-| Scan chains shift                        | every chain          | partition: 2 chains, top: 12 chains, each on its routed database | runs/2026-12-22-lerma_fec-routing.rst |
+| Static IR drop, top                      | <= 1.5%              | pass (sign-off `ir`, ideal supplies on the TopMetal2 pins) | runs/2026-12-22-lerma_fec-closure.rst, section 7 |
+| Clock offset between levels              | within 0.7 ns        | -0.060 to +0.146 ns (flat timing, both levels extracted, top database of `212c9bc`) | runs/2026-12-22-lerma_fec-routing.rst |
+| Flat timing, both levels                 | setup and hold >= 0  | fails inside the top as sign-off does (-1.623 / -0.168 ns, top database of `212c9bc`); every path across an engine boundary passes; not run on this session's databases | runs/2026-12-22-lerma_fec-routing.rst |
+| Scan chains shift                        | every chain          | partition: 2 chains, top: 12 chains, each on its routed database of `212c9bc`; not run on this session's top | runs/2026-12-22-lerma_fec-routing.rst |
 | Mutants, partition                       | 26 of 30, 14 of 20   | 90%, control 90%                           | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | Mutants, top                             | 26 of 30, 14 of 20   | 26 of 30, 20 of 20                         | runs/2026-12-22-lerma_fec-routing.rst        |
 | Coverage, lines and branches             | 90%                  | pass at both levels (sign-off `coverage`)  | runs/2026-12-22-lerma_fec-routing.rst        |
@@ -108,19 +107,27 @@ Closed:
   timing across both levels, floorplan and scan check; each fails on its
   spoiled input.
 
-Open (each in `signoff/pending` with its figure and cause):
-- Setup, hold, slew, capacitance, fanout and antennas of the routed top,
-  and flat timing, which fails where sign-off does. The flow that repairs
-  them in the route stages has not yet passed its global route (see
-  Status), and the ECO stage on the routed top, whose earlier reroute
-  diverged, now removes every signal wire first but has not been run since.
-- The diodes at gates that the engines drive are still placed after the
-  route's repair, where the strips are full.
-- The cost of the top's 6.4 ns clock tree on the worst paths is estimated
-  at about 0.64 ns of setup at the slow corner, not measured on a routed
-  database.
-- The extrinsic-scaling ECO's physical stage, its sign-off, the top's
-  re-timing with the ECO views and the hand-off of both designs.
+Open:
+- The top's sign-off: the route stage's database fails it (see Status); the
+  ECO stage's database had no sign-off run when this was written.
+  `signoff/pending` lists the route stage's misses with their figures.
+- Flat timing, scan shift and the four-state check on the top's final
+  database, and the frozen commit.
+- The gap between the global route's timing and sign-off's: the route
+  stage's repair read +0.102 ns where sign-off reads -2.014 ns on the same
+  cells; its cause was not found (record, section 7).
+- Clock skew between gated and ungated registers: 0.38 ns on average (7.055
+  against 6.673 ns, slow corner, `make lerma_fec-clock-groups`); the tree is
+  not balanced further, and the hold repair absorbs it.
+- The cost of the top's 7.06 ns clock tree on the worst paths is measured
+  by flat timing (`treecost` lines), which has not been run on the final
+  databases.
+- The extrinsic-scaling ECO at the top: its sign-off (variant `eco` of
+  `signoff/lerma_fec.toml`), its flat timing, and the hand-off of both
+  designs (`make handoff`) have not been run; release 1.0 is not declared.
+- The mutant runs of the ECO RTL leave three survivors in the partition
+  (`fetch_unpack.sv` lines 84 and 111, `siso.sv` line 314), within the bar;
+  no test was added for them.
 - The top is larger than the specification's estimate, and the die
   (3,554.88 x 3,231.12 um) is larger than the plan's 3,250 x 3,110 um,
   because the partition is and the corners beside the engines are 75 um.
@@ -143,13 +150,17 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make cases`         | Regenerates the test cases from the reference model                      |
 | `make lerma_fec-place` | Both levels from RTL through placement                                 |
 | `make turbo_engine-final` | The partition to its routed database and GDS                          |
-| `make signoff`       | Every level from RTL to GDS and the sign-off command on each level and then the scan-shift and flat-timing checks (the top's ECO stage is not yet part of it) |
-| `make lerma_fec-eco` | The last repair on the routed top: limits, setup, hold and antenna diodes, every signal wire routed again (not run since that change) |
+| `make signoff`       | Both levels of the frozen design from RTL to GDS (the top through its ECO stage on the routed database), the sign-off command on each level, then the scan-shift and flat-timing checks |
+| `make lerma_fec-eco` | The last repair on the routed top: registers on upper tree nets moved to a leaf, hold delay cells on setup-critical paths bypassed, limits, setup and hold repaired on an extraction like sign-off's, every signal wire routed again, post-route diodes routed in a session of their own |
 | `make eco-rtl`, `make bench-eco` | The extrinsic-scaling ECO's RTL (frozen RTL with the patch in `eco/`) and its testbench runs |
-| `make turbo_engine-eco` | The partition ECO on the frozen routed database (does not run through yet) |
+| `make turbo_engine-eco` | The partition ECO on the frozen routed partition, with its LEF and unmoved-instance checks |
+| `make signoff-eco`   | The sign-off command on the ECO partition and on the frozen top with the ECO partition (variant `scale`) |
+| `make flat-timing-eco` | Flat timing of the ECO design, from both levels' ECO sign-off runs |
 | `make size-report`   | Cells of each unit at both levels                                          |
-| `make handoff`       | Hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/handoff/` |
+| `make handoff`       | Hand-off views of the frozen design and of the ECO (database, GDS, LEF, Liberty per corner, netlist, SPEF, SDC, partition budgets) in `build/handoff/frozen` and `build/handoff/eco` |
 | `make scan-shift`, `make flat-timing`, `make checks-bad` | The project's own scan and flat-timing checks, and their spoiled inputs |
+| `make turbo_engine-eco-unmoved-bad` | The unmoved-instance check on a spoiled copy, which must fail |
+| `make lerma_fec-clock-target`, `make lerma_fec-clock-groups` | Clock arrival at the engines' pins against their target, and at the top's gated and ungated registers |
 
 `.ci/run` calls `make ci`.
 

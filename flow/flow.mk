@@ -588,7 +588,7 @@ SCALE_THREADS := 4
 SCALE_CPUS    ?= 0-3
 SCALE_INPUTS   = $(addprefix $(PROJECT_DIR)/flow/turbo_engine/,eco_scale.sh eco_scale.tcl eco_lib.tcl eco_patch.py eco_timing.tcl \
                    config.mk synth.tcl) \
-                 $(addprefix $(PROJECT_DIR)/flow/lib/,abstract.tcl routing_layers.tcl route_layers.tcl) \
+                 $(addprefix $(PROJECT_DIR)/flow/lib/,abstract.tcl routing_layers.tcl route_layers.tcl antenna_diodes.tcl) \
                  $(PROJECT_DIR)/constraints/turbo_engine.sdc $(PROJECT_DIR)/scripts/check_unmoved.py
 # Settings of the ECO round; sign-off's RC: the kit's IHP_rcx rules, the via
 # resistances of the technology LEF, capacitance x1.12 slow and x0.88 fast
@@ -613,9 +613,17 @@ scale_timing = cd $(PROJECT_DIR) && for mode in func shift; do \
 
 .PHONY: turbo_engine-eco turbo_engine-eco-timing turbo_engine-eco-unmoved turbo_engine-eco-unmoved-bad
 
+# The stage's key: the frozen partition's, the ECO RTL's, the inputs' content
+# and the settings
+scale_key = { cat $(FLOW_BUILD)/turbo_engine/stamps/base/abstract $(PROJECT_DIR)/build/eco/rtl.key $(SCALE_INPUTS); \
+	  echo "$(SCALE_SETTINGS) $(SCALE_MIN_UNMOVED)"; } | sha256sum | cut -c1-16
+
+.PHONY: turbo_engine-eco-key
+turbo_engine-eco-key:
+	@echo "key $$($(scale_key)), stamp $$(cat $(SCALE_STAMP) 2>/dev/null)"
+
 turbo_engine-eco: turbo_engine-abstract eco-rtl
-	@key=$$( { cat $(FLOW_BUILD)/turbo_engine/stamps/base/abstract $(PROJECT_DIR)/build/eco/rtl.key $(SCALE_INPUTS); \
-	  echo "$(SCALE_SETTINGS) $(SCALE_MIN_UNMOVED)"; } | sha256sum | cut -c1-16); \
+	@key=$$($(scale_key)); \
 	if [ "$$(cat $(SCALE_STAMP) 2>/dev/null)" = "$$key" ]; then echo "turbo_engine eco: up to date ($$key)"; exit 0; fi; \
 	set -e; start=$$(date +%s); \
 	rm -f $(SCALE_STAMP); rm -rf $(SCALE_RESULTS) $(SCALE_WORK) $(SCALE_SYNTH); \

@@ -311,8 +311,29 @@ to 95 violations and then ran on one thread for over 20 minutes without a
 report, and was stopped. Post-route diodes are since routed by a whole
 detailed route in a new session (``flow/lerma_fec/eco_route.tcl``): the
 first such route ended with 0 violations and 16 nets over the rule, and the
-second was under way when this section was written. From the third route
-on, the remaining pins get their diodes and a route of the changed nets in
-the same session, as the route stage does; that part of
-``flow/lerma_fec/eco_finish.tcl`` was written while the second route ran,
-and is sourced after it.
+second ended with 0 violations and 18 nets over the rule. From the third
+route on, the remaining pins get their diodes and a route of the changed
+nets in the same session, as the route stage does; that part of
+``flow/lerma_fec/eco_finish.tcl`` was written while the second route ran and
+was sourced after it. Its first pass put diodes on the 18 nets and left 1
+over the rule, its second put one more diode (23.3 um from its pin) and left
+0:
+
+::
+
+    ECO: antenna round 0 after the route, 31 nets over the rule
+    ECO: antenna round 1 after the route, 16 nets over the rule
+    ECO: antenna round 2 after the route, 18 nets over the rule
+    ECO: antenna round 2, pass 0, 1 nets over the rule
+    ECO: antenna round 2, pass 1, 0 nets over the rule
+    antenna violations after: 0
+
+The stage took 98 minutes, most of it in three whole detailed routes of
+about 25 minutes each.
+
+Its results were then lost to a fault of this session's handling: the stage
+had written its stamp with the key of the script as it was when the stage
+started, and the next make (of the ``scale`` variant) found the changed
+``eco_finish.tcl``, took the stage as out of date, removed its results and
+ran it again from the start. That second run, of the committed script, is
+the one that the sign-off runs below read.

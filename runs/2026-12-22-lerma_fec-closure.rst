@@ -337,3 +337,55 @@ started, and the next make (of the ``scale`` variant) found the changed
 ``eco_finish.tcl``, took the stage as out of date, removed its results and
 ran it again from the start. That second run, of the committed script, is
 the one that the sign-off runs below read.
+
+9. Sign-off of the top's final database
+=======================================
+
+``signoff run signoff/lerma_fec.toml -j 8 --record --out
+build/signoff/lerma_fec-base`` on the ECO stage's database (variant ``eco``,
+its rerun of the committed scripts), with no top row in the pending list:
+
+============================================ ==================== ====================
+Item                                         Route stage          ECO stage
+============================================ ==================== ====================
+Setup, func, slow                            -2.014 ns, 173 ends  -0.689 ns, 66 ends
+Recovery, func, slow                         -0.274 ns, 15 ends   met
+Hold, slow / fast                            -0.031 ns / met      met / met
+Antenna nets, fanout                         0, 0                 0, 0
+Slew, slow                                   8 pins               6 pins (2.834 ns)
+Capacitance, slow                            7 pins               3 pins (79.64 fF)
+Clock slew, typical                          1 pin, 302.94 ps     met
+============================================ ==================== ====================
+
+The worst setup path is the one of section 7, now -0.689 ns: from
+``u_deint_arbiter.g_port[3].u_port.address[2]`` (clocked at 7.427 ns)
+through 8.13 ns of logic to the enable of the clock gate
+``u_bank_4.u_input_gate.u_cell_copy_5`` (clocked at 6.236 ns). The ECO
+stage's repair had read +0.098 ns on the extraction of the route stage's
+wires; the whole reroute that follows the repair lost 0.79 ns on this path,
+for its resized and new cells were timed on placement estimates and their
+wires came out longer. The three capacitance pins are SRAM outputs
+(``A_DOUT``) against the SRAM view's own 64 fF, which no repair stage
+buffered; the slew pins are one long crossbar wire and its diode.
+
+The run ended ``SIGNOFF FAIL lerma_fec-base (not signed off): 28 passed;
+failed: slack, electrical``, with hold +0.057 ns, 4.07 m of wire and
+860,470 um2 of cells.
+
+The top with the ECO partition (variant ``scale``, ``make lerma_fec-scale``:
+the final database, netlist and SPEF unchanged, the GDS merged with the ECO
+partition's) was signed off at the same time with
+``signoff run signoff/lerma_fec.toml -D variant=eco -j 6 --record --out
+build/signoff/lerma_fec-eco``, against the ECO partition's views and
+report. It ends the same way, ``SIGNOFF FAIL lerma_fec-eco (not signed off):
+28 passed; failed: slack, electrical``, with the same setup (-0.689 ns, 66
+ends) and hold (+0.057 ns): the ECO partition's views change no top path's
+slack by more than the report's digits show, and DRC and LVS of the merged
+GDS pass.
+
+Not done, for want of time in the session: a repair round on the rerouted
+database (the stage's own loop), the RTL change that item 2 of the closure
+asks for where an enable is this deep, flat timing, scan shift and the
+four-state check on this database, and the top's hand-off views. Flat
+timing and scan shift were started as the session closed; their results, if
+any, are in section 10.

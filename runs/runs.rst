@@ -109,6 +109,14 @@ turbo_engine extrinsic-scaling +0.720    0           +0.312 (slow),  0          
 turbo_engine sign-off of the   +0.720    0           +0.066 (worst)  0            0 deck,   as above       2026-12-22-turbo_engine-
              ECO (SIGNOFF                                                         0 router                 eco-physical
              PASS)
+lerma_fec    ECO on the routed +0.098    0           +0.154 (slow),  0            0 router  as above       2026-12-22-lerma_fec-
+             top, own          (own                  +0.100 (fast)                                         closure,
+             extraction before extraction)                                                                 section 8
+             its reroute
+lerma_fec    sign-off of the   -0.689    -18.49      met             0            see       as above       2026-12-22-lerma_fec-
+             final (ECO)                                                          record                   closure,
+             database (SIGNOFF                                                                             section 9
+             FAIL)
 ============ ================= ========= =========== =============== ============ ========= ============== ===============================
 
 2. Pictures and paths
@@ -125,8 +133,8 @@ File                               Contents
 ``turbo_engine_routed_paths.txt``  Worst setup and hold paths of the routed partition
 ``lerma_fec_placed.png``           Top after placement, current RTL
 ``lerma_fec_placed_paths.txt``     Worst setup path of the placed top, ideal clocks
-``lerma_fec_routed.png``           Top after detailed route, 1600 pixels wide
-``lerma_fec_small.png``            Top after detailed route, 500 pixels wide
+``lerma_fec_routed.png``           Top's final database (its ECO stage's), 1600 pixels wide
+``lerma_fec_small.png``            Top's final database, 500 pixels wide
 ``lerma_fec_routed_paths.txt``     Worst setup and hold paths of the routed top (sign-off)
 ================================== ================================================
 

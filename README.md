@@ -10,7 +10,8 @@ built in IHP SG13G2 at 103 MHz, with 20 SRAMs, as the top level `lerma_fec`.
 
 ![lerma_fec routed](runs/lerma_fec_small.png)
 
-Routed top `lerma_fec` (route stage of the flow of commit `b4f1483`): four
+Routed top `lerma_fec` (its final database, the ECO stage of the flow of
+commit `0314c6b`): four
 `turbo_engine` partitions (blue) around eight 1024 x 64 deinterleaver banks
 (orange), with the top's cells (green) in the central band and the corners,
 and the 40 um channel between the engines. Larger pictures of both levels are
@@ -43,14 +44,21 @@ commits, each named with its record.
   IR drop, equivalence and the gate-level bench pass (record
   runs/2026-12-22-lerma_fec-closure.rst, sections 6 and 7).
 - The ECO stage on the routed top (`make lerma_fec-eco`) repairs these on
-  an extraction made as sign-off makes it: setup -2.014 to +0.098 ns, hold to
-  +0.154 ns (slow) and +0.100 ns (fast), 0 ends below zero, after moving 6
-  registers from upper tree nets to a leaf and bypassing 31 hold delay
-  cells on setup-critical paths. Its routes end with 0 violations; post-route
-  antenna diodes took further whole routes (31 nets, then 16). The sign-off
-  runs of its database and of the top with the ECO partition had not ended
-  when this was written (record runs/2026-12-22-lerma_fec-closure.rst,
-  section 8).
+  an extraction made as sign-off makes it (setup -2.014 to +0.098 ns, hold
+  +0.154 / +0.100 ns, after moving 6 registers from upper tree nets to a
+  leaf and bypassing 31 hold delay cells on setup-critical paths), routes
+  every signal wire again with 0 violations and leaves 0 antenna nets. Its
+  database is the top's final one, and its sign-off run still ends in
+  `SIGNOFF FAIL`: setup -0.689 ns at 66 ends (the whole reroute after the
+  repair lost 0.79 ns on the worst path, a clock-gate enable behind 8.1 ns
+  of logic), 6 slew pins and 3 SRAM output pins over their capacitance
+  limit. Hold, recovery, clock slew, antennas, fanout, routing, LVS, DRC,
+  IR drop, equivalence and the gate-level bench pass (record
+  runs/2026-12-22-lerma_fec-closure.rst, sections 8 and 9).
+- The top with the ECO partition (variant `scale`: the final top's
+  database with the ECO partition's GDS and views) ends its sign-off run the
+  same way (`SIGNOFF FAIL lerma_fec-eco`, setup -0.689 ns, 6 slew and 3
+  capacitance pins; DRC and LVS of the merged GDS pass).
 
 RTL freeze is declared at commit `acdf8cc`: the partition's RTL is that of
 `f7e64cc` and the top's that of `b567b9b`. Later RTL changes need a reason
@@ -65,10 +73,10 @@ the partition.
 | turbo_engine DRC, LVS, antenna, routing  | no marker            | pass (deck without the kit's extra rules)  | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | turbo_engine ECO: setup, hold           | >= 0                 | +0.720 / +0.066 ns (SIGNOFF PASS turbo_engine-eco) | runs/2026-12-22-turbo_engine-eco-physical.rst |
 | turbo_engine ECO: unmoved instances      | >= 95%               | 99.57% (251,149 of 252,223), LEF equal      | runs/2026-12-22-turbo_engine-eco-physical.rst |
-| lerma_fec setup, slow, routed            | >= 0 at 9.708 ns     | -2.014 ns, 173 ends, recovery -0.274 ns (sign-off of the route stage, open) | runs/2026-12-22-lerma_fec-closure.rst, section 7 |
-| lerma_fec hold, slow and fast            | >= 0                 | -0.031 ns (1 end) / met (sign-off of the route stage, open) | runs/2026-12-22-lerma_fec-closure.rst, section 7 |
-| lerma_fec DRC, LVS, routing              | no marker            | pass (deck without the kit's extra rules)  | runs/2026-12-22-lerma_fec-closure.rst, section 7 |
-| lerma_fec antenna, slew, capacitance     | no violation         | 0 antenna nets, 0 fanout; 8 slew, 7 capacitance pins, 1 clock pin at 302.94 ps (open) | runs/2026-12-22-lerma_fec-closure.rst, section 7 |
+| lerma_fec setup, slow, routed            | >= 0 at 9.708 ns     | -0.689 ns, 66 ends; recovery met (sign-off of the final database, open) | runs/2026-12-22-lerma_fec-closure.rst, section 9 |
+| lerma_fec hold, slow and fast            | >= 0                 | met / met (sign-off of the final database) | runs/2026-12-22-lerma_fec-closure.rst, section 9 |
+| lerma_fec DRC, LVS, routing              | no marker            | pass (deck without the kit's extra rules)  | runs/2026-12-22-lerma_fec-closure.rst, section 9 |
+| lerma_fec antenna, slew, capacitance     | no violation         | 0 antenna nets, 0 fanout, clock slew met; 6 slew and 3 capacitance pins (open) | runs/2026-12-22-lerma_fec-closure.rst, section 9 |
 | lerma_fec routing                        | no overflow, no violation | global route 0 overflow, detailed route 0 violations | runs/2026-12-22-lerma_fec-closure.rst, section 6 |
 | Block time, six iterations, all busy     | <= 16,000 cycles     | 13,819                                     | bench `test=workload`                        |
 | Load latency without contention          | <= 11 cycles         | 9                                          | bench `test=single`                          |
@@ -108,9 +116,11 @@ Closed:
   spoiled input.
 
 Open:
-- The top's sign-off: the route stage's database fails it (see Status); the
-  ECO stage's database had no sign-off run when this was written.
-  `signoff/pending` lists the route stage's misses with their figures.
+- The top's sign-off (frozen and ECO): its final database misses setup (-0.689 ns, 66
+  ends), 6 slew and 3 capacitance pins (see Status); `signoff/pending`
+  lists each with its figure and cause. Next: a repair round on the rerouted
+  database, and the worst clock-gate enables computed a cycle earlier in the
+  RTL, as item 2 of the closure allows.
 - Flat timing, scan shift and the four-state check on the top's final
   database, and the frozen commit.
 - The gap between the global route's timing and sign-off's: the route
@@ -122,9 +132,10 @@ Open:
 - The cost of the top's 7.06 ns clock tree on the worst paths is measured
   by flat timing (`treecost` lines), which has not been run on the final
   databases.
-- The extrinsic-scaling ECO at the top: its sign-off (variant `eco` of
-  `signoff/lerma_fec.toml`), its flat timing, and the hand-off of both
-  designs (`make handoff`) have not been run; release 1.0 is not declared.
+- The extrinsic-scaling ECO at the top fails sign-off where the frozen top
+  does; its flat timing and the top's hand-off views (`make handoff`) have
+  not been run (the partition's hand-off of both designs was built); release
+  1.0 is not declared.
 - The mutant runs of the ECO RTL leave three survivors in the partition
   (`fetch_unpack.sv` lines 84 and 111, `siso.sv` line 314), within the bar;
   no test was added for them.

@@ -378,13 +378,20 @@ The top's registers are clocked 6.42 ns after the ``clk`` port at the slow
 corner on the clocked database of the current flow, and the engines' ``clk``
 pins 3.34 to 3.41 ns after it (record 2026-12-22-lerma_fec-closure, section
 3). Sign-off derates every cell and wire by 5% on both sides of a path and
-gives no credit for the shared part of the tree. A register-to-register path
-of the top therefore loses about 0.05 x (6.42 + 6.42) = 0.64 ns of setup at
-the slow corner, 7% of the period. This figure is estimated from the tree's
-latency and has not yet been read from a routed path.
+gives credit only for the shared part of the tree. A register-to-register
+path of the top was estimated to lose about 0.05 x (6.42 + 6.42) = 0.64 ns of
+setup at the slow corner. On the routed final databases, flat timing reads
+the worst setup slack again with the clock paths underated: -0.166 ns in
+place of -0.690 ns, so the trees' length costs the worst path 0.524 ns at
+the slow corner, 5.4% of the period (0.297 ns at the fast corner; record
+2026-12-22-lerma_fec-closure, section 10). The registers are then clocked
+7.06 ns after the ``clk`` port.
 
 A shorter tree is worth a rebuild only if the routed top still misses setup
-after the repair in the route stages. A clock entry nearer the die's middle
+after the repair in the route stages. It does (-0.689 ns at 66 ends), and
+the 0.524 ns that the tree costs is most of that miss, so a shorter tree is
+now one of the fixes to weigh against a deeper repair and the RTL change of
+the worst enables. A clock entry nearer the die's middle
 would shorten the trunk to the top's registers. Shortening the engine's
 1.8 ns chain that matches the SRAM clock pins would also rebuild and sign off
 the partition again, and whether the SRAM read path needs that skew has not

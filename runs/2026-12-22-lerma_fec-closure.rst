@@ -389,3 +389,38 @@ asks for where an enable is this deep, flat timing, scan shift and the
 four-state check on this database, and the top's hand-off views. Flat
 timing and scan shift were started as the session closed; their results, if
 any, are in section 10.
+
+10. Flat timing and scan shift of the final databases
+=====================================================
+
+``make flat-timing`` (both levels' netlists and sign-off parasitics from
+``build/signoff/turbo_engine-base`` and ``build/signoff/lerma_fec-base``)
+and ``make flat-timing-eco`` (from the ``-eco`` runs), 125 s each on three
+threads:
+
+::
+
+    mode   corner  setup WNS   setup TNS  fails   hold WNS    hold TNS  fails unannotated
+    func   slow       -0.690     -18.494     66      0.162       0.000      0           0
+    func   fast        3.392       0.000      0      0.042       0.000      0           0
+    shift  slow       19.497       0.000      0      0.162       0.000      0           0
+    shift  fast       21.997       0.000      0      0.042       0.000      0           0
+    flat timing: FAIL
+
+The ECO design gives the same setup (-0.690 ns, 66 ends) and hold +0.161 /
++0.049 ns. Both fail only where sign-off does, inside the top. Every path
+across an engine boundary passes (worst hold +0.247 ns, fast, into
+``u_engine_0/fetch_valid_q``), and the clock offset between an engine's
+registers and the top's port registers is -0.133 to +0.084 ns at the slow
+corner (-0.119 to +0.099 ns with the ECO partition), within 0.7 ns.
+
+What the trees' length costs (item 6, measured): with the clock paths
+underated the worst setup slack of the frozen design is -0.166 ns in place
+of -0.690 ns, so the 5% derate on the unshared trees costs the worst path
+0.524 ns at the slow corner (0.297 ns at the fast one). Plan section 6.3.1
+takes this figure.
+
+``make scan-shift``: the partition's 2 chains (2,573 and 2,574 flops, all
+5,147 of its scan flops) and the top's 12 chains shift on the final
+databases: ``2 passed, 0 failed`` and ``12 passed, 0 failed``. The
+four-state check was not run on these databases.

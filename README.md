@@ -85,9 +85,9 @@ the partition.
 | Channels between partitions              | <= 40 um, plain      | 39.84 um                                   | `scripts/check_floorplan.py`                 |
 | Static IR drop, partition share          | <= 1.5%              | 0.059%                                     | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | Static IR drop, top                      | <= 1.5%              | pass (sign-off `ir`, ideal supplies on the TopMetal2 pins) | runs/2026-12-22-lerma_fec-closure.rst, section 7 |
-| Clock offset between levels              | within 0.7 ns        | -0.060 to +0.146 ns (flat timing, both levels extracted, top database of `212c9bc`) | runs/2026-12-22-lerma_fec-routing.rst |
-| Flat timing, both levels                 | setup and hold >= 0  | fails inside the top as sign-off does (-1.623 / -0.168 ns, top database of `212c9bc`); every path across an engine boundary passes; not run on this session's databases | runs/2026-12-22-lerma_fec-routing.rst |
-| Scan chains shift                        | every chain          | partition: 2 chains, top: 12 chains, each on its routed database of `212c9bc`; not run on this session's top | runs/2026-12-22-lerma_fec-routing.rst |
+| Clock offset between levels              | within 0.7 ns        | -0.133 to +0.084 ns (flat timing of the final databases, slow) | runs/2026-12-22-lerma_fec-closure.rst, section 10 |
+| Flat timing, both levels                 | setup and hold >= 0  | fails inside the top as sign-off does (setup -0.690 ns, hold met), frozen and ECO alike; every path across an engine boundary passes | runs/2026-12-22-lerma_fec-closure.rst, section 10 |
+| Scan chains shift                        | every chain          | partition: 2 chains, top: 12 chains, each on its final database | runs/2026-12-22-lerma_fec-closure.rst, section 10 |
 | Mutants, partition                       | 26 of 30, 14 of 20   | 90%, control 90%                           | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | Mutants, top                             | 26 of 30, 14 of 20   | 26 of 30, 20 of 20                         | runs/2026-12-22-lerma_fec-routing.rst        |
 | Coverage, lines and branches             | 90%                  | pass at both levels (sign-off `coverage`)  | runs/2026-12-22-lerma_fec-routing.rst        |
@@ -121,19 +121,19 @@ Open:
   lists each with its figure and cause. Next: a repair round on the rerouted
   database, and the worst clock-gate enables computed a cycle earlier in the
   RTL, as item 2 of the closure allows.
-- Flat timing, scan shift and the four-state check on the top's final
-  database, and the frozen commit.
+- Flat timing fails where sign-off does (-0.690 ns); the four-state check
+  was not run on the final databases; no frozen commit is declared.
 - The gap between the global route's timing and sign-off's: the route
   stage's repair read +0.102 ns where sign-off reads -2.014 ns on the same
   cells; its cause was not found (record, section 7).
 - Clock skew between gated and ungated registers: 0.38 ns on average (7.055
   against 6.673 ns, slow corner, `make lerma_fec-clock-groups`); the tree is
   not balanced further, and the hold repair absorbs it.
-- The cost of the top's 7.06 ns clock tree on the worst paths is measured
-  by flat timing (`treecost` lines), which has not been run on the final
-  databases.
-- The extrinsic-scaling ECO at the top fails sign-off where the frozen top
-  does; its flat timing and the top's hand-off views (`make handoff`) have
+- The top's 7.06 ns clock tree costs the worst path 0.524 ns of setup at
+  the slow corner under the 5% derate (flat timing, clock paths underated;
+  plan section 6.3.1); no shorter tree was built.
+- The extrinsic-scaling ECO at the top fails sign-off and flat timing where
+  the frozen top does; the top's hand-off views (`make handoff`) have
   not been run (the partition's hand-off of both designs was built); release
   1.0 is not declared.
 - The mutant runs of the ECO RTL leave three survivors in the partition

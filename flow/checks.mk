@@ -1,13 +1,17 @@
 # ============================================================================
-# checks.mk : scan shift and flat timing checks of both levels
+# checks.mk : scan shift, flat timing and gate-level reset checks
 # ============================================================================
 
 PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CHECKS_DIR  ?= $(PROJECT_DIR)/build/checks
 SCAN_SHIFT  = $(PROJECT_DIR)/scripts/scan_shift/scan_shift.py
 FLAT_TIMING = $(PROJECT_DIR)/scripts/flat_timing.py
+XCHECK_RUN  = $(PROJECT_DIR)/tests/xcheck/run.sh
 
-.PHONY: scan-shift flat-timing flat-timing-eco checks-bad
+XCHECK_TOP_NETLIST    ?= $(PROJECT_DIR)/build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/eco2/6_final.v
+XCHECK_ENGINE_NETLIST ?= $(PROJECT_DIR)/build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/eco_hold/6_final.v
+
+.PHONY: scan-shift flat-timing flat-timing-eco xcheck-final xcheck-final-eco checks-bad
 
 # ============================================================================
 # Checks
@@ -22,7 +26,7 @@ scan-shift:
 	FLOW_VARIANT=eco_hold STITCH_VARIANT=base $(SCAN_SHIFT) turbo_engine \
 	  > $(CHECKS_DIR)/scan_shift_turbo_engine.log 2>&1 || status=1; \
 	cat $(CHECKS_DIR)/scan_shift_turbo_engine.log; \
-	FLOW_VARIANT=eco STITCH_VARIANT=base $(SCAN_SHIFT) lerma_fec > $(CHECKS_DIR)/scan_shift_lerma_fec.log 2>&1 || status=1; \
+	FLOW_VARIANT=eco2 STITCH_VARIANT=base $(SCAN_SHIFT) lerma_fec > $(CHECKS_DIR)/scan_shift_lerma_fec.log 2>&1 || status=1; \
 	cat $(CHECKS_DIR)/scan_shift_lerma_fec.log; \
 	exit $$status
 
@@ -39,11 +43,29 @@ flat-timing-eco:
 	  --work $(CHECKS_DIR)/flat_timing_eco > $(CHECKS_DIR)/flat_timing_eco.log 2>&1; status=$$?; \
 	cat $(CHECKS_DIR)/flat_timing_eco.log; exit $$status
 
+# The four-state reset check of the RTL, run on the final netlists of the
+# frozen design
+xcheck-final:
+	mkdir -p $(CHECKS_DIR)
+	XCHECK_BUILD=$(CHECKS_DIR)/xcheck_final bash $(XCHECK_RUN) --gate $(XCHECK_TOP_NETLIST) $(XCHECK_ENGINE_NETLIST) \
+	  > $(CHECKS_DIR)/xcheck_final.log 2>&1; status=$$?; \
+	cat $(CHECKS_DIR)/xcheck_final.log; exit $$status
+
+# The same on the top with the ECO partition
+xcheck-final-eco:
+	mkdir -p $(CHECKS_DIR)
+	XCHECK_BUILD=$(CHECKS_DIR)/xcheck_final_eco bash $(XCHECK_RUN) --gate $(XCHECK_TOP_NETLIST) \
+	  $(PROJECT_DIR)/build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/eco/6_final.v \
+	  > $(CHECKS_DIR)/xcheck_final_eco.log 2>&1; status=$$?; \
+	cat $(CHECKS_DIR)/xcheck_final_eco.log; exit $$status
+
 # ============================================================================
 # Spoiled inputs, each of which must fail its check
 # ============================================================================
 
 # The bad SDC halves both periods, so that setup fails at the fast corner too.
+# The bad top netlist feeds the second stage of the ctrl_clk reset
+# synchronizer from its own output, so the AXI side never leaves X.
 checks-bad:
 	mkdir -p $(CHECKS_DIR)/bad
 	for case in "turbo_engine swap 0" "turbo_engine enable 0" "lerma_fec cross 0"; do \
@@ -67,4 +89,16 @@ checks-bad:
 	  echo "flat timing passed halved periods"; exit 1; \
 	fi; \
 	grep -E "^FAIL func/fast: setup" $$log || { echo "flat timing failed without a setup miss, see $$log"; exit 1; }
+	sed 's/\.D(\\u_ctrl_reset\.stage1_n )/.D(\\u_ctrl_reset.stage2_n )/' \
+	  $(XCHECK_TOP_NETLIST) > $(CHECKS_DIR)/bad/lerma_fec_final.v
+	if cmp -s $(XCHECK_TOP_NETLIST) $(CHECKS_DIR)/bad/lerma_fec_final.v; then \
+	  echo "the ctrl_clk reset synchronizer was not found in $(XCHECK_TOP_NETLIST)"; exit 1; \
+	fi
+	log=$(CHECKS_DIR)/bad/xcheck_final.log; \
+	if XCHECK_BUILD=$(CHECKS_DIR)/bad/xcheck_final bash $(XCHECK_RUN) --gate \
+	    $(CHECKS_DIR)/bad/lerma_fec_final.v $(XCHECK_ENGINE_NETLIST) > $$log 2>&1; then \
+	  echo "the reset check passed a broken reset synchronizer"; exit 1; \
+	fi; \
+	grep -E "^XCHECK FAIL: s_axi_[a-z]+ is " $$log | head -3; \
+	grep -qE "^XCHECK FAIL: s_axi_[a-z]+ is " $$log || { echo "the reset check failed without an unknown AXI output, see $$log"; exit 1; }
 	@echo "checks-bad: every spoiled input failed its check"

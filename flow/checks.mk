@@ -8,7 +8,7 @@ SCAN_SHIFT  = $(PROJECT_DIR)/scripts/scan_shift/scan_shift.py
 FLAT_TIMING = $(PROJECT_DIR)/scripts/flat_timing.py
 XCHECK_RUN  = $(PROJECT_DIR)/tests/xcheck/run.sh
 
-XCHECK_TOP_NETLIST    ?= $(PROJECT_DIR)/build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/eco2/6_final.v
+XCHECK_TOP_NETLIST    ?= $(PROJECT_DIR)/build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/eco3/6_final.v
 XCHECK_ENGINE_NETLIST ?= $(PROJECT_DIR)/build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/eco_hold/6_final.v
 
 .PHONY: scan-shift flat-timing flat-timing-eco xcheck-final xcheck-final-eco checks-bad
@@ -26,7 +26,7 @@ scan-shift:
 	FLOW_VARIANT=eco_hold STITCH_VARIANT=base $(SCAN_SHIFT) turbo_engine \
 	  > $(CHECKS_DIR)/scan_shift_turbo_engine.log 2>&1 || status=1; \
 	cat $(CHECKS_DIR)/scan_shift_turbo_engine.log; \
-	FLOW_VARIANT=eco2 STITCH_VARIANT=base $(SCAN_SHIFT) lerma_fec > $(CHECKS_DIR)/scan_shift_lerma_fec.log 2>&1 || status=1; \
+	FLOW_VARIANT=eco3 STITCH_VARIANT=base $(SCAN_SHIFT) lerma_fec > $(CHECKS_DIR)/scan_shift_lerma_fec.log 2>&1 || status=1; \
 	cat $(CHECKS_DIR)/scan_shift_lerma_fec.log; \
 	exit $$status
 

@@ -10,6 +10,7 @@
 # repair runs with a wider margin, since the whole reroute of the second
 # round took 0.3 ns from the worst path that its repair had met with 0.3 ns
 # to spare, and the result is judged at global route as in that round.
+# Clock pins far out on a tree net get a buffer of their own.
 
 define_corners slow fast
 foreach lib $::env(ECO_LIBS_SLOW) {
@@ -95,6 +96,31 @@ dict for {name net} $nets {
 }
 puts "ECO: $count nets over the slew limit buffered"
 report_check_types -max_capacitance -max_slew -violators
+
+# Register clock pins far out on a tree net
+# The second round's reroute left two registers on the upper tree net
+# clknet_5_21_1_clk_regs, 430 and 600 um from its driver, at 161 ps of
+# clock slew at the typical corner against 150 (sign-off of its database).
+# Every clock pin over 0.17 ns at the slow corner (about 130 ps at the
+# typical one) gets a buffer of its own halfway along its wire, which
+# halves the wire's RC to it. The repair below then sees the new latency.
+set clock_buffers 0
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= 0.17} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    lassign [$iterm getAvgXY] - x y
+    lassign [$driver getAvgXY] - dx dy
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+        -location [list [expr {($x + $dx) / 2.0 / $dbu}] [expr {($y + $dy) / 2.0 / $dbu}]] \
+        -buffer_name eco3_clock_buffer_$clock_buffers -net_name eco3_clock_net_$clock_buffers
+    puts [format "ECO: clock buffer for %s, %.3f ns, on %s" [get_full_name $pin] $slew [[$iterm getNet] getName]]
+    incr clock_buffers
+}
+puts "ECO: $clock_buffers register clock pins buffered"
 
 repair_timing -setup -setup_margin 0.4 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.05

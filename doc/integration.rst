@@ -230,6 +230,11 @@ In ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 first stage of each reset synchronizer is not on a chain. The chain lengths
 are given in the run records.
 
+The engines' chains end on flops without a reset, so ``scan_out[0]`` to
+``scan_out[7]`` are unknown after reset in a gate-level simulation until
+those flops are written or a shift has run. A chip testbench must not
+compare them before then.
+
 7. Views per corner
 ===================
 

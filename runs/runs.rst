@@ -117,6 +117,14 @@ lerma_fec    sign-off of the   -0.689    -18.49      met             0          
              final (ECO)                                                          record                   closure,
              database (SIGNOFF                                                                             section 9
              FAIL)
+lerma_fec    second ECO round  +0.318    0           -0.037 (fast,   0            0 router  as above       2026-12-23-lerma_fec-
+             (eco2), global    (GR view)             GR view)                                              eco-rounds, section 2
+             route view
+lerma_fec    sign-off of the   +0.013    0           +0.097 (worst)  0            0 deck,   as above       2026-12-23-lerma_fec-
+             second round's                                                       0 router                 eco-rounds, section 3
+             database (SIGNOFF                                                    0
+             FAIL: clock slew,                                                    antenna
+             slew)
 ============ ================= ========= =========== =============== ============ ========= ============== ===============================
 
 2. Pictures and paths

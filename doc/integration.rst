@@ -284,3 +284,21 @@ The following limits apply to this release of the block.
 - In the frozen design the extrinsic scale field has no effect on decoding.
   The ECO makes it select the scale (Lerma-FEC Decoding Algorithm,
   section 1.5).
+
+9. Open items of this hand-off
+==============================
+
+The partition passes sign-off, frozen and ECO. The block's final database
+meets setup (+0.213 ns), hold (+0.095 ns), slew, clock slew, antennas, DRC
+and IR drop, and passes flat timing with the engines, frozen and ECO, but
+its sign-off still fails on two items, the same for both designs:
+
+- The SRAM output ``u_bank_5.u_macro`` ``A_DOUT[7]`` drives 64.08 fF against
+  the SRAM view's 64 fF.
+- LVS finds one short between two logic nets inside the block (``_14568_``
+  and ``_16654_``).
+
+Both are fixed inside the block by one more ECO round on its routed
+database, which keeps its pins, outline and views' interface. Until then
+the views in ``build/handoff`` serve floorplanning and timing only, and the
+GDS must not go to tape-out.

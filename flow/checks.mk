@@ -11,14 +11,14 @@ XCHECK_RUN  = $(PROJECT_DIR)/tests/xcheck/run.sh
 XCHECK_TOP_NETLIST    ?= $(PROJECT_DIR)/build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/eco3/6_final.v
 XCHECK_ENGINE_NETLIST ?= $(PROJECT_DIR)/build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/eco_hold/6_final.v
 
-.PHONY: scan-shift flat-timing flat-timing-eco xcheck-final xcheck-final-eco checks-bad
+.PHONY: scan-shift scan-shift-eco flat-timing flat-timing-eco xcheck-final xcheck-final-eco checks-bad
 
 # ============================================================================
 # Checks
 # ============================================================================
 
 # Each level is shifted on its final database, that of its ECO stage on the
-# routed database (eco_hold for the partition, eco for the top), whose
+# routed database (eco_hold for the partition, eco3 for the top), whose
 # chains are those that its placement stage stitched.
 scan-shift:
 	mkdir -p $(CHECKS_DIR)
@@ -26,9 +26,17 @@ scan-shift:
 	FLOW_VARIANT=eco_hold STITCH_VARIANT=base $(SCAN_SHIFT) turbo_engine \
 	  > $(CHECKS_DIR)/scan_shift_turbo_engine.log 2>&1 || status=1; \
 	cat $(CHECKS_DIR)/scan_shift_turbo_engine.log; \
-	FLOW_VARIANT=eco3 STITCH_VARIANT=base $(SCAN_SHIFT) lerma_fec > $(CHECKS_DIR)/scan_shift_lerma_fec.log 2>&1 || status=1; \
+	FLOW_VARIANT=eco3 ENGINE_VARIANT=eco_hold STITCH_VARIANT=base $(SCAN_SHIFT) lerma_fec \
+	  > $(CHECKS_DIR)/scan_shift_lerma_fec.log 2>&1 || status=1; \
 	cat $(CHECKS_DIR)/scan_shift_lerma_fec.log; \
 	exit $$status
+
+# The top with the ECO partition
+scan-shift-eco:
+	mkdir -p $(CHECKS_DIR)
+	FLOW_VARIANT=eco3 ENGINE_VARIANT=eco STITCH_VARIANT=base $(SCAN_SHIFT) lerma_fec --work $(CHECKS_DIR)/scan_shift_eco \
+	  > $(CHECKS_DIR)/scan_shift_lerma_fec_eco.log 2>&1; status=$$?; \
+	cat $(CHECKS_DIR)/scan_shift_lerma_fec_eco.log; exit $$status
 
 # Both read the netlists and parasitics of the levels' sign-off runs
 # (build/signoff/LEVEL-VARIANT): the frozen design's, and the ECO's

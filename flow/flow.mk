@@ -317,6 +317,7 @@ signoff-eco:
 	$(MAKE) --no-print-directory lerma_fec-eco-signoff || status=1; \
 	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
 	$(MAKE) --no-print-directory xcheck-final-eco || status=1; \
+	$(MAKE) --no-print-directory scan-shift-eco || status=1; \
 	exit $$status
 
 turbo_engine-eco-signoff: turbo_engine-eco

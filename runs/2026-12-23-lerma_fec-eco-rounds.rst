@@ -136,3 +136,168 @@ Slew, slow                   6 pins (2.834 ns)    10 pins (2.703 ns)
 Capacitance, slow            3 pins (79.64 fF)    0
 Clock slew, typical          met                  2 pins (161.29 ps)
 ============================ ==================== ==================== ====================
+
+4. Third round (make lerma_fec-eco3)
+====================================
+
+``flow/lerma_fec/eco3.tcl`` starts from the second round's database, again
+on an extraction made as sign-off makes it, and aims at the misses of
+section 3:
+
+- Slew. Every net with a pin over 2.25 ns (the cells' 2.507 ns less 10%),
+  or over a macro pin's own limit, gets a ``sg13g2_buf_4`` beside its
+  driver: six crossbar nets and the SRAM address net ``net17236``. One
+  output port over 2.25 ns (``scan_out[11]``) is left to the level above.
+- Clock slew. Every clock pin over 0.17 ns at the slow corner (about 130 ps
+  at the typical one) gets a ``sg13g2_buf_8`` halfway along its wire:
+  ``u_bank_6.read_pending_q`` (0.208 ns) and the input gate of
+  ``u_out_arbiter.g_engine[0]`` (0.171 ns). The first of them also took
+  ``u_out_arbiter.engine_valid_q[3]`` under the threshold, since it shared
+  the net.
+- Setup repair with 0.4 ns of margin for the reroute (it reached 0.298 ns),
+  hold repair with 0.1 ns.
+
+A first start stopped at the slew report, which lists output ports that
+``get_pins`` does not find (``FLW-0951``, ``scan_out[11]``), and a second
+was stopped by hand in its detailed route once the clock-slew miss of
+section 3 was known, so that the clock buffers could join the round.
+
+::
+
+    before   slow setup    0.013 ns  hold    0.151 ns
+    ECO: 7 nets over the slew limit buffered
+    ECO: 2 register clock pins buffered
+    repaired slow setup    0.298 ns  hold    0.151 ns
+    repaired fast setup    3.377 ns  hold    0.100 ns
+    ECO: global route, 113 nets on the global route's estimate, 41273 extracted nets kept
+    global route slow setup    0.410 ns  hold    0.151 ns
+    global route fast setup    3.377 ns  hold   -0.028 ns
+    ECO: antenna round 0 after the route, 17 nets over the rule
+    ECO: antenna round 1 after the route, 3 nets over the rule
+    ECO: antenna round 2 after the route, 6 nets over the rule
+    ECO: antenna round 2, pass 0, 0 nets over the rule
+
+Every detailed route ended with 0 violations. The stage took 84 minutes at
+10 threads. The project's extraction of its database:
+
+::
+
+    final    slow setup    0.213 ns  hold    0.139 ns
+    final    fast setup    3.368 ns  hold    0.095 ns
+    final setup endpoints below 0: 0, hold: 0
+
+No slew or capacitance pin was over in that session's report, and the
+worst clock pin reads 143.6 ps at the typical corner (the same script reads
+161.3 ps on the second round's database, as sign-off did). The report lists
+seven drivers over the fanout limit of 8, each of them only with its antenna
+diodes counted (8 loads and 1 to 3 diodes), which sign-off does not count.
+The whole reroute again took about 0.2 ns from the global route's view of
+the worst path (+0.410 to +0.213 ns).
+
+5. Sign-off of the third round's database
+=========================================
+
+``signoff run signoff/lerma_fec.toml -j 7 --record --out
+build/signoff/lerma_fec-base`` (configuration of commit ``eff74fb``), and at
+the same time the top with the ECO partition, ``make lerma_fec-scale`` and
+``signoff run signoff/lerma_fec.toml -D variant=eco -j 7 --record --out
+build/signoff/lerma_fec-eco``:
+
+::
+
+    FAIL  electrical   17 of 19 items passed, 184 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_bank_5.u_macro/A_DOUT[7] 64.08 fF (at most 64)
+    PASS  slack        39 of 39 items passed, 190 s
+    PASS  clocks       16 of 16 items passed, 286 s
+    FAIL  lvs          10 of 11 items passed, 1192 s
+            fail shorts: 1 shorts: _14568_ [_37090_/Y (436.80, 1581.93)] with _16654_ [_39782_/Y (437.76, 1578.15)]
+    PASS  drc          3 of 3 items passed, 1619 s
+    figures: ... cell_area_um2=8.6244e+05 wire_length_um=4.0696e+06 power_mw=163.93 period_ns=9.708 setup_slack_ns=0.21293 hold_slack_ns=0.095395 ...
+    SIGNOFF FAIL lerma_fec-base (not signed off): 28 passed; failed: lvs, electrical; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF FAIL lerma_fec-eco (not signed off): 28 passed; failed: lvs, electrical; not applicable: frozen, rebuilt, faults, record
+
+Setup (+0.213 ns), hold (+0.095 ns), slew, clock slew, fanout, antennas,
+routing, DRC, IR drop, equivalence, the gate-level bench and the mutants
+pass. Two items fail, the same in both runs:
+
+- ``u_bank_5.u_macro`` ``A_DOUT[7]`` holds 64.08 fF against 64: a 670 um
+  wire to ``u_bank_5.read_data[7]`` and the diode (1.1 fF) that the last
+  antenna pass of this round put on it. The second round buffered the SRAM
+  outputs over 56 fF on the first round's wires, and this one was under.
+  The pending row for it was written while the runs were under way, after
+  their electrical check had read the list.
+- LVS finds one short between ``_14568_`` and ``_16654_``, placed at the
+  outputs of ``_37090_`` and ``_39782_``. Their cells stand where they stood
+  in the second round's database, which has no short. In the DEF the two
+  nets come close only at the nor3_1 ``_39783_``, whose pins B and C take a
+  Via1 each, 410 nm apart and off the track grid, but the GDS shows their
+  Metal1 shapes 0.2 um apart there, so the place of the short is not yet
+  found. Every detailed route of the round ended with 0 violations, so the
+  router does not see it.
+
+Both need one more round: a buffer on the SRAM output and a reroute of the
+two nets, about 85 minutes with its post-route diodes, which did not fit in
+the session. Both stand in ``signoff/pending``.
+
+The table of section 3 ends as follows for the third round.
+
+============================ ====================
+Item                         Third round (eco3)
+============================ ====================
+Setup, func, slow            +0.213 ns
+Hold, worst                  +0.095 ns
+Slew, slow                   met
+Capacitance, slow            1 pin (64.08 fF)
+Clock slew, typical          met
+LVS                          1 short
+============================ ====================
+
+6. Own checks of the final databases
+====================================
+
+``make flat-timing`` and ``make flat-timing-eco`` (both levels' sign-off
+netlists and parasitics, 140 s each on three threads) pass:
+
+::
+
+    mode   corner  setup WNS   setup TNS  fails   hold WNS    hold TNS  fails unannotated
+    func   slow        0.213       0.000      0      0.140       0.000      0           0
+    func   fast        3.452       0.000      0      0.046       0.000      0           0
+    shift  slow       19.510       0.000      0      0.140       0.000      0           0
+    shift  fast       22.002       0.000      0      0.046       0.000      0           0
+    flat timing: PASS
+
+The ECO design reads the same setup and +0.053 ns of hold at the fast
+corner. The worst path across an engine boundary has 1.335 ns of setup and
+0.866 ns of hold, and the clock offset at the engines is -0.126 to +0.091
+ns at the slow corner. The trees' length costs the worst path 0.324 ns
+under the 5% derate.
+
+``make scan-shift``: ``2 passed, 0 failed`` in the partition and ``12
+passed, 0 failed`` at the top (5,914 of 5,914 scan flops on chains), with
+the frozen partition's netlist. The script took the engine's netlist from
+the top's variant name until now, so the earlier top run (record
+2026-12-22-lerma_fec-closure, section 10) shifted the ECO partition's
+netlist; it now takes ``ENGINE_VARIANT``, and ``make scan-shift-eco`` shifts
+the top with the ECO partition: ``12 passed, 0 failed``.
+
+``make xcheck-final`` and ``make xcheck-final-eco`` (the four-state check on
+the final netlists of the top and the frozen or ECO partition, Icarus with
+the kit's cell models and 100 ps on each flop's output):
+
+::
+
+    compile 12 s, simulation 17 s
+    XCHECK PASS: control outputs known from cycle 8 to 337
+
+A copy of the top netlist whose ``ctrl_clk`` reset synchronizer feeds its
+second stage from itself fails it (``XCHECK FAIL: s_axi_bvalid is 000x at
+cycle 9``, run by hand; now a case of ``make checks-bad``, which was not run
+as a whole this session). The check leaves ``scan_out`` out: in the netlists
+``scan_out[0]`` to ``scan_out[7]`` stay unknown after reset, since the
+engines' chains end on flops without a reset.
+
+``make handoff`` pieces: ``lerma_fec-handoff`` (the top's LEF and Liberty of
+each corner, one corner a session, about a minute each), ``turbo_engine-handoff``,
+``turbo_engine-eco-handoff`` and ``lerma_fec-eco-handoff`` built their
+folders in ``build/handoff``.

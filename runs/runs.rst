@@ -125,6 +125,15 @@ lerma_fec    sign-off of the   +0.013    0           +0.097 (worst)  0          
              database (SIGNOFF                                                    0
              FAIL: clock slew,                                                    antenna
              slew)
+lerma_fec    third ECO round   +0.410    0           -0.028 (fast,   0            0 router  as above       2026-12-23-lerma_fec-
+             (eco3), global    (GR view)             GR view)                                              eco-rounds, section 4
+             route view
+lerma_fec    sign-off of the   +0.213    0           +0.095 (worst)  0            0 deck,   as above       2026-12-23-lerma_fec-
+             third round's                                                        0 router,                eco-rounds, section 5
+             (final) database                                                     0
+             (SIGNOFF FAIL:                                                       antenna,
+             1 capacitance                                                        1 LVS
+             pin, 1 short)                                                        short
 ============ ================= ========= =========== =============== ============ ========= ============== ===============================
 
 2. Pictures and paths

@@ -327,8 +327,10 @@ def scan_flops(module):
 # Inputs from the flow
 # ============================================================================
 
+# The engine inside the top may come from a variant of its own (ENGINE_VARIANT)
 def results_dir(level):
-    return os.path.join(FLOW_BUILD, level, "results/ihp-sg13g2", level, FLOW_VARIANT)
+    variant = os.environ.get("ENGINE_VARIANT", FLOW_VARIANT) if level == ENGINE else FLOW_VARIANT
+    return os.path.join(FLOW_BUILD, level, "results/ihp-sg13g2", level, variant)
 
 
 def latest_database(level):

@@ -10,8 +10,8 @@ built in IHP SG13G2 at 103 MHz, with 20 SRAMs, as the top level `lerma_fec`.
 
 ![lerma_fec routed](runs/lerma_fec_small.png)
 
-Routed top `lerma_fec` (its final database, the ECO stage of the flow of
-commit `0314c6b`): four
+Routed top `lerma_fec` (its final database, the third ECO round of the flow
+of commit `10f8cf8`): four
 `turbo_engine` partitions (blue) around eight 1024 x 64 deinterleaver banks
 (orange), with the top's cells (green) in the central band and the corners,
 and the 40 um channel between the engines. Larger pictures of both levels are
@@ -19,46 +19,56 @@ and the 40 um channel between the engines. Larger pictures of both levels are
 
 ## Status
 
-The design is **not signed off at the top**, and no frozen design or
-release is declared yet. Figures below come from runs of this session's
-commits, each named with its record.
+The design is **not signed off at the top** yet, so no frozen commit and no
+release are declared. The top's final database meets setup, hold, clock
+slew, slew, fanout, antennas, routing, DRC and IR drop, and misses two items:
+one SRAM output's capacitance limit by 0.08 fF, and LVS, which finds one
+short between two logic nets that the router does not see. Figures below come from this
+session's runs of the flow of commit `10f8cf8` (the build folder of the
+earlier sessions, whose stages all match their committed scripts), each
+named with its record.
 
 - The partition `turbo_engine` passes its whole sign-off run
-  (`SIGNOFF PASS turbo_engine-base: 29 passed`), on its database rebuilt
-  from an empty build folder with the flow of commit `7929e30`: setup
-  +0.722 ns, hold +0.050 ns, 22,797 cells (record
-  runs/2026-12-22-turbo_engine-eco-physical.rst, section 1).
-- The extrinsic-scaling ECO of the partition runs through (`make
-  turbo_engine-eco`, flow of commit `b4f1483`): 149 frozen cells replaced by
-  262, 11 repair cells, every signal wire routed again on the guides with
-  0 violations, 99.57% of the frozen instances unmoved (the project's own
-  check), the LEF equal to the frozen one, and its sign-off run passes
-  (`SIGNOFF PASS turbo_engine-eco: 30 passed`, the `frozen` item included):
-  setup +0.720 ns, hold +0.066 ns (same record, sections 3 and 4).
-- The top `lerma_fec` was built through its route stage with the flow of
-  commit `b4f1483`: global route with 0 overflow, detailed route with 0
-  violations, 0 antenna nets. Its sign-off run ends in `SIGNOFF FAIL` on
-  setup (-2.014 ns, 173 ends, func slow), recovery (-0.274 ns, 15 ends), hold
-  (-0.031 ns, 1 end), 8 slew and 7 capacitance pins and one clock pin's slew
-  (302.94 ps at the typical corner); routing, LVS, DRC, antennas, fanout,
-  IR drop, equivalence and the gate-level bench pass (record
-  runs/2026-12-22-lerma_fec-closure.rst, sections 6 and 7).
-- The ECO stage on the routed top (`make lerma_fec-eco`) repairs these on
-  an extraction made as sign-off makes it (setup -2.014 to +0.098 ns, hold
-  +0.154 / +0.100 ns, after moving 6 registers from upper tree nets to a
-  leaf and bypassing 31 hold delay cells on setup-critical paths), routes
-  every signal wire again with 0 violations and leaves 0 antenna nets. Its
-  database is the top's final one, and its sign-off run still ends in
-  `SIGNOFF FAIL`: setup -0.689 ns at 66 ends (the whole reroute after the
-  repair lost 0.79 ns on the worst path, a clock-gate enable behind 8.1 ns
-  of logic), 6 slew pins and 3 SRAM output pins over their capacitance
-  limit. Hold, recovery, clock slew, antennas, fanout, routing, LVS, DRC,
-  IR drop, equivalence and the gate-level bench pass (record
-  runs/2026-12-22-lerma_fec-closure.rst, sections 8 and 9).
-- The top with the ECO partition (variant `scale`: the final top's
-  database with the ECO partition's GDS and views) ends its sign-off run the
-  same way (`SIGNOFF FAIL lerma_fec-eco`, setup -0.689 ns, 6 slew and 3
-  capacitance pins; DRC and LVS of the merged GDS pass).
+  (`SIGNOFF PASS turbo_engine-base: 29 passed`): setup +0.722 ns, hold
+  +0.050 ns, 22,797 cells (record runs/2026-12-22-turbo_engine-eco-physical.rst,
+  section 1).
+- The extrinsic-scaling ECO of the partition (`make turbo_engine-eco`)
+  replaces 149 frozen cells by 262 and 11 repair cells, routes with 0
+  violations, leaves 99.57% of the frozen instances unmoved (the project's
+  own check) and the LEF equal to the frozen one, and passes its sign-off
+  run (`SIGNOFF PASS turbo_engine-eco: 30 passed`, the `frozen` item
+  included): setup +0.720 ns, hold +0.066 ns (same record, sections 3 and
+  4).
+- The top `lerma_fec` is routed by its flow (global route 0 overflow,
+  detailed route 0 violations) and then repaired on the routed database in
+  three ECO rounds (`make lerma_fec-eco3`), each on an extraction made as
+  sign-off makes it, each judged at the incremental global route and
+  followed by a whole reroute with post-route diodes. Sign-off of each
+  round's database:
+
+  | Item                   | First round (eco)  | Second round (eco2) | Third round (eco3), final |
+  |------------------------|--------------------|---------------------|---------------------------|
+  | Setup, func, slow      | -0.689 ns, 66 ends | +0.013 ns           | +0.213 ns                 |
+  | Hold, worst            | +0.057 ns          | +0.097 ns           | +0.095 ns                 |
+  | Slew                   | 6 pins             | 10 pins             | met                       |
+  | Capacitance            | 3 SRAM outputs     | met                 | 1 SRAM output, 64.08 fF against 64 |
+  | Clock slew, typical    | met                | 2 pins, 161.29 ps   | met                       |
+  | LVS                    | pass               | pass                | 1 short                   |
+  | Verdict                | FAIL               | FAIL                | FAIL                      |
+
+  Records runs/2026-12-22-lerma_fec-closure.rst (sections 8 and 9) and
+  runs/2026-12-23-lerma_fec-eco-rounds.rst.
+- The top with the ECO partition (variant `scale`: the final top database,
+  its GDS merged with the ECO partition's and its views written with the
+  ECO partition's timing) fails sign-off on the same two items, with the
+  same setup and hold.
+- Own checks on the final databases: flat timing passes, frozen and ECO
+  (setup +0.213 ns, hold +0.046 and +0.053 ns at the fast corner, clock
+  offset at the engines -0.126 to +0.091 ns); all 14 scan
+  chains shift (2 in the partition, 12 at the top, with the frozen and with
+  the ECO partition); the four-state check passes on the final netlists,
+  frozen and ECO (`XCHECK PASS: control outputs known from cycle 8 to 337`).
+- The hand-off views of both designs and levels build (`make handoff`).
 
 RTL freeze is declared at commit `acdf8cc`: the partition's RTL is that of
 `f7e64cc` and the top's that of `b567b9b`. Later RTL changes need a reason
@@ -73,10 +83,10 @@ the partition.
 | turbo_engine DRC, LVS, antenna, routing  | no marker            | pass (deck without the kit's extra rules)  | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | turbo_engine ECO: setup, hold           | >= 0                 | +0.720 / +0.066 ns (SIGNOFF PASS turbo_engine-eco) | runs/2026-12-22-turbo_engine-eco-physical.rst |
 | turbo_engine ECO: unmoved instances      | >= 95%               | 99.57% (251,149 of 252,223), LEF equal      | runs/2026-12-22-turbo_engine-eco-physical.rst |
-| lerma_fec setup, slow, routed            | >= 0 at 9.708 ns     | -0.689 ns, 66 ends; recovery met (sign-off of the final database, open) | runs/2026-12-22-lerma_fec-closure.rst, section 9 |
-| lerma_fec hold, slow and fast            | >= 0                 | met / met (sign-off of the final database) | runs/2026-12-22-lerma_fec-closure.rst, section 9 |
-| lerma_fec DRC, LVS, routing              | no marker            | pass (deck without the kit's extra rules)  | runs/2026-12-22-lerma_fec-closure.rst, section 9 |
-| lerma_fec antenna, slew, capacitance     | no violation         | 0 antenna nets, 0 fanout, clock slew met; 6 slew and 3 capacitance pins (open) | runs/2026-12-22-lerma_fec-closure.rst, section 9 |
+| lerma_fec setup, slow, routed            | >= 0 at 9.708 ns     | +0.213 ns, recovery met (sign-off of the final database) | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 5 |
+| lerma_fec hold, slow and fast            | >= 0                 | +0.095 ns worst (sign-off of the final database) | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 5 |
+| lerma_fec DRC, LVS, routing              | no marker            | DRC and routing pass (deck without the kit's extra rules); LVS 1 short (open) | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 5 |
+| lerma_fec antenna, slew, capacitance     | no violation         | 0 antenna nets, slew, fanout and clock slew met; 1 SRAM output at 64.08 fF against 64 (open) | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 5 |
 | lerma_fec routing                        | no overflow, no violation | global route 0 overflow, detailed route 0 violations | runs/2026-12-22-lerma_fec-closure.rst, section 6 |
 | Block time, six iterations, all busy     | <= 16,000 cycles     | 13,819                                     | bench `test=workload`                        |
 | Load latency without contention          | <= 11 cycles         | 9                                          | bench `test=single`                          |
@@ -85,9 +95,10 @@ the partition.
 | Channels between partitions              | <= 40 um, plain      | 39.84 um                                   | `scripts/check_floorplan.py`                 |
 | Static IR drop, partition share          | <= 1.5%              | 0.059%                                     | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | Static IR drop, top                      | <= 1.5%              | pass (sign-off `ir`, ideal supplies on the TopMetal2 pins) | runs/2026-12-22-lerma_fec-closure.rst, section 7 |
-| Clock offset between levels              | within 0.7 ns        | -0.133 to +0.084 ns (flat timing of the final databases, slow) | runs/2026-12-22-lerma_fec-closure.rst, section 10 |
-| Flat timing, both levels                 | setup and hold >= 0  | fails inside the top as sign-off does (setup -0.690 ns, hold met), frozen and ECO alike; every path across an engine boundary passes | runs/2026-12-22-lerma_fec-closure.rst, section 10 |
-| Scan chains shift                        | every chain          | partition: 2 chains, top: 12 chains, each on its final database | runs/2026-12-22-lerma_fec-closure.rst, section 10 |
+| Clock offset between levels              | within 0.7 ns        | -0.126 to +0.091 ns (flat timing of the final databases, slow) | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 6 |
+| Flat timing, both levels                 | setup and hold >= 0  | pass, frozen and ECO: setup +0.213 ns, hold +0.046 / +0.053 ns | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 6 |
+| Scan chains shift                        | every chain          | partition: 2 chains, top: 12 chains, each on its final database, frozen and ECO | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 6 |
+| No unknown control output after reset    | four-state check     | pass on RTL and on the final netlists, frozen and ECO | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 6 |
 | Mutants, partition                       | 26 of 30, 14 of 20   | 90%, control 90%                           | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | Mutants, top                             | 26 of 30, 14 of 20   | 26 of 30, 20 of 20                         | runs/2026-12-22-lerma_fec-routing.rst        |
 | Coverage, lines and branches             | 90%                  | pass at both levels (sign-off `coverage`)  | runs/2026-12-22-lerma_fec-routing.rst        |
@@ -110,32 +121,44 @@ Closed:
   engine clock pins balanced after the tree.
 - The partition routed, with its hold ECO stage, GDS, abstract (LEF, Liberty
   per corner, each corner written in a session of its own) and a whole
-  sign-off run that passes.
-- Own checks: four-state reset check, scan shift through every chain, flat
-  timing across both levels, floorplan and scan check; each fails on its
-  spoiled input.
+  sign-off run that passes; the partition ECO and its sign-off run, which
+  passes.
+- The top's setup (-0.689 ns on the first ECO round's database, +0.213 ns on
+  the final one), slew, clock slew, fanout and antennas, by two more ECO
+  rounds on the routed database (`make lerma_fec-eco3`). The closure's
+  RTL option (clock-gate enables computed a cycle earlier) was not needed.
+- Own checks: four-state reset check (RTL and final netlists), scan shift
+  through every chain, flat timing across both levels, floorplan and scan
+  check; each fails on its spoiled input.
+- Hand-off views of the frozen design and of the ECO at both levels
+  (`make handoff`).
 
 Open:
-- The top's sign-off (frozen and ECO): its final database misses setup (-0.689 ns, 66
-  ends), 6 slew and 3 capacitance pins (see Status); `signoff/pending`
-  lists each with its figure and cause. Next: a repair round on the rerouted
-  database, and the worst clock-gate enables computed a cycle earlier in the
-  RTL, as item 2 of the closure allows.
-- Flat timing fails where sign-off does (-0.690 ns); the four-state check
-  was not run on the final databases; no frozen commit is declared.
-- The gap between the global route's timing and sign-off's: the route
-  stage's repair read +0.102 ns where sign-off reads -2.014 ns on the same
-  cells; its cause was not found (record, section 7).
+- The top's sign-off, frozen and ECO alike, fails on two items of its
+  final database, both in `signoff/pending`: one SRAM output over its
+  capacitance limit (`u_bank_5.u_macro` `A_DOUT[7]`, 64.08 fF against 64, a
+  670 um wire with the diode that the last antenna pass put on it), and one
+  LVS short between nets `_14568_` and `_16654_`, which the router does not
+  see and whose place is not yet found.
+  The fix is one more round: a buffer on that output and a reroute of the
+  two nets (about 85 minutes with its post-route diodes), which did not fit
+  in the session. Neither a frozen commit nor release 1.0 is declared.
+- Each whole reroute of the top takes about 0.2 to 0.3 ns from the worst
+  path that the incremental global route's view had met, so the repair
+  carries that margin; the route stage's own gap (+0.102 ns at global
+  route, -2.014 ns at sign-off) was not explained further.
 - Clock skew between gated and ungated registers: 0.38 ns on average (7.055
   against 6.673 ns, slow corner, `make lerma_fec-clock-groups`); the tree is
   not balanced further, and the hold repair absorbs it.
 - The top's 7.06 ns clock tree costs the worst path 0.524 ns of setup at
   the slow corner under the 5% derate (flat timing, clock paths underated;
   plan section 6.3.1); no shorter tree was built.
-- The extrinsic-scaling ECO at the top fails sign-off and flat timing where
-  the frozen top does; the top's hand-off views (`make handoff`) have
-  not been run (the partition's hand-off of both designs was built); release
-  1.0 is not declared.
+- In the gate-level four-state check, `scan_out[0]` to `scan_out[7]` stay
+  unknown after reset, since the engines' chains end on flops without a
+  reset; the check leaves the scan outputs out in both modes.
+- `make signoff` was not run from a clean clone this session; the figures
+  come from the stages of the build folder, whose stamps match the
+  committed scripts.
 - The mutant runs of the ECO RTL leave three survivors in the partition
   (`fetch_unpack.sv` lines 84 and 111, `siso.sv` line 314), within the bar;
   no test was added for them.
@@ -161,15 +184,16 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make cases`         | Regenerates the test cases from the reference model                      |
 | `make lerma_fec-place` | Both levels from RTL through placement                                 |
 | `make turbo_engine-final` | The partition to its routed database and GDS                          |
-| `make signoff`       | Both levels of the frozen design from RTL to GDS (the top through its ECO stage on the routed database), the sign-off command on each level, then the scan-shift and flat-timing checks |
-| `make lerma_fec-eco` | The last repair on the routed top: registers on upper tree nets moved to a leaf, hold delay cells on setup-critical paths bypassed, limits, setup and hold repaired on an extraction like sign-off's, every signal wire routed again, post-route diodes routed in a session of their own |
+| `make signoff`       | Both levels of the frozen design from RTL to GDS (the top through its three ECO rounds on the routed database), the sign-off command on each level, then the scan-shift, flat-timing and four-state checks |
+| `make lerma_fec-eco` | The first repair round on the routed top: registers on upper tree nets moved to a leaf, hold delay cells on setup-critical paths bypassed, limits, setup and hold repaired on an extraction like sign-off's, every signal wire routed again, post-route diodes routed in a session of their own |
+| `make lerma_fec-eco2`, `make lerma_fec-eco3` | The second and third rounds: SRAM outputs and long wires buffered, far clock pins given a buffer, setup repaired with a margin for the reroute, each judged at the incremental global route before a whole reroute; the third round's database is the top's final one |
 | `make eco-rtl`, `make bench-eco` | The extrinsic-scaling ECO's RTL (frozen RTL with the patch in `eco/`) and its testbench runs |
 | `make turbo_engine-eco` | The partition ECO on the frozen routed partition, with its LEF and unmoved-instance checks |
-| `make signoff-eco`   | The sign-off command on the ECO partition and on the frozen top with the ECO partition (variant `scale`) |
+| `make signoff-eco`   | The sign-off command on the ECO partition and on the frozen top with the ECO partition (variant `scale`), then flat timing, the four-state check and scan shift of the ECO design |
 | `make flat-timing-eco` | Flat timing of the ECO design, from both levels' ECO sign-off runs |
 | `make size-report`   | Cells of each unit at both levels                                          |
 | `make handoff`       | Hand-off views of the frozen design and of the ECO (database, GDS, LEF, Liberty per corner, netlist, SPEF, SDC, partition budgets) in `build/handoff/frozen` and `build/handoff/eco` |
-| `make scan-shift`, `make flat-timing`, `make checks-bad` | The project's own scan and flat-timing checks, and their spoiled inputs |
+| `make scan-shift`, `make flat-timing`, `make xcheck-final`, `make checks-bad` | The project's own scan, flat-timing and gate-level four-state checks of the frozen design, and their spoiled inputs |
 | `make turbo_engine-eco-unmoved-bad` | The unmoved-instance check on a spoiled copy, which must fail |
 | `make lerma_fec-clock-target`, `make lerma_fec-clock-groups` | Clock arrival at the engines' pins against their target, and at the top's gated and ungated registers |
 

@@ -288,17 +288,9 @@ The following limits apply to this release of the block.
 9. Open items of this hand-off
 ==============================
 
-The partition passes sign-off, frozen and ECO. The block's final database
-meets setup (+0.213 ns), hold (+0.095 ns), slew, clock slew, antennas, DRC
-and IR drop, and passes flat timing with the engines, frozen and ECO, but
-its sign-off still fails on two items, the same for both designs:
-
-- The SRAM output ``u_bank_5.u_macro`` ``A_DOUT[7]`` drives 64.08 fF against
-  the SRAM view's 64 fF.
-- LVS finds one short between two logic nets inside the block (``_14568_``
-  and ``_16654_``).
-
-Both are fixed inside the block by one more ECO round on its routed
-database, which keeps its pins, outline and views' interface. Until then
-the views in ``build/handoff`` serve floorplanning and timing only, and the
-GDS must not go to tape-out.
+Both levels pass sign-off, for the frozen design and for the ECO, and flat
+timing passes across them (setup +0.134 ns, hold +0.044 ns at the fast
+corner, clock offset at the engines within 0.113 ns). Release 1.0 is not
+declared yet, because a rebuild of every view from a clean checkout with
+``make signoff`` has not been run. Until it is, the views in
+``build/handoff`` are those of the project's own build folder.

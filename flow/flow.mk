@@ -34,8 +34,8 @@ ENGINE_RESULTS = $(FLOW_BUILD)/turbo_engine/results/ihp-sg13g2/turbo_engine/$(FL
 ENGINE_VIEWS   = $(FLOW_BUILD)/turbo_engine/results/ihp-sg13g2/turbo_engine/eco_hold
 TOP_RESULTS    = $(FLOW_BUILD)/lerma_fec/results/ihp-sg13g2/lerma_fec/$(FLOW_VARIANT)
 # The top's signed-off and hand-off views come from its last stage, the ECO
-# on the routed database (variants eco, eco2 and eco3, make lerma_fec-eco3).
-TOP_FROZEN     = $(FLOW_BUILD)/lerma_fec/results/ihp-sg13g2/lerma_fec/eco3
+# on the routed database (variants eco to eco4, make lerma_fec-eco4).
+TOP_FROZEN     = $(FLOW_BUILD)/lerma_fec/results/ihp-sg13g2/lerma_fec/eco4
 
 # ============================================================================
 # Inputs of each stage
@@ -292,7 +292,7 @@ SIGNOFF_OUT    = $(PROJECT_DIR)/build/signoff
 # Every level's sign-off run, then the project's own scan, flat-timing and
 # four-state checks, which read those runs' netlists and parasitics. A miss in one does
 # not stop the others, and any miss fails the target.
-signoff: turbo_engine-abstract lerma_fec-eco3
+signoff: turbo_engine-abstract lerma_fec-eco4
 	status=0; \
 	$(MAKE) --no-print-directory turbo_engine-signoff || status=1; \
 	$(MAKE) --no-print-directory lerma_fec-signoff || status=1; \
@@ -304,7 +304,7 @@ signoff: turbo_engine-abstract lerma_fec-eco3
 turbo_engine-signoff: turbo_engine-abstract
 	cd $(PROJECT_DIR) && $(SIGNOFF) run $(ENGINE_SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/turbo_engine-$(FLOW_VARIANT)
 
-lerma_fec-signoff: lerma_fec-eco3 turbo_engine-abstract
+lerma_fec-signoff: lerma_fec-eco4 turbo_engine-abstract
 	cd $(PROJECT_DIR) && $(SIGNOFF) run $(TOP_SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/lerma_fec-$(FLOW_VARIANT)
 
 # The extrinsic-scaling ECO: the partition's variant "eco", and the frozen top
@@ -387,7 +387,7 @@ top_abstract = for corner in slow fast typ; do \
 	    > $(2)/abstract_$$corner.log 2>&1 || { tail $(2)/abstract_$$corner.log; exit 1; }; \
 	done
 
-lerma_fec-abstract: lerma_fec-eco3
+lerma_fec-abstract: lerma_fec-eco4
 	$(call top_abstract,$(ENGINE_VIEWS),$(TOP_FROZEN))
 
 lerma_fec-handoff: lerma_fec-abstract
@@ -404,7 +404,7 @@ turbo_engine-eco-handoff: turbo_engine-eco lerma_fec-cts
 TOP_SCALE_VARIANT = scale
 TOP_SCALE_RESULTS = $(FLOW_BUILD)/lerma_fec/results/ihp-sg13g2/lerma_fec/$(TOP_SCALE_VARIANT)
 
-lerma_fec-scale: lerma_fec-eco3 turbo_engine-eco
+lerma_fec-scale: lerma_fec-eco4 turbo_engine-eco
 	rm -rf $(TOP_SCALE_RESULTS) && mkdir -p $(TOP_SCALE_RESULTS) $(FLOW_BUILD)/lerma_fec/logs/ihp-sg13g2/lerma_fec/$(TOP_SCALE_VARIANT)
 	for view in odb def v spef sdc; do cp $(TOP_FROZEN)/6_final.$$view $(TOP_SCALE_RESULTS)/; done
 	$(call orfs_make,lerma_fec) FLOW_VARIANT=$(TOP_SCALE_VARIANT) ENGINE=$(SCALE_RESULTS) do-gds \
@@ -444,7 +444,7 @@ lerma_fec-clock-target:
 turbo_engine-picture-routed: turbo_engine-eco-hold
 	$(PICTURE) $(ENGINE_VIEWS)/6_final.odb $(PROJECT_DIR)/runs/turbo_engine_routed.png 1600
 
-lerma_fec-picture-routed: lerma_fec-eco3
+lerma_fec-picture-routed: lerma_fec-eco4
 	$(PICTURE) $(TOP_FROZEN)/6_final.odb $(PROJECT_DIR)/runs/lerma_fec_routed.png 1600
 	$(PICTURE) $(TOP_FROZEN)/6_final.odb $(PROJECT_DIR)/runs/lerma_fec_small.png 500
 
@@ -614,7 +614,7 @@ lerma_fec-eco2: lerma_fec-eco
 
 # The third round: buffers on the long wires over the slew limit, which
 # repair_design leaves, and a setup repair with a wider margin for the
-# reroute (eco3.tcl). Its variant is the top's final database.
+# reroute (eco3.tcl).
 TOP_ECO3_VARIANT = eco3
 TOP_ECO3_RESULTS = $(FLOW_BUILD)/lerma_fec/results/ihp-sg13g2/lerma_fec/$(TOP_ECO3_VARIANT)
 TOP_ECO3_WORK    = $(FLOW_BUILD)/lerma_fec/eco3
@@ -651,6 +651,46 @@ lerma_fec-eco3: lerma_fec-eco2
 	  NUM_CORES=$(TOP_ECO3_CORES) FLOW_VARIANT=$(TOP_ECO3_VARIANT) SKIP_REPORT_METRICS=1 do-6_report do-gds \
 	  > $(TOP_ECO3_WORK)/finish.log 2>&1 || { tail -20 $(TOP_ECO3_WORK)/finish.log; exit 1; }; \
 	echo $$key > $$stamps/eco3; grep -hE '^(before|repaired|global route|ECO: [0-9]|ECO: .*estimate|antenna violations|ECO: antenna)' $(TOP_ECO3_WORK)/eco*.log
+
+# The fourth round: SRAM outputs buffered on the third round's wires, its
+# other steps again, and a whole reroute with its post-route diodes routed
+# in the same session (eco4.tcl). Its variant is the top's final database.
+TOP_ECO4_VARIANT = eco4
+TOP_ECO4_RESULTS = $(FLOW_BUILD)/lerma_fec/results/ihp-sg13g2/lerma_fec/$(TOP_ECO4_VARIANT)
+TOP_ECO4_WORK    = $(FLOW_BUILD)/lerma_fec/eco4
+TOP_ECO4_CORES   = 10
+
+.PHONY: lerma_fec-eco4
+
+lerma_fec-eco4: lerma_fec-eco3
+	@stamps=$(FLOW_BUILD)/lerma_fec/stamps/$(FLOW_VARIANT); \
+	key=$$(cat $$stamps/eco3 $(addprefix $(PROJECT_DIR)/flow/,lerma_fec/eco4.tcl lerma_fec/eco_finish.tcl lerma_fec/eco_route.tcl lib/antenna_diodes.tcl lib/signoff_rc.tcl \
+	  lib/eco_parasitics.tcl lib/routing_layers.tcl lib/route_layers.tcl) \
+	  $(PROJECT_DIR)/constraints/lerma_fec.sdc | sha256sum | cut -c1-16); \
+	if [ "$$(cat $$stamps/eco4 2>/dev/null)" = "$$key" ]; then echo "lerma_fec eco4: up to date"; exit 0; fi; \
+	rm -f $$stamps/eco4; rm -rf $(TOP_ECO4_RESULTS) $(TOP_ECO4_WORK); \
+	mkdir -p $(TOP_ECO4_RESULTS) $(TOP_ECO4_WORK) $(FLOW_BUILD)/lerma_fec/logs/ihp-sg13g2/lerma_fec/$(TOP_ECO4_VARIANT); \
+	cd $(PROJECT_DIR) && export SIGNOFF_MODE=func FLOW_HOME=$(FLOW_HOME) \
+	  ECO_ODB=$(TOP_ECO3_RESULTS)/6_final.odb ECO_SDC=constraints/lerma_fec.sdc \
+	  ECO_LIBS_SLOW='$(TOP_CORNER_LIBS_slow)' ECO_LIBS_FAST='$(TOP_CORNER_LIBS_fast)' \
+	  ECO_RC_RULES=$(ECO_RC_RULES) ECO_CUT_OHMS='$(ECO_CUT_OHMS)' \
+	  ECO_HOLD_MARGIN=0.1 ECO_DONT_USE='sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2' \
+	  ECO_FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	  ECO_OUT=$(TOP_ECO4_WORK) ECO_RESULTS=$(TOP_ECO4_RESULTS); \
+	openroad -exit -no_init -threads $(TOP_ECO4_CORES) flow/lerma_fec/eco4.tcl \
+	  > $(TOP_ECO4_WORK)/eco4.log 2>&1 || { tail -20 $(TOP_ECO4_WORK)/eco4.log; exit 1; }; \
+	round=1; while [ -f $(TOP_ECO4_WORK)/antenna_route.odb ]; do \
+	  ECO_ANTENNA_ROUND=$$round openroad -exit -no_init -threads $(TOP_ECO4_CORES) flow/lerma_fec/eco_route.tcl \
+	    > $(TOP_ECO4_WORK)/eco_route_$$round.log 2>&1 || { tail -20 $(TOP_ECO4_WORK)/eco_route_$$round.log; exit 1; }; \
+	  round=$$((round + 1)); \
+	done; test -f $(TOP_ECO4_RESULTS)/6_1_fill.odb; \
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO4_RESULTS)/6_1_fill.sdc; \
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO4_RESULTS)/6_final.sdc; \
+	env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(PROJECT_DIR)/flow/lerma_fec/config.mk WORK_HOME=$(FLOW_BUILD)/lerma_fec \
+	  NUM_CORES=$(TOP_ECO4_CORES) FLOW_VARIANT=$(TOP_ECO4_VARIANT) SKIP_REPORT_METRICS=1 do-6_report do-gds \
+	  > $(TOP_ECO4_WORK)/finish.log 2>&1 || { tail -20 $(TOP_ECO4_WORK)/finish.log; exit 1; }; \
+	echo $$key > $$stamps/eco4; grep -hE '^(before|repaired|global route|ECO: [0-9]|ECO: .*estimate|antenna violations|ECO: antenna)' $(TOP_ECO4_WORK)/eco*.log
 
 # ============================================================================
 # Extrinsic-scaling ECO on the frozen partition

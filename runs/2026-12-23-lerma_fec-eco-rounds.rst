@@ -292,8 +292,9 @@ the kit's cell models and 100 ps on each flop's output):
 
 A copy of the top netlist whose ``ctrl_clk`` reset synchronizer feeds its
 second stage from itself fails it (``XCHECK FAIL: s_axi_bvalid is 000x at
-cycle 9``, run by hand; now a case of ``make checks-bad``, which was not run
-as a whole this session). The check leaves ``scan_out`` out: in the netlists
+cycle 9``). ``make checks-bad`` ends ``checks-bad: every spoiled input
+failed its check`` with that case added to the three scan-shift cases and
+the flat-timing case. The check leaves ``scan_out`` out: in the netlists
 ``scan_out[0]`` to ``scan_out[7]`` stay unknown after reset, since the
 engines' chains end on flops without a reset.
 
@@ -301,3 +302,90 @@ engines' chains end on flops without a reset.
 each corner, one corner a session, about a minute each), ``turbo_engine-handoff``,
 ``turbo_engine-eco-handoff`` and ``lerma_fec-eco-handoff`` built their
 folders in ``build/handoff``.
+
+7. Fourth round (make lerma_fec-eco4)
+=====================================
+
+``flow/lerma_fec/eco4.tcl`` starts from the third round's database and
+repeats its steps, with the SRAM outputs of the second round measured again
+on the third round's wires, diodes included:
+
+::
+
+    before   slow setup    0.213 ns  hold    0.139 ns
+    ECO: buffer on u_bank_0.u_macro/A_DOUT[0], 58.8 fF
+    ECO: buffer on u_bank_5.u_macro/A_DOUT[7], 64.1 fF
+    ECO: buffer on u_bank_5.u_macro/A_DOUT[5], 60.1 fF
+    ECO: 0 nets over the slew limit buffered
+    ECO: clock buffer for u_out_arbiter.engine_valid_q[3]$_DFF_PN0_/CLK, 0.197 ns
+    repaired slow setup    0.294 ns  hold    0.139 ns
+    repaired fast setup    3.371 ns  hold    0.100 ns
+    ECO: global route, 50 nets on the global route's estimate, 41347 extracted nets kept
+    global route slow setup    0.294 ns  hold    0.139 ns
+    global route fast setup    3.371 ns  hold    0.045 ns
+    ECO: antenna round 2 after the route, 11 nets over the rule
+    ECO: antenna round 2, pass 0, 1 nets over the rule
+    ECO: antenna round 2, pass 1, 0 nets over the rule
+
+Every signal wire was routed again (0 violations), and the post-route
+diodes were routed in the same session from the start: two passes of a few
+minutes each in place of two whole routes of 25 minutes. The stage took 38
+minutes at 10 threads. The short of section 5 has no step of its own: its
+cause was not found, and the whole reroute lays both nets out again.
+
+The project's extraction of the result reads setup +0.134 ns and hold
++0.156 / +0.093 ns, with no slew or capacitance pin over, the worst SRAM
+output at 55.18 fF and no clock pin over 130 ps at the typical corner.
+
+8. Sign-off of the fourth round's database
+==========================================
+
+``signoff run signoff/lerma_fec.toml -j 8 --record --out
+build/signoff/lerma_fec-base``, with no top row in the pending list, and at
+the same time ``make lerma_fec-scale`` and ``signoff run
+signoff/lerma_fec.toml -D variant=eco -j 6 --record --out
+build/signoff/lerma_fec-eco``:
+
+::
+
+    PASS  electrical   19 of 19 items passed, 142 s
+    PASS  slack        39 of 39 items passed, 145 s
+    PASS  clocks       16 of 16 items passed, 220 s
+    PASS  lvs          11 of 11 items passed, 963 s
+    PASS  drc          3 of 3 items passed, 1335 s
+    figures: ... cell_area_um2=8.6272e+05 wire_length_um=4.0712e+06 power_mw=163.95 period_ns=9.708 setup_slack_ns=0.13366 hold_slack_ns=0.092539 timed_endpoints=38193 ...
+    SIGNOFF PASS lerma_fec-base: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS lerma_fec-eco: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The short of section 5 did not come back, and the SRAM output is under its
+limit. The top passes its whole sign-off run, frozen and with the ECO
+partition, at setup +0.134 ns and hold +0.093 ns.
+
+Own checks of this database, as in section 6: ``make flat-timing`` and
+``make flat-timing-eco`` pass (setup +0.134 ns, hold +0.044 and +0.051 ns at
+the fast corner, worst engine-boundary path 1.338 ns setup and 0.846 ns
+hold, clock offset -0.113 to +0.084 ns at the slow corner, trees' length
+cost 0.441 ns); ``make scan-shift`` and ``make scan-shift-eco`` give ``12
+passed, 0 failed`` at the top; ``make xcheck-final`` and ``make
+xcheck-final-eco`` give ``XCHECK PASS: control outputs known from cycle 8
+to 337``; ``make lerma_fec-handoff`` and ``make lerma_fec-eco-handoff``
+wrote the top's folders again.
+
+The following table gives the four rounds at sign-off.
+
+============================ ============= ============= ============= =============
+Item                         eco           eco2          eco3          eco4 (final)
+============================ ============= ============= ============= =============
+Setup, func, slow (ns)       -0.689        +0.013        +0.213        +0.134
+Hold, worst (ns)             +0.057        +0.097        +0.095        +0.093
+Slew pins over               6             10            0             0
+Capacitance pins over        3             0             1             0
+Clock slew pins over         0             2             0             0
+LVS shorts                   0             0             1             0
+Verdict                      FAIL          FAIL          FAIL          PASS
+============================ ============= ============= ============= =============
+
+Not run this session: ``make signoff`` from a clean clone, which rebuilds
+every stage (about five hours here). The databases come from the build
+folder of these sessions, and every stage's stamp matches its committed
+scripts.

@@ -134,6 +134,12 @@ lerma_fec    sign-off of the   +0.213    0           +0.095 (worst)  0          
              (SIGNOFF FAIL:                                                       antenna,
              1 capacitance                                                        1 LVS
              pin, 1 short)                                                        short
+lerma_fec    sign-off of the   +0.134    0           +0.093 (worst)  0            0 deck,   as above       2026-12-23-lerma_fec-
+             fourth round's                                                       0 router,                eco-rounds, section 8
+             (final) database                                                     0
+             (SIGNOFF PASS,                                                       antenna,
+             frozen and ECO)                                                      LVS
+                                                                                  clean
 ============ ================= ========= =========== =============== ============ ========= ============== ===============================
 
 2. Pictures and paths

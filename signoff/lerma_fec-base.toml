@@ -6,8 +6,8 @@ design = "designs/lerma_fec.json"
 
 [files]
 synth = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/base/1_2_yosys.v"
-odb   = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/eco3/6_final.odb"
-gds   = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/eco3/6_final.gds"
+odb   = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/eco4/6_final.odb"
+gds   = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/eco4/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Hardened partition

@@ -5,7 +5,7 @@
 # Usage: tests/xcheck/run.sh [file ...]
 #        tests/xcheck/run.sh --gate [top_netlist [engine_netlist]]
 # A file given here replaces the RTL file of the same name. With --gate the
-# final netlists are simulated instead, by default the top's eco3 and the
+# final netlists are simulated instead, by default the top's eco4 and the
 # partition's eco_hold database. XCHECK_BUILD sets the work folder and
 # XCHECK_TIMEOUT the limit of each step in seconds (900).
 set -u
@@ -17,7 +17,7 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # Design files
 if [ "${1:-}" = --gate ]; then
-  top=${2:-build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/eco3/6_final.v}
+  top=${2:-build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/eco4/6_final.v}
   engine=${3:-build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/eco_hold/6_final.v}
   build=${XCHECK_BUILD:-build/bench/xcheck_gate}
   mkdir -p "$build"

@@ -10,8 +10,8 @@ built in IHP SG13G2 at 103 MHz, with 20 SRAMs, as the top level `lerma_fec`.
 
 ![lerma_fec routed](runs/lerma_fec_small.png)
 
-Routed top `lerma_fec` (its final database, the third ECO round of the flow
-of commit `10f8cf8`): four
+Routed top `lerma_fec` (its final database, the fourth ECO round on the
+routed top): four
 `turbo_engine` partitions (blue) around eight 1024 x 64 deinterleaver banks
 (orange), with the top's cells (green) in the central band and the corners,
 and the 40 um channel between the engines. Larger pictures of both levels are
@@ -19,56 +19,45 @@ and the 40 um channel between the engines. Larger pictures of both levels are
 
 ## Status
 
-The design is **not signed off at the top** yet, so no frozen commit and no
-release are declared. The top's final database meets setup, hold, clock
-slew, slew, fanout, antennas, routing, DRC and IR drop, and misses two items:
-one SRAM output's capacitance limit by 0.08 fF, and LVS, which finds one
-short between two logic nets that the router does not see. Figures below come from this
-session's runs of the flow of commit `10f8cf8` (the build folder of the
-earlier sessions, whose stages all match their committed scripts), each
-named with its record.
+Both levels pass their whole sign-off runs, for the frozen design and for
+the extrinsic-scaling ECO. The frozen design is the flow of the commit
+named in the section "Frozen design" below. Release 1.0 is not declared
+yet, because `make signoff` has not been run from a clean clone. Figures
+come from this session's runs, each named with its record.
 
-- The partition `turbo_engine` passes its whole sign-off run
-  (`SIGNOFF PASS turbo_engine-base: 29 passed`): setup +0.722 ns, hold
-  +0.050 ns, 22,797 cells (record runs/2026-12-22-turbo_engine-eco-physical.rst,
-  section 1).
-- The extrinsic-scaling ECO of the partition (`make turbo_engine-eco`)
-  replaces 149 frozen cells by 262 and 11 repair cells, routes with 0
-  violations, leaves 99.57% of the frozen instances unmoved (the project's
-  own check) and the LEF equal to the frozen one, and passes its sign-off
-  run (`SIGNOFF PASS turbo_engine-eco: 30 passed`, the `frozen` item
-  included): setup +0.720 ns, hold +0.066 ns (same record, sections 3 and
-  4).
-- The top `lerma_fec` is routed by its flow (global route 0 overflow,
-  detailed route 0 violations) and then repaired on the routed database in
-  three ECO rounds (`make lerma_fec-eco3`), each on an extraction made as
-  sign-off makes it, each judged at the incremental global route and
-  followed by a whole reroute with post-route diodes. Sign-off of each
-  round's database:
+| Level and design          | Sign-off verdict                                  | Setup, slow | Hold, worst | Record |
+|---------------------------|---------------------------------------------------|-------------|-------------|--------|
+| `turbo_engine`, frozen    | `SIGNOFF PASS turbo_engine-base: 29 passed`       | +0.722 ns   | +0.050 ns   | runs/2026-12-22-turbo_engine-eco-physical.rst, section 1 |
+| `turbo_engine`, ECO       | `SIGNOFF PASS turbo_engine-eco: 30 passed`        | +0.720 ns   | +0.066 ns   | runs/2026-12-22-turbo_engine-eco-physical.rst, sections 3 and 4 |
+| `lerma_fec`, frozen       | `SIGNOFF PASS lerma_fec-base: 30 passed`          | +0.134 ns   | +0.093 ns   | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 8 |
+| `lerma_fec`, ECO partition| `SIGNOFF PASS lerma_fec-eco: 30 passed`           | +0.134 ns   | +0.093 ns   | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 8 |
 
-  | Item                   | First round (eco)  | Second round (eco2) | Third round (eco3), final |
-  |------------------------|--------------------|---------------------|---------------------------|
-  | Setup, func, slow      | -0.689 ns, 66 ends | +0.013 ns           | +0.213 ns                 |
-  | Hold, worst            | +0.057 ns          | +0.097 ns           | +0.095 ns                 |
-  | Slew                   | 6 pins             | 10 pins             | met                       |
-  | Capacitance            | 3 SRAM outputs     | met                 | 1 SRAM output, 64.08 fF against 64 |
-  | Clock slew, typical    | met                | 2 pins, 161.29 ps   | met                       |
-  | LVS                    | pass               | pass                | 1 short                   |
-  | Verdict                | FAIL               | FAIL                | FAIL                      |
+- The top is routed by its flow (global route 0 overflow, detailed route 0
+  violations) and then repaired on the routed database in four ECO rounds
+  (`make lerma_fec-eco4`), each on an extraction made as sign-off makes it,
+  judged at the incremental global route and followed by a whole reroute
+  with post-route diodes. The four rounds' sign-off runs read setup
+  -0.689, +0.013, +0.213 and +0.134 ns; the second and third failed on slew,
+  clock slew, one SRAM output's capacitance and one LVS short, which the
+  fourth cleared.
+- The partition ECO replaces 149 frozen cells by 262 and 11 repair cells,
+  leaves 99.57% of the frozen instances unmoved (the project's own check)
+  and the LEF equal to the frozen one. The top's LEF is the same for both
+  designs.
+- Own checks on the final databases pass for both designs: flat timing
+  (setup +0.134 ns, hold +0.044 / +0.051 ns at the fast corner, clock
+  offset at the engines -0.113 to +0.099 ns), scan shift of all 14 chains,
+  and the four-state check on the final netlists.
+- `make handoff` builds the views of both designs and levels.
 
-  Records runs/2026-12-22-lerma_fec-closure.rst (sections 8 and 9) and
-  runs/2026-12-23-lerma_fec-eco-rounds.rst.
-- The top with the ECO partition (variant `scale`: the final top database,
-  its GDS merged with the ECO partition's and its views written with the
-  ECO partition's timing) fails sign-off on the same two items, with the
-  same setup and hold.
-- Own checks on the final databases: flat timing passes, frozen and ECO
-  (setup +0.213 ns, hold +0.046 and +0.053 ns at the fast corner, clock
-  offset at the engines -0.126 to +0.091 ns); all 14 scan
-  chains shift (2 in the partition, 12 at the top, with the frozen and with
-  the ECO partition); the four-state check passes on the final netlists,
-  frozen and ECO (`XCHECK PASS: control outputs known from cycle 8 to 337`).
-- The hand-off views of both designs and levels build (`make handoff`).
+## Frozen design
+
+The frozen design is the flow of commit FROZEN_COMMIT: its `make signoff`
+builds the databases that these runs read (thread counts pinned). The
+partition's database is that of commit `7929e30`'s flow, unchanged since.
+`make signoff` from a clean clone was not run this session (about five
+hours here); the databases come from the build folder of these sessions,
+whose every stage stamp matches the committed scripts.
 
 RTL freeze is declared at commit `acdf8cc`: the partition's RTL is that of
 `f7e64cc` and the top's that of `b567b9b`. Later RTL changes need a reason
@@ -83,10 +72,10 @@ the partition.
 | turbo_engine DRC, LVS, antenna, routing  | no marker            | pass (deck without the kit's extra rules)  | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | turbo_engine ECO: setup, hold           | >= 0                 | +0.720 / +0.066 ns (SIGNOFF PASS turbo_engine-eco) | runs/2026-12-22-turbo_engine-eco-physical.rst |
 | turbo_engine ECO: unmoved instances      | >= 95%               | 99.57% (251,149 of 252,223), LEF equal      | runs/2026-12-22-turbo_engine-eco-physical.rst |
-| lerma_fec setup, slow, routed            | >= 0 at 9.708 ns     | +0.213 ns, recovery met (sign-off of the final database) | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 5 |
-| lerma_fec hold, slow and fast            | >= 0                 | +0.095 ns worst (sign-off of the final database) | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 5 |
-| lerma_fec DRC, LVS, routing              | no marker            | DRC and routing pass (deck without the kit's extra rules); LVS 1 short (open) | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 5 |
-| lerma_fec antenna, slew, capacitance     | no violation         | 0 antenna nets, slew, fanout and clock slew met; 1 SRAM output at 64.08 fF against 64 (open) | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 5 |
+| lerma_fec setup, slow, routed            | >= 0 at 9.708 ns     | +0.134 ns, recovery met (sign-off of the final database) | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 8 |
+| lerma_fec hold, slow and fast            | >= 0                 | +0.093 ns worst (sign-off of the final database) | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 8 |
+| lerma_fec DRC, LVS, routing              | no marker            | pass (deck without the kit's extra rules)  | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 8 |
+| lerma_fec antenna, slew, capacitance     | no violation         | 0 antenna nets; slew, capacitance, fanout and clock slew met | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 8 |
 | lerma_fec routing                        | no overflow, no violation | global route 0 overflow, detailed route 0 violations | runs/2026-12-22-lerma_fec-closure.rst, section 6 |
 | Block time, six iterations, all busy     | <= 16,000 cycles     | 13,819                                     | bench `test=workload`                        |
 | Load latency without contention          | <= 11 cycles         | 9                                          | bench `test=single`                          |
@@ -95,10 +84,10 @@ the partition.
 | Channels between partitions              | <= 40 um, plain      | 39.84 um                                   | `scripts/check_floorplan.py`                 |
 | Static IR drop, partition share          | <= 1.5%              | 0.059%                                     | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | Static IR drop, top                      | <= 1.5%              | pass (sign-off `ir`, ideal supplies on the TopMetal2 pins) | runs/2026-12-22-lerma_fec-closure.rst, section 7 |
-| Clock offset between levels              | within 0.7 ns        | -0.126 to +0.091 ns (flat timing of the final databases, slow) | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 6 |
-| Flat timing, both levels                 | setup and hold >= 0  | pass, frozen and ECO: setup +0.213 ns, hold +0.046 / +0.053 ns | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 6 |
-| Scan chains shift                        | every chain          | partition: 2 chains, top: 12 chains, each on its final database, frozen and ECO | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 6 |
-| No unknown control output after reset    | four-state check     | pass on RTL and on the final netlists, frozen and ECO | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 6 |
+| Clock offset between levels              | within 0.7 ns        | -0.113 to +0.084 ns frozen, -0.099 to +0.099 ns ECO (flat timing of the final databases, slow) | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 8 |
+| Flat timing, both levels                 | setup and hold >= 0  | pass, frozen and ECO: setup +0.134 ns, hold +0.044 / +0.051 ns | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 8 |
+| Scan chains shift                        | every chain          | partition: 2 chains, top: 12 chains, each on its final database, frozen and ECO | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 8 |
+| No unknown control output after reset    | four-state check     | pass on RTL and on the final netlists, frozen and ECO | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 8 |
 | Mutants, partition                       | 26 of 30, 14 of 20   | 90%, control 90%                           | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | Mutants, top                             | 26 of 30, 14 of 20   | 26 of 30, 20 of 20                         | runs/2026-12-22-lerma_fec-routing.rst        |
 | Coverage, lines and branches             | 90%                  | pass at both levels (sign-off `coverage`)  | runs/2026-12-22-lerma_fec-routing.rst        |
@@ -123,26 +112,23 @@ Closed:
   per corner, each corner written in a session of its own) and a whole
   sign-off run that passes; the partition ECO and its sign-off run, which
   passes.
-- The top's setup (-0.689 ns on the first ECO round's database, +0.213 ns on
-  the final one), slew, clock slew, fanout and antennas, by two more ECO
-  rounds on the routed database (`make lerma_fec-eco3`). The closure's
-  RTL option (clock-gate enables computed a cycle earlier) was not needed.
+- The top's sign-off, frozen and with the ECO partition (setup -0.689 ns on
+  the first ECO round's database, +0.134 ns on the final one; slew, clock
+  slew, capacitance and LVS), by three more ECO rounds on the routed
+  database (`make lerma_fec-eco4`). The closure's RTL option (clock-gate
+  enables computed a cycle earlier) was not needed.
 - Own checks: four-state reset check (RTL and final netlists), scan shift
   through every chain, flat timing across both levels, floorplan and scan
-  check; each fails on its spoiled input.
+  check; each fails on its spoiled input (`make checks-bad`).
 - Hand-off views of the frozen design and of the ECO at both levels
   (`make handoff`).
 
 Open:
-- The top's sign-off, frozen and ECO alike, fails on two items of its
-  final database, both in `signoff/pending`: one SRAM output over its
-  capacitance limit (`u_bank_5.u_macro` `A_DOUT[7]`, 64.08 fF against 64, a
-  670 um wire with the diode that the last antenna pass put on it), and one
-  LVS short between nets `_14568_` and `_16654_`, which the router does not
-  see and whose place is not yet found.
-  The fix is one more round: a buffer on that output and a reroute of the
-  two nets (about 85 minutes with its post-route diodes), which did not fit
-  in the session. Neither a frozen commit nor release 1.0 is declared.
+- Release 1.0 is not declared: `make signoff` has not been run from a clean
+  clone, which rebuilds every stage (about five hours here).
+- The third round's LVS short (between `_14568_` and `_16654_`, which no
+  detailed route reported) went away with the fourth round's reroute, and
+  its cause was not found.
 - Each whole reroute of the top takes about 0.2 to 0.3 ns from the worst
   path that the incremental global route's view had met, so the repair
   carries that margin; the route stage's own gap (+0.102 ns at global
@@ -150,15 +136,13 @@ Open:
 - Clock skew between gated and ungated registers: 0.38 ns on average (7.055
   against 6.673 ns, slow corner, `make lerma_fec-clock-groups`); the tree is
   not balanced further, and the hold repair absorbs it.
-- The top's 7.06 ns clock tree costs the worst path 0.524 ns of setup at
-  the slow corner under the 5% derate (flat timing, clock paths underated;
-  plan section 6.3.1); no shorter tree was built.
+- The top's 7.06 ns clock tree costs the worst path 0.441 ns of setup at
+  the slow corner under the 5% derate on the final database (flat timing,
+  clock paths underated; plan section 6.3.1 gives 0.524 ns from the first
+  round's database); no shorter tree was built.
 - In the gate-level four-state check, `scan_out[0]` to `scan_out[7]` stay
   unknown after reset, since the engines' chains end on flops without a
   reset; the check leaves the scan outputs out in both modes.
-- `make signoff` was not run from a clean clone this session; the figures
-  come from the stages of the build folder, whose stamps match the
-  committed scripts.
 - The mutant runs of the ECO RTL leave three survivors in the partition
   (`fetch_unpack.sv` lines 84 and 111, `siso.sv` line 314), within the bar;
   no test was added for them.
@@ -184,9 +168,9 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make cases`         | Regenerates the test cases from the reference model                      |
 | `make lerma_fec-place` | Both levels from RTL through placement                                 |
 | `make turbo_engine-final` | The partition to its routed database and GDS                          |
-| `make signoff`       | Both levels of the frozen design from RTL to GDS (the top through its three ECO rounds on the routed database), the sign-off command on each level, then the scan-shift, flat-timing and four-state checks |
+| `make signoff`       | Both levels of the frozen design from RTL to GDS (the top through its four ECO rounds on the routed database), the sign-off command on each level, then the scan-shift, flat-timing and four-state checks |
 | `make lerma_fec-eco` | The first repair round on the routed top: registers on upper tree nets moved to a leaf, hold delay cells on setup-critical paths bypassed, limits, setup and hold repaired on an extraction like sign-off's, every signal wire routed again, post-route diodes routed in a session of their own |
-| `make lerma_fec-eco2`, `make lerma_fec-eco3` | The second and third rounds: SRAM outputs and long wires buffered, far clock pins given a buffer, setup repaired with a margin for the reroute, each judged at the incremental global route before a whole reroute; the third round's database is the top's final one |
+| `make lerma_fec-eco2` to `make lerma_fec-eco4` | The second to fourth rounds: SRAM outputs and long wires buffered, far clock pins given a buffer, setup repaired with a margin for the reroute, each judged at the incremental global route before a whole reroute; the fourth round's database is the top's final one |
 | `make eco-rtl`, `make bench-eco` | The extrinsic-scaling ECO's RTL (frozen RTL with the patch in `eco/`) and its testbench runs |
 | `make turbo_engine-eco` | The partition ECO on the frozen routed partition, with its LEF and unmoved-instance checks |
 | `make signoff-eco`   | The sign-off command on the ECO partition and on the frozen top with the ECO partition (variant `scale`), then flat timing, the four-state check and scan shift of the ECO design |

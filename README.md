@@ -52,7 +52,7 @@ come from this session's runs, each named with its record.
 
 ## Frozen design
 
-The frozen design is the flow of commit FROZEN_COMMIT: its `make signoff`
+The frozen design is the flow of commit `377b112`: its `make signoff`
 builds the databases that these runs read (thread counts pinned). The
 partition's database is that of commit `7929e30`'s flow, unchanged since.
 `make signoff` from a clean clone was not run this session (about five

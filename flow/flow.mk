@@ -285,14 +285,39 @@ lerma_fec-early: lerma_fec-place
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT    = $(PROJECT_DIR)/build/signoff
+# Sign-off runs that go beside a top stage (10 threads) take four cores
+SIGNOFF_SIDE_CORES = 4
 
-.PHONY: signoff turbo_engine-signoff lerma_fec-signoff
+.PHONY: signoff signoff-frozen signoff-partitions turbo_engine-signoff lerma_fec-signoff
 
-# The top's run reads the partition's report, so the partition goes first.
-# Every level's sign-off run, then the project's own scan, flat-timing and
-# four-state checks, which read those runs' netlists and parasitics. A miss in one does
-# not stop the others, and any miss fails the target.
-signoff: turbo_engine-abstract lerma_fec-eco4
+# Both designs at both levels, from RTL to GDS, then every sign-off run and
+# own check. The partition is built first. Its sign-off, its ECO and the
+# ECO's sign-off then run beside the top's stages, which take the top to its
+# final database (eco4); the top's two sign-off runs (frozen and with the ECO
+# partition) read the partition's reports, so they come next, side by side;
+# then the own scan, flat-timing and four-state checks of both designs, which
+# read those runs' netlists and parasitics. A miss in one does not stop the
+# others (make -k), and any miss fails the target.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory turbo_engine-abstract || exit 1; \
+	$(MAKE) --no-print-directory -k -j2 lerma_fec-eco4 signoff-partitions || status=1; \
+	$(MAKE) --no-print-directory -k -j2 SIGNOFF_CORES=7 lerma_fec-signoff lerma_fec-eco-signoff || status=1; \
+	for check in scan-shift flat-timing xcheck-final flat-timing-eco xcheck-final-eco scan-shift-eco; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	echo "make signoff: $$( [ $$status = 0 ] && echo all runs and checks passed || echo a run or check failed)"; \
+	exit $$status
+
+signoff-partitions: turbo_engine-abstract
+	status=0; \
+	$(MAKE) --no-print-directory SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) turbo_engine-signoff || status=1; \
+	$(MAKE) --no-print-directory SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) turbo_engine-eco-signoff || status=1; \
+	exit $$status
+
+# The frozen design alone: the partition's run first, since the top's reads
+# its report
+signoff-frozen: turbo_engine-abstract lerma_fec-eco4
 	status=0; \
 	$(MAKE) --no-print-directory turbo_engine-signoff || status=1; \
 	$(MAKE) --no-print-directory lerma_fec-signoff || status=1; \

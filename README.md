@@ -168,7 +168,8 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make cases`         | Regenerates the test cases from the reference model                      |
 | `make lerma_fec-place` | Both levels from RTL through placement                                 |
 | `make turbo_engine-final` | The partition to its routed database and GDS                          |
-| `make signoff`       | Both levels of the frozen design from RTL to GDS (the top through its four ECO rounds on the routed database), the sign-off command on each level, then the scan-shift, flat-timing and four-state checks |
+| `make signoff`       | Both designs, frozen and ECO, at both levels from RTL to GDS (the top through its four ECO rounds on the routed database, the partition ECO on the frozen routed partition), the sign-off command on each level of each design, then the scan-shift, flat-timing and four-state checks of both designs |
+| `make signoff-frozen` | The same for the frozen design alone |
 | `make lerma_fec-eco` | The first repair round on the routed top: registers on upper tree nets moved to a leaf, hold delay cells on setup-critical paths bypassed, limits, setup and hold repaired on an extraction like sign-off's, every signal wire routed again, post-route diodes routed in a session of their own |
 | `make lerma_fec-eco2` to `make lerma_fec-eco4` | The second to fourth rounds: SRAM outputs and long wires buffered, far clock pins given a buffer, setup repaired with a margin for the reroute, each judged at the incremental global route before a whole reroute; the fourth round's database is the top's final one |
 | `make eco-rtl`, `make bench-eco` | The extrinsic-scaling ECO's RTL (frozen RTL with the patch in `eco/`) and its testbench runs |

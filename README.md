@@ -131,8 +131,10 @@ Open:
   its cause was not found.
 - Each whole reroute of the top takes about 0.2 to 0.3 ns from the worst
   path that the incremental global route's view had met, so the repair
-  carries that margin; the route stage's own gap (+0.102 ns at global
-  route, -2.014 ns at sign-off) was not explained further.
+  carries that margin. The route stage's own gap (+0.102 ns at global
+  route, -2.014 ns at sign-off) lies in the data path of single-drive gates,
+  to which extraction gives 22% more load than the global route's estimate
+  (runs/2026-12-23-release-build.rst, section 4).
 - Clock skew between gated and ungated registers: 0.38 ns on average (7.055
   against 6.673 ns, slow corner, `make lerma_fec-clock-groups`); the tree is
   not balanced further, and the hold repair absorbs it.

@@ -89,6 +89,13 @@ TOP_CASES = {
         Carrier(4, CONV, 0, 1, 2, 3.0),
         Carrier(5, CONV, 1, 1, 1, 3.5),
     ],
+    "lockstep": [
+        Carrier(0, TURBO, 0, 1, 1, 0.0, base=8),
+        Carrier(1, TURBO, 0, 1, 1, 0.0, base=633),
+        Carrier(2, TURBO, 0, 1, 1, 0.0, base=1258),
+        Carrier(3, TURBO, 0, 1, 1, 0.0, base=1883),
+        Carrier(5, TURBO, 0, 1, 1, 0.0, base=2508),
+    ],
     "conv_ties": [
         Carrier(0, CONV, 2, 1, 2, None, stimulus="ties"),
         Carrier(1, CONV, 2, 1, 2, None, stimulus="ties"),

@@ -42,9 +42,9 @@ Mutant    Draw      Change
 No stimulus at the top can make mutants 1, 12, 104 and 112 change an output.
 Mutant 96 changes only the time of a block, which the Lerma-FEC Interface
 Specification bounds but does not fix. Mutant 25 needs a fetch that is later
-than any that the runs and the layouts tried below produced. No test was
-written, since a test for the first four could not fail, and the last two are
-open.
+than any that the runs and the layouts of section 3 produced. Section 6 gives
+a layout that produces it and the test that now catches the mutant. No test
+was written for the first four, since it could not fail, and 96 is open.
 
 Mutant 1
    ``queued`` is 4 only when all four slots hold words, so no request is
@@ -76,7 +76,9 @@ Mutant 25
    the fetch loop), within the five cycles that the Lerma-FEC Interface
    Specification, section 4.7, allows. No step of any engine waited for its
    next word in the twelve runs, nor in 1,016 region layouts of ``fairness``
-   and 120 of ``punct`` (below).
+   and 120 of ``punct`` (below). Four blocks whose regions start in banks 0
+   to 3, with ingest writing a fifth carrier while they load, give such a
+   wait (section 6).
 
 Mutant 96
    The other term of the mutant, an empty queue with ``fetch_valid`` on a step
@@ -145,24 +147,28 @@ Every run passed on every mutant, as the findings above require.
 4. Sign-off
 ===========
 
-The testbench is unchanged, so the sign-off runs below repeat the draw and the
-verdicts of the runs before. Each was run at commit ``da13eb4`` with
-``--only lock,design,bench,mutants -j 2``, into its own scratch output folder.
+The testbench was unchanged at first, so the sign-off runs of this section
+repeat the draw and the verdicts of the runs before. Each was run at commit
+``da13eb4`` with ``--only lock,design,bench,mutants -j 2``, into its own
+scratch output folder. The last column of the following table gives the runs
+with the ``lockstep`` case of section 6.
 
-====================== ========================= =========================
-Run                    Before                    After
-====================== ========================= =========================
-partition, frozen      27 of 30, 18 of 20 (1     27 of 30, 18 of 20 (1
-                       proved equivalent)        proved equivalent)
-partition, ECO         27 of 30, 18 of 20 (1     27 of 30, 18 of 20 (1
-                       proved equivalent, 2 set  proved equivalent, 2 set
-                       aside)                    aside)
-top, frozen            26 of 30, 20 of 20        26 of 30, 20 of 20
-====================== ========================= =========================
+================= =================== =================== ===================
+Run               Commit 2109699      Commit da13eb4      Lockstep case
+================= =================== =================== ===================
+partition, frozen 27 of 30, 18 of 20  27 of 30, 18 of 20  28 of 30, 18 of 20
+                  (1 proved           (1 proved           (1 proved
+                  equivalent)         equivalent)         equivalent)
+partition, ECO    27 of 30, 18 of 20  27 of 30, 18 of 20  28 of 30, 18 of 20
+                  (1 proved           (1 proved           (1 proved
+                  equivalent, 2 set   equivalent, 2 set   equivalent, 2 set
+                  aside)              aside)              aside)
+top, frozen       26 of 30, 20 of 20  26 of 30, 20 of 20  TOPRESULT
+================= =================== =================== ===================
 
-The figures before are those of record 2026-12-22-eco-function, section 4
-(commit ``2109699``). After, every mutant has the same verdict, one by one, as
-in the last full sign-off of its design before this record. The lines of the
+The figures at ``2109699`` are those of record 2026-12-22-eco-function,
+section 4. At ``da13eb4`` every mutant has the same verdict, one by one, as in
+the last full sign-off of its design before this record. The lines of the
 frozen partition's run (``signoff run signoff/turbo_engine.toml``):
 
 ::
@@ -200,11 +206,9 @@ testbench's build line on the repository's RTL and on ``build/eco/rtl``.
 5. Not run
 ==========
 
-No case, testbench change or design file was made, so the case generator and
-``make ci-model`` were not run. The sign-off of the ECO top
+No design file was changed. The case generator and ``make ci-model`` were run
+for the case of section 6 only. The sign-off of the ECO top
 (``signoff/lerma_fec.toml -D variant=eco``), coverage and gate-level
 simulation were not run. The hand-applied mutants were in all four engines,
-where sign-off mutates engine 0 alone. Mutants 25 and 96 remain open: a test
-for 25 needs a layout in which an engine waits for its next word, which none
-of those tried gave, and one for 96 needs a block time that the Lerma-FEC
-Interface Specification fixes.
+where sign-off mutates engine 0 alone. Mutant 96 remains open, since a test
+for it needs a block time that the Lerma-FEC Interface Specification fixes.

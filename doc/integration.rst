@@ -291,6 +291,8 @@ The following limits apply to this release of the block.
 Both levels pass sign-off, for the frozen design and for the ECO, and flat
 timing passes across them (setup +0.134 ns, hold +0.044 ns at the fast
 corner, clock offset at the engines within 0.113 ns). Release 1.0 is not
-declared yet, because a rebuild of every view from a clean checkout with
-``make signoff`` has not been run. Until it is, the views in
-``build/handoff`` are those of the project's own build folder.
+declared yet, because the rebuild of every view from a clean checkout with
+``make signoff`` has not finished. It had rebuilt the partition, the
+partition ECO and the top through its third ECO round with results equal to
+the project's build folder. Until it ends, the views in ``build/handoff`` are
+those of the project's own build folder.

@@ -37,6 +37,9 @@ lerma_fec synth to cts         7 min      equal
 lerma_fec grt                  21 min     ``5_1_grt.odb`` differs (below)
 lerma_fec route, final         36 min     equal (``6_final.odb``, netlist,
                                           SPEF, GDS)
+lerma_fec eco                  86 min     equal
+lerma_fec eco2                 74 min     equal
+lerma_fec eco3                 69 min     equal
 ============================== ========== ====================================
 
 The global route's database ``5_1_grt.odb`` is 72 bytes shorter than the
@@ -118,6 +121,10 @@ rounds repair on the extraction for this reason.
 5. Not finished
 ===============
 
-The top's four ECO rounds, its two sign-off runs and the own checks had not
-finished when this record was written. Their results are compared in the
-same way once the build ends.
+The top's fourth ECO round (``eco4``), its two sign-off runs and the own
+checks had not run when this record was last written (14:35 UTC), and the
+build was stopped there. The make stamps keep every finished stage, so the
+same ``make signoff`` in the same clone resumes at ``eco4``. A test was
+added to the testbench after the clone was made (record
+2026-12-23-turbo_engine-mutant-tests), which enters no stage's key, so the
+sign-off runs of both levels must be made again on the release commit.

@@ -42,7 +42,7 @@ Mutant    Draw      Change
 No stimulus at the top can make mutants 1, 12, 104 and 112 change an output.
 Mutant 96 changes only the time of a block, which the Lerma-FEC Interface
 Specification bounds but does not fix. Mutant 25 needs a fetch that is later
-than any that the runs and the layouts of section 3 produced. Section 6 gives
+than any that the runs and the layouts of section 3 produced. Section 5 gives
 a layout that produces it and the test that now catches the mutant. No test
 was written for the first four, since it could not fail, and 96 is open.
 
@@ -78,7 +78,7 @@ Mutant 25
    next word in the twelve runs, nor in 1,016 region layouts of ``fairness``
    and 120 of ``punct`` (below). Four blocks whose regions start in banks 0
    to 3, with ingest writing a fifth carrier while they load, give such a
-   wait (section 6).
+   wait (section 5).
 
 Mutant 96
    The other term of the mutant, an empty queue with ``fetch_valid`` on a step
@@ -142,7 +142,8 @@ Each mutant was then applied by hand to a scratch copy of the RTL, in all four
 engines, and the twelve runs of the bench were made on it: the frozen runs
 for mutants 1, 12, 25, 96 and 104, and the ECO runs (``+variant=eco`` where the
 bench uses it) for mutant 112, from initial values of zeros, ones and random.
-Every run passed on every mutant, as the findings above require.
+Every run passed on every mutant. With the case of section 5, ``single``
+fails on mutant 25.
 
 4. Sign-off
 ===========
@@ -151,7 +152,7 @@ The testbench was unchanged at first, so the sign-off runs of this section
 repeat the draw and the verdicts of the runs before. Each was run at commit
 ``da13eb4`` with ``--only lock,design,bench,mutants -j 2``, into its own
 scratch output folder. The last column of the following table gives the runs
-with the ``lockstep`` case of section 6.
+with the ``lockstep`` case of section 5.
 
 ================= =================== =================== ===================
 Run               Commit 2109699      Commit da13eb4      Lockstep case
@@ -163,7 +164,7 @@ partition, ECO    27 of 30, 18 of 20  27 of 30, 18 of 20  28 of 30, 18 of 20
                   (1 proved           (1 proved           (1 proved
                   equivalent, 2 set   equivalent, 2 set   equivalent, 2 set
                   aside)              aside)              aside)
-top, frozen       26 of 30, 20 of 20  26 of 30, 20 of 20  TOPRESULT
+top, frozen       26 of 30, 20 of 20  26 of 30, 20 of 20  26 of 30, 20 of 20
 ================= =================== =================== ===================
 
 The figures at ``2109699`` are those of record 2026-12-22-eco-function,
@@ -203,11 +204,145 @@ are 7, 8, 11 and 22 of record 2026-12-22-lerma_fec-routing, section 1:
 The twelve runs of each design also passed from a private build of the
 testbench's build line on the repository's RTL and on ``build/eco/rtl``.
 
-5. Not run
+5. Bank lockstep test
+=====================
+
+At rate 1/3 an engine pops a word every 3.3 cycles and asks for the next one
+in the cycle after the pop, and the word reaches ``fetch_unpack`` seven
+cycles after the request without contention. A word that a step crosses into
+therefore arrives two cycles before that step, and a bank wait of three
+cycles leaves engine 0 with one word queued at a word boundary. Round robin
+gives each other requester at most one grant ahead of engine 0 while it
+waits, so three of ingest, engines 1 to 3 and the Viterbi decoder must use
+engine 0's bank in consecutive cycles, on a bank whose last grant went to
+engine 0, 1 or 2.
+
+5.1 Search
+----------
+
+The counter copy of the RTL was changed to print every request that waits
+three cycles or more and every step that crosses into a word that is not yet
+there. A scratch testbench task configured up to six carriers, sent their groups with
+the engines disabled, enabled them, and sent a late carrier from that cycle
+on, with the output held and no words checked. Each trial started from a core
+reset. The following table gives the sets of trials. A trial counts where
+engine 0 met the condition.
+
+===================================================== ====== ======== =======
+Trials                                                Count  Wait of  Engine
+                                                             3 or 4   0 out
+===================================================== ====== ======== =======
+Four turbo carriers (carrier 0 at rate 1/3), random   300    0        0
+punct, span and base, no late carrier
+The same with a convolutional carrier (in 70 %) and a 5,000  111      71
+late fifth carrier (in 70 % of 2,000, then in all)
+Carriers 0 to 3 at rate 1/3 and span 1, carriers 1 to 2,093  3        3
+3 and the late carrier 5 in random banks
+Carriers 0 to 3 in banks 0 to 3, carrier 5 in banks 0 400    400      400
+to 7, enable 10 to 59 cycles after the last beat
+The same banks with four sets of bases, carrier 5 of  64     64       64
+span 1 or 4 in each of the eight banks
+===================================================== ====== ======== =======
+
+Engine 0 waited four cycles in two trials and ran out of words at most once a
+trial. All three hits of the third set had carriers 0 to 3 in banks 0 to 3,
+and that layout hit in every trial of the last two sets. Its blocks are
+dispatched three cycles apart, so the four engines walk the banks a few
+cycles apart. In one trial bank 7 had last granted engine 1, engines 2 and 3
+requested it in the cycle after engine 0 and ingest one cycle later, and
+engine 0 was granted fourth. Without the late carrier engine 2 waited and ran
+out instead of engine 0.
+
+5.2 Case and testbench
+----------------------
+
+The ``lockstep`` case holds carriers 0 to 3 and 5, turbo rate 1/3, span 1,
+one block each, six iterations, 0.0 dB, with the regions at words 8, 633,
+1258, 1883 and 2508. The run ``single`` gains a third phase: a core reset,
+the tables of engines 1 to 3, the carriers, the beats of carriers 0 to 3 with
+the engines disabled, ``ENGINE_CTRL`` = 0x0F, and then the beats of carrier 5
+at one a cycle. Every ``fr_`` word of the five blocks is checked against the
+model, and ``check_drained`` follows. The other case files were regenerated
+byte-identical.
+
+With the counters, the phase gave one wait of three cycles to engine 0 (bank
+0), and engine 0 ran out of words at step 53, which crosses from word 15 into
+word 16. The largest waits of the five readers in the run were 3, 2, 2, 2 and
+0 cycles. No other run of the bench waited over two cycles or ran out. The
+mutant takes z(53) and z'(53) from word 15, which are x(50) and z(50). In the
+model that change alters 15 of the 32 words of carrier 0's block at 0.0 dB
+(44 bit errors left after six iterations). At 0.4 dB and above the block
+decodes without errors and no word changes, hence 0.0 dB.
+
+The condition depends on the cycle of the dispatch and of the first beat of
+carrier 5. The bench does not check that it occurs, so a change of the
+testbench's timing or of the fetch path can lose it without a failure. The
+counter copy should be run again after such a change.
+
+5.3 Results
+-----------
+
+The following table gives the bench runs, from the build line of
+``tests/bench/run.sh``.
+
+========================== ============================= =====================
+Build                      Runs                          ``single``
+========================== ============================= =====================
+Frozen RTL                 12 passed                     86,556 cycles (36,568
+                                                         before), 1.0 s
+ECO RTL (``make eco-rtl``) 12 passed                     0.9 s
+Mutant 25, all engines     11 passed, ``single`` failed  stops after 10 errors
+========================== ============================= =====================
+
+The mutant fails on the first ten words of carrier 0's lockstep block:
+
+::
+
+   BENCH FAIL: fr_ carrier 0 block 2 word 0: expected status 001 data 7d61f976, got status 001 data 7d60d056 (cycle 71684, 695903418)
+   BENCH FAIL: fr_ carrier 0 block 2 word 1: expected status 000 data 065f8f92, got status 000 data 125f0b92 (cycle 71700, 696058746)
+
+``make ci-model`` passed. The sign-off runs were made at commit ``d0cb437``
+with the files of the case and the testbench as committed in ``87d6e10``,
+with ``--only lock,design,bench,mutants -j 2``. The design check passed with
+the twelve runs. The frozen partition's run:
+
+::
+
+   PASS  bench        15 of 15 items passed, 45 s
+   PASS  mutants      2 of 2 items passed, 292 s
+   93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+   SIGNOFF PARTIAL turbo_engine-base (not signed off): 4 passed
+
+The ECO partition's run (``-D variant=eco``):
+
+::
+
+   PASS  bench        15 of 15 items passed, 56 s
+   PASS  mutants      2 of 2 items passed, 356 s
+   93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   90 % (at least 70), 18 of 20 caught (1 others proved equivalent, 2 set aside)
+   SIGNOFF PARTIAL turbo_engine-eco (not signed off): 4 passed
+
+Both give mutant 25 as ``caught`` by ``test=single``, and every other mutant
+keeps its verdict. The top's run, whose draw does not hold mutant 25, keeps
+every verdict:
+
+::
+
+   PASS  bench        16 of 16 items passed, 77 s
+   PASS  mutants      2 of 2 items passed, 768 s
+   86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   SIGNOFF PARTIAL lerma_fec-base (not signed off): 4 passed
+
+No new survivor appeared.
+
+6. Not run
 ==========
 
 No design file was changed. The case generator and ``make ci-model`` were run
-for the case of section 6 only. The sign-off of the ECO top
+for section 5 alone. The sign-off of the ECO top
 (``signoff/lerma_fec.toml -D variant=eco``), coverage and gate-level
 simulation were not run. The hand-applied mutants were in all four engines,
 where sign-off mutates engine 0 alone. Mutant 96 remains open, since a test

@@ -22,8 +22,13 @@ and the 40 um channel between the engines. Larger pictures of both levels are
 Both levels pass their whole sign-off runs, for the frozen design and for
 the extrinsic-scaling ECO. The frozen design is the flow of the commit
 named in the section "Frozen design" below. Release 1.0 is not declared
-yet, because `make signoff` has not been run from a clean clone. Figures
-come from this session's runs, each named with its record.
+yet. `make signoff`, which now builds and signs off both designs, was
+started from a clean clone of commit `da13eb4`; it had built the partition,
+the partition ECO and the top through its third ECO round, each result
+equal to the earlier build's, and both partition sign-off runs had passed
+with equal figures, when this commit was made
+(runs/2026-12-23-release-build.rst). Figures come from the runs named with
+each record.
 
 | Level and design          | Sign-off verdict                                  | Setup, slow | Hold, worst | Record |
 |---------------------------|---------------------------------------------------|-------------|-------------|--------|
@@ -55,9 +60,11 @@ come from this session's runs, each named with its record.
 The frozen design is the flow of commit `377b112`: its `make signoff`
 builds the databases that these runs read (thread counts pinned). The
 partition's database is that of commit `7929e30`'s flow, unchanged since.
-`make signoff` from a clean clone was not run this session (about five
-hours here); the databases come from the build folder of these sessions,
-whose every stage stamp matches the committed scripts.
+The databases of these figures come from the build folder of the earlier
+sessions. A clean clone of `da13eb4` rebuilt the partition, its ECO and
+the top through `eco3` with equal results (GDS and SPEF dates aside); the
+top's fourth round, its two sign-off runs and the own checks had not run
+yet (runs/2026-12-23-release-build.rst).
 
 RTL freeze is declared at commit `acdf8cc`: the partition's RTL is that of
 `f7e64cc` and the top's that of `b567b9b`. Later RTL changes need a reason
@@ -124,8 +131,9 @@ Closed:
   (`make handoff`).
 
 Open:
-- Release 1.0 is not declared: `make signoff` has not been run from a clean
-  clone, which rebuilds every stage (about five hours here).
+- Release 1.0 is not declared: the clean-clone `make signoff` (about seven
+  hours here) has not finished. The testbench gained a test after the clone
+  was made, so the sign-off runs must be made again on the release commit.
 - The third round's LVS short (between `_14568_` and `_16654_`, which no
   detailed route reported) went away with the fourth round's reroute, and
   its cause was not found.
@@ -145,9 +153,12 @@ Open:
 - In the gate-level four-state check, `scan_out[0]` to `scan_out[7]` stay
   unknown after reset, since the engines' chains end on flops without a
   reset; the check leaves the scan outputs out in both modes.
-- The mutant runs of the ECO RTL leave three survivors in the partition
-  (`fetch_unpack.sv` lines 84 and 111, `siso.sv` line 314), within the bar;
-  no test was added for them.
+- Partition mutants: 25 (`fetch_unpack.sv` line 84) is now caught by a
+  test of bank contention in run `single`. Survivors 1, 12, 104 and 112
+  reach no output from the top, and 96 changes only a block's time by one
+  cycle, which the specification does not fix
+  (runs/2026-12-23-turbo_engine-mutant-tests.rst). The ECO and top
+  sign-off runs with the new test had not finished when this was written.
 - The top is larger than the specification's estimate, and the die
   (3,554.88 x 3,231.12 um) is larger than the plan's 3,250 x 3,110 um,
   because the partition is and the corners beside the engines are 75 um.

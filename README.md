@@ -157,8 +157,9 @@ Open:
   test of bank contention in run `single`. Survivors 1, 12, 104 and 112
   reach no output from the top, and 96 changes only a block's time by one
   cycle, which the specification does not fix
-  (runs/2026-12-23-turbo_engine-mutant-tests.rst). The ECO and top
-  sign-off runs with the new test had not finished when this was written.
+  (runs/2026-12-23-turbo_engine-mutant-tests.rst). With the new test the
+  partition's function runs catch 28 of 30, frozen and ECO, and the top's
+  26 of 30, as before.
 - The top is larger than the specification's estimate, and the die
   (3,554.88 x 3,231.12 um) is larger than the plan's 3,250 x 3,110 um,
   because the partition is and the corners beside the engines are 75 um.

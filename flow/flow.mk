@@ -287,6 +287,11 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_OUT    = $(PROJECT_DIR)/build/signoff
 # Sign-off runs that go beside a top stage (10 threads) take four cores
 SIGNOFF_SIDE_CORES = 4
+# The whole sign-off runs apply the release bars (signoff run --release):
+# nothing may stand on the pending list, and an extra bench would not count.
+# SIGNOFF_BARS= (empty) gives the working bars, under which a pending item
+# is printed as open.
+SIGNOFF_BARS ?= --release
 
 .PHONY: signoff signoff-frozen signoff-partitions turbo_engine-signoff lerma_fec-signoff
 
@@ -327,10 +332,10 @@ signoff-frozen: turbo_engine-abstract lerma_fec-eco4
 	exit $$status
 
 turbo_engine-signoff: turbo_engine-abstract
-	cd $(PROJECT_DIR) && $(SIGNOFF) run $(ENGINE_SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/turbo_engine-$(FLOW_VARIANT)
+	cd $(PROJECT_DIR) && $(SIGNOFF) run $(SIGNOFF_BARS) $(ENGINE_SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/turbo_engine-$(FLOW_VARIANT)
 
 lerma_fec-signoff: lerma_fec-eco4 turbo_engine-abstract
-	cd $(PROJECT_DIR) && $(SIGNOFF) run $(TOP_SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/lerma_fec-$(FLOW_VARIANT)
+	cd $(PROJECT_DIR) && $(SIGNOFF) run $(SIGNOFF_BARS) $(TOP_SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/lerma_fec-$(FLOW_VARIANT)
 
 # The extrinsic-scaling ECO: the partition's variant "eco", and the frozen top
 # with the ECO partition (signoff/lerma_fec-eco.toml), which reads the
@@ -346,10 +351,10 @@ signoff-eco:
 	exit $$status
 
 turbo_engine-eco-signoff: turbo_engine-eco
-	cd $(PROJECT_DIR) && $(SIGNOFF) run $(ENGINE_SIGNOFF) -D variant=eco -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/turbo_engine-eco
+	cd $(PROJECT_DIR) && $(SIGNOFF) run $(SIGNOFF_BARS) $(ENGINE_SIGNOFF) -D variant=eco -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/turbo_engine-eco
 
 lerma_fec-eco-signoff: lerma_fec-scale
-	cd $(PROJECT_DIR) && $(SIGNOFF) run $(TOP_SIGNOFF) -D variant=eco -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/lerma_fec-eco
+	cd $(PROJECT_DIR) && $(SIGNOFF) run $(SIGNOFF_BARS) $(TOP_SIGNOFF) -D variant=eco -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/lerma_fec-eco
 
 # ============================================================================
 # Hand-off views

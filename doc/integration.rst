@@ -288,11 +288,18 @@ The following limits apply to this release of the block.
 9. Open items of this hand-off
 ==============================
 
-Both levels pass sign-off, for the frozen design and for the ECO, and flat
-timing passes across them (setup +0.134 ns, hold +0.044 ns at the fast
-corner, clock offset at the engines within 0.113 ns). Release 1.0 is not
-declared yet, because the rebuild of every view from a clean checkout with
-``make signoff`` has not finished. It had rebuilt the partition, the
-partition ECO and the top through its third ECO round with results equal to
-the project's build folder. Until it ends, the views in ``build/handoff`` are
-those of the project's own build folder.
+This hand-off is release 1.0, commit ``77f8164``. Both levels pass sign-off
+with the sign-off command's release bars, for the frozen design and for the
+ECO, and flat timing passes across them (setup +0.134 ns, hold +0.044 ns at
+the fast corner, clock offset at the engines within 0.113 ns). The views in
+``build/handoff`` were built by ``make handoff`` in a clean clone after its
+``make signoff``, and each equals the view of the project's earlier build,
+dates aside (Run Record: Clean-Clone Release Build, section 7).
+
+Open, as listed in the README: the release build was started at an earlier
+commit and resumed at the release commit, whose later changes reach no layout
+stage; the cause of the third top ECO round's LVS short, which the fourth
+round's reroute removed, was not found; ``scan_out[0]`` to ``scan_out[7]``
+are unknown after reset until the chains are shifted; the top's clock tree
+is 7.06 ns long at the slow corner and costs 0.441 ns of setup under the
+derate.

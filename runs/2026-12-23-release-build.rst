@@ -118,13 +118,109 @@ detailed route and the post-route diodes took another 0.16 ns (+0.102 at
 the stage's global route, -0.060 on the final database). The top's ECO
 rounds repair on the extraction for this reason.
 
-5. Not finished
-===============
+5. Fourth ECO round and the first sign-off runs at the pulled commit
+====================================================================
 
-The top's fourth ECO round (``eco4``), its two sign-off runs and the own
-checks had not run when this record was last written (14:35 UTC), and the
-build was stopped there. The make stamps keep every finished stage, so the
-same ``make signoff`` in the same clone resumes at ``eco4``. A test was
-added to the testbench after the clone was made (record
-2026-12-23-turbo_engine-mutant-tests), which enters no stage's key, so the
-sign-off runs of both levels must be made again on the release commit.
+The first ``make signoff`` in the clone finished the top's fourth ECO round
+(``eco4``, 14:19 to 14:50 UTC, with its GDS) and had started the top's two
+sign-off runs when it was stopped. The clone was then brought to commit
+``eddeebb`` by ``git pull``. The commits after ``da13eb4`` change the
+testbench, the case generator, the cases and documents, none of which is an
+input of a layout stage, and ``make signoff`` (15:12 to 16:22 UTC) found
+every stage up to date by its content key and ran no layout stage. It ran
+the four sign-off runs and the own checks again, which all passed:
+
+::
+
+   SIGNOFF PASS turbo_engine-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS turbo_engine-eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS lerma_fec-base: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS lerma_fec-eco: 31 passed; not applicable: frozen, rebuilt, faults
+   make signoff: all runs and checks passed
+
+Against the runs that the README's figures came from, the reports differ in
+two ways. The check ``record`` (each figure against ``runs/signoff.csv``)
+passes here and was not applicable in the earlier runs, which adds one to
+each count. The partition's ``mutants_percent`` is 93.3 against 90.0, from
+the test added for mutant 25 (record 2026-12-23-turbo_engine-mutant-tests).
+Every other figure and verdict is equal. The lock check passes in the clone
+against a folder of the locked limits placed beside it.
+
+Every stage result of the clone (99 files: databases, netlists, GDS, SPEF,
+LEF and Liberty of every variant of both levels, ``eco4`` and the partition
+ECO ``scale`` included) was compared with the earlier build as in section 1.
+All are equal except ``lerma_fec/base/5_1_grt.odb``, as described there. The
+own checks' logs (flat timing of both designs, scan shift of both levels and
+designs, the four-state check of both designs) are equal line for line, run
+times and folder names aside. The top's variant with the ECO partition
+(``scale``) is a copy of ``eco4`` whose GDS is merged again with the ECO
+partition's on every run, a step without a content key; its GDS was equal
+each time, dates aside.
+
+6. Release run
+==============
+
+Commit ``77f8164`` makes ``make signoff`` run the four whole sign-off runs
+with the sign-off command's release bars (``signoff run --release``: nothing
+may be open on the pending list, and an extra bench would not count; the
+pending list is empty and no extra bench is listed). ``make signoff`` in the
+clone at this commit (16:29 to 17:34 UTC) found every stage up to date and
+ran:
+
+::
+
+   SIGNOFF PASS turbo_engine-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS turbo_engine-eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS lerma_fec-base: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS lerma_fec-eco: 31 passed; not applicable: frozen, rebuilt, faults
+   make signoff: all runs and checks passed
+
+An excerpt of its log (the partition's frozen run in full, and the verdict
+lines of every run and own check) is ``runs/2026-12-23-release-signoff.txt``.
+
+Each report has ``"release": true`` and an empty ``not_run`` list, and its
+figures and verdicts equal those of section 5. The kit's extra DRC rules are
+left out at both levels, as the sign-off command leaves them out at a release
+of a block over 10,000 cells.
+
+The main figures of the four release reports follow (slow corner for setup,
+worst corner for hold).
+
+================= ========== ========== ========== ========== ===============
+Run               Setup (ns) Hold (ns)  Power (mW) Cells      Mutants, control
+================= ========== ========== ========== ========== ===============
+turbo_engine-base +0.722     +0.050     30.98      22,797     93.3%, 90%
+turbo_engine-eco  +0.720     +0.066     30.83      22,954     93.3%, 90%
+lerma_fec-base    +0.134     +0.093     163.95     27,455     86.7%, 100%
+lerma_fec-eco     +0.134     +0.093     163.36     27,455     86.7%, 100%
+================= ========== ========== ========== ========== ===============
+
+The own checks gave, as before: flat timing PASS for both designs (setup
++0.134 ns, hold +0.044 ns frozen and +0.051 ns ECO at the fast corner, clock
+offset at the engines -0.113 to +0.084 ns frozen and -0.099 to +0.099 ns
+ECO), scan shift of the partition's 2 chains and the top's 12 chains of both
+designs, and the four-state check of both designs' final netlists. Their
+logs equal the earlier build's line for line, times and folder names aside.
+
+7. Hand-off views
+=================
+
+``make handoff`` in the clone at ``77f8164`` (17:44 to 17:46 UTC, after the
+release run) wrote the 38 files of both designs and levels
+(``build/handoff/frozen`` and ``build/handoff/eco``: database, GDS, LEF,
+Liberty at three corners, netlist, SPEF, SDC, and the partition budgets).
+Each equals the file of the earlier build, GDS, SPEF and Liberty compared
+with their dates aside. The same target at ``eddeebb`` gave the same files.
+
+8. Summary
+==========
+
+Release 1.0 is commit ``77f8164``. Its ``make signoff`` started from an empty
+build folder in a clean clone of ``da13eb4`` and was resumed at the later
+commits, whose changes reach no layout stage; every stage result equals the
+earlier build, the four sign-off runs pass with the release bars, and the
+own checks pass, with the figures that the README gives. The whole build
+took about 6 hours 20 minutes of layout (08:59 to 14:50 UTC, with the
+partition's sign-off runs beside it) and about an hour for the sign-off runs
+and own checks. Not done: one uninterrupted ``make signoff`` from an empty
+build folder at the release commit itself.

@@ -86,7 +86,7 @@ lerma_fec    sign-off, routed  -1.623    -38.63      -0.168 (slow),  0          
              (SIGNOFF FAIL)                          -0.114 (fast)                0 router, 772,584 um2    routing
                                                                                   184       cells
                                                                                   antenna
-turbo_engine sign-off, rebuilt  +0.722    0           +0.050 (worst)  0            0 deck,   as above       2026-12-22-lerma_fec-
+turbo_engine sign-off, rebuilt +0.722    0           +0.050 (worst)  0            0 deck,   as above       2026-12-22-lerma_fec-
              from an empty                                                        0 router                 closure
              build (SIGNOFF
              PASS)
@@ -110,8 +110,8 @@ turbo_engine sign-off of the   +0.720    0           +0.066 (worst)  0          
              ECO (SIGNOFF                                                         0 router                 eco-physical
              PASS)
 lerma_fec    ECO on the routed +0.098    0           +0.154 (slow),  0            0 router  as above       2026-12-22-lerma_fec-
-             top, own          (own                  +0.100 (fast)                                         closure,
-             extraction before extraction)                                                                 section 8
+             top, own                                +0.100 (fast)                                         closure,
+             extraction before                                                                             section 8
              its reroute
 lerma_fec    sign-off of the   -0.689    -18.49      met             0            see       as above       2026-12-22-lerma_fec-
              final (ECO)                                                          record                   closure,
@@ -140,6 +140,16 @@ lerma_fec    sign-off of the   +0.134    0           +0.093 (worst)  0          
              (SIGNOFF PASS,                                                       antenna,
              frozen and ECO)                                                      LVS
                                                                                   clean
+turbo_engine release run,      +0.722    0           +0.050 (worst)  0            0 deck,   as above       2026-12-23-release-
+             frozen and ECO,   +0.720                +0.066 (worst)               0 router                 build, section 6
+             commit 77f8164    (ECO)                 (ECO)
+             (SIGNOFF PASS,
+             release bars)
+lerma_fec    release run,      +0.134    0           +0.093 (worst)  0            0 deck,   as above       2026-12-23-release-
+             frozen and ECO,                                                      0 router,                build, section 6
+             commit 77f8164                                                       0
+             (SIGNOFF PASS,                                                       antenna,
+             release bars)                                                        LVS clean
 ============ ================= ========= =========== =============== ============ ========= ============== ===============================
 
 2. Pictures and paths

@@ -19,23 +19,32 @@ and the 40 um channel between the engines. Larger pictures of both levels are
 
 ## Status
 
-Both levels pass their whole sign-off runs, for the frozen design and for
-the extrinsic-scaling ECO. The frozen design is the flow of the commit
-named in the section "Frozen design" below. Release 1.0 is not declared
-yet. `make signoff`, which now builds and signs off both designs, was
-started from a clean clone of commit `da13eb4`; it had built the partition,
-the partition ECO and the top through its third ECO round, each result
-equal to the earlier build's, and both partition sign-off runs had passed
-with equal figures, when this commit was made
-(runs/2026-12-23-release-build.rst). Figures come from the runs named with
-each record.
+Release 1.0 is commit `77f8164`. Both levels pass their whole sign-off runs
+with the sign-off command's release bars (`signoff run --release`), for the
+frozen design and for the extrinsic-scaling ECO, and every own check
+passes. The release's `make signoff` ran in a clean clone: it started from
+an empty build folder at commit `da13eb4`, built both designs at both
+levels, and was resumed at the later commits, whose changes (testbench,
+cases, documents and the release bars) reach no layout stage, so it found
+every stage up to date by its content key. Every stage result equals the
+earlier build (dates in GDS and SPEF aside), and the sign-off runs, own
+checks and `make handoff` ran at `77f8164` itself
+(runs/2026-12-23-release-build.rst, sections 5 to 8). One uninterrupted
+`make signoff` from an empty build folder at `77f8164` itself was not made.
+The figures below come from the release run unless a record says otherwise.
 
 | Level and design          | Sign-off verdict                                  | Setup, slow | Hold, worst | Record |
 |---------------------------|---------------------------------------------------|-------------|-------------|--------|
-| `turbo_engine`, frozen    | `SIGNOFF PASS turbo_engine-base: 29 passed`       | +0.722 ns   | +0.050 ns   | runs/2026-12-22-turbo_engine-eco-physical.rst, section 1 |
-| `turbo_engine`, ECO       | `SIGNOFF PASS turbo_engine-eco: 30 passed`        | +0.720 ns   | +0.066 ns   | runs/2026-12-22-turbo_engine-eco-physical.rst, sections 3 and 4 |
-| `lerma_fec`, frozen       | `SIGNOFF PASS lerma_fec-base: 30 passed`          | +0.134 ns   | +0.093 ns   | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 8 |
-| `lerma_fec`, ECO partition| `SIGNOFF PASS lerma_fec-eco: 30 passed`           | +0.134 ns   | +0.093 ns   | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 8 |
+| `turbo_engine`, frozen    | `SIGNOFF PASS turbo_engine-base: 30 passed`       | +0.722 ns   | +0.050 ns   | runs/2026-12-23-release-build.rst, section 6 |
+| `turbo_engine`, ECO       | `SIGNOFF PASS turbo_engine-eco: 31 passed`        | +0.720 ns   | +0.066 ns   | runs/2026-12-23-release-build.rst, section 6 |
+| `lerma_fec`, frozen       | `SIGNOFF PASS lerma_fec-base: 31 passed`          | +0.134 ns   | +0.093 ns   | runs/2026-12-23-release-build.rst, section 6 |
+| `lerma_fec`, ECO partition| `SIGNOFF PASS lerma_fec-eco: 31 passed`           | +0.134 ns   | +0.093 ns   | runs/2026-12-23-release-build.rst, section 6 |
+
+Each count includes the check `record` (every figure against
+`runs/signoff.csv`), which was not applicable in the runs of the closure
+records, so those read one less (29, 30, 30 and 30) with the same figures.
+The verdict lines and the partition's frozen run in full are in
+runs/2026-12-23-release-signoff.txt.
 
 - The top is routed by its flow (global route 0 overflow, detailed route 0
   violations) and then repaired on the routed database in four ECO rounds
@@ -58,19 +67,20 @@ each record.
 ## Frozen design
 
 The frozen design is the flow of commit `377b112`: its `make signoff`
-builds the databases that these runs read (thread counts pinned). The
-partition's database is that of commit `7929e30`'s flow, unchanged since.
-The databases of these figures come from the build folder of the earlier
-sessions. A clean clone of `da13eb4` rebuilt the partition, its ECO and
-the top through `eco3` with equal results (GDS and SPEF dates aside); the
-top's fourth round, its two sign-off runs and the own checks had not run
-yet (runs/2026-12-23-release-build.rst).
+builds the databases that the closure records read (thread counts pinned).
+The partition's database is that of commit `7929e30`'s flow, unchanged since.
+The release build, started from an empty build folder (see Status), rebuilt
+every database with equal results (runs/2026-12-23-release-build.rst).
 
 RTL freeze is declared at commit `acdf8cc`: the partition's RTL is that of
 `f7e64cc` and the top's that of `b567b9b`. Later RTL changes need a reason
 from a report, a review or a failing test. The outline is fixed at the same
 point: 3,554.88 x 3,231.12 um for the top and 1,671.84 x 1,114.56 um for
 the partition.
+
+Each measured figure in the following table that the release run measures
+(sign-off and own checks) came out equal in it (runs/2026-12-23-release-build.rst,
+sections 5 and 6); the Run column names the record that first measured it.
 
 | Target                                   | Specification        | Measured                                   | Run                                          |
 |------------------------------------------|----------------------|--------------------------------------------|----------------------------------------------|
@@ -95,8 +105,8 @@ the partition.
 | Flat timing, both levels                 | setup and hold >= 0  | pass, frozen and ECO: setup +0.134 ns, hold +0.044 / +0.051 ns | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 8 |
 | Scan chains shift                        | every chain          | partition: 2 chains, top: 12 chains, each on its final database, frozen and ECO | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 8 |
 | No unknown control output after reset    | four-state check     | pass on RTL and on the final netlists, frozen and ECO | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 8 |
-| Mutants, partition                       | 26 of 30, 14 of 20   | 90%, control 90%                           | runs/2026-12-21-lerma_fec-spread-pins.rst    |
-| Mutants, top                             | 26 of 30, 14 of 20   | 26 of 30, 20 of 20                         | runs/2026-12-22-lerma_fec-routing.rst        |
+| Mutants, partition                       | 26 of 30, 14 of 20   | 28 of 30 (93.3%), control 18 of 20, frozen and ECO | runs/2026-12-23-release-build.rst, section 6 |
+| Mutants, top                             | 26 of 30, 14 of 20   | 26 of 30, 20 of 20, frozen and ECO         | runs/2026-12-23-release-build.rst, section 6 |
 | Coverage, lines and branches             | 90%                  | pass at both levels (sign-off `coverage`)  | runs/2026-12-22-lerma_fec-routing.rst        |
 | Partition cells (specification estimate) | 18,000               | 20,971 logic cells, 22,797 in all          | `make size-report`, plan section 10          |
 | Top cells (specification estimate)       | 14,000               | 24,810 (flow synthesis, buffers, ties and macros aside), 27,455 in all | `make size-report`, plan section 10 |
@@ -129,11 +139,17 @@ Closed:
   check; each fails on its spoiled input (`make checks-bad`).
 - Hand-off views of the frozen design and of the ECO at both levels
   (`make handoff`).
+- Release 1.0 at `77f8164`: the clean-clone `make signoff` with the
+  release bars, its results equal to the earlier build's, and `make
+  handoff` in the same clone (runs/2026-12-23-release-build.rst).
 
 Open:
-- Release 1.0 is not declared: the clean-clone `make signoff` (about seven
-  hours here) has not finished. The testbench gained a test after the clone
-  was made, so the sign-off runs must be made again on the release commit.
+- No uninterrupted `make signoff` from an empty build folder at the release
+  commit itself: the release build was started at `da13eb4` and resumed at
+  later commits that reach no layout stage (about 6 h 20 min of layout and
+  1 h of sign-off runs and checks here).
+- The partition's new bank-contention test in run `single` depends on cycle
+  timing, and the bench does not check that the wait it aims at occurs.
 - The third round's LVS short (between `_14568_` and `_16654_`, which no
   detailed route reported) went away with the fourth round's reroute, and
   its cause was not found.
@@ -182,7 +198,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make cases`         | Regenerates the test cases from the reference model                      |
 | `make lerma_fec-place` | Both levels from RTL through placement                                 |
 | `make turbo_engine-final` | The partition to its routed database and GDS                          |
-| `make signoff`       | Both designs, frozen and ECO, at both levels from RTL to GDS (the top through its four ECO rounds on the routed database, the partition ECO on the frozen routed partition), the sign-off command on each level of each design, then the scan-shift, flat-timing and four-state checks of both designs |
+| `make signoff`       | Both designs, frozen and ECO, at both levels from RTL to GDS (the top through its four ECO rounds on the routed database, the partition ECO on the frozen routed partition), the sign-off command on each level of each design with the release bars (`SIGNOFF_BARS=` for the working bars), then the scan-shift, flat-timing and four-state checks of both designs |
 | `make signoff-frozen` | The same for the frozen design alone |
 | `make lerma_fec-eco` | The first repair round on the routed top: registers on upper tree nets moved to a leaf, hold delay cells on setup-critical paths bypassed, limits, setup and hold repaired on an extraction like sign-off's, every signal wire routed again, post-route diodes routed in a session of their own |
 | `make lerma_fec-eco2` to `make lerma_fec-eco4` | The second to fourth rounds: SRAM outputs and long wires buffered, far clock pins given a buffer, setup repaired with a margin for the reroute, each judged at the incremental global route before a whole reroute; the fourth round's database is the top's final one |

@@ -46,7 +46,26 @@ eco-rtl:
 	for patch in eco/*.patch; do patch -s -p1 -d build/eco < $$patch || exit 1; done; \
 	echo $$key > build/eco/rtl.key; echo "eco-rtl: patched copy in $(ECO_RTL) ($$key)"
 
+# ----------------------------------------------------------------------------
+# Low-power RTL: the ECO RTL with the clock gates of lowpower/ applied
+# ----------------------------------------------------------------------------
+
+LOWPOWER_RTL = build/lowpower/rtl
+
+.PHONY: lowpower-rtl bench-lowpower
+
+lowpower-rtl:
+	@key=$$(cat $$(find rtl eco lowpower -name '*.sv' -o -name '*.patch' | sort) | sha256sum | cut -c1-16); \
+	if [ "$$(cat build/lowpower/rtl.key 2>/dev/null)" = "$$key" ]; then echo "lowpower-rtl: up to date ($$key)"; exit 0; fi; \
+	rm -rf build/lowpower/rtl build/lowpower/rtl.key && mkdir -p build/lowpower && cp -r rtl build/lowpower/rtl && \
+	for patch in eco/*.patch lowpower/*.patch; do patch -s -p1 -d build/lowpower < $$patch || exit 1; done; \
+	echo $$key > build/lowpower/rtl.key; echo "lowpower-rtl: patched copy in $(LOWPOWER_RTL) ($$key)"
+
+bench-lowpower: lowpower-rtl
+	BENCH_VARIANT=lowpower bash tests/bench/run.sh
+
 -include flow/flow.mk
+-include flow/lowpower.mk
 -include flow/checks.mk
 
 # ----------------------------------------------------------------------------

@@ -28,6 +28,16 @@ case $variant in
     fi
     design=("$eco_rtl"/common/*.sv "$eco_rtl"/engine/*.sv rtl/top/*.sv)
     ;;
+  lowpower)
+    build=build/bench/lowpower/verilator
+    logs=build/bench/lowpower/logs
+    lowpower_rtl=${LOWPOWER_RTL:-build/lowpower/rtl}
+    if [ ! -f "$lowpower_rtl/engine/ext_scale.sv" ]; then
+      echo "$lowpower_rtl is missing, run make lowpower-rtl"
+      exit 1
+    fi
+    design=("$lowpower_rtl"/common/*.sv "$lowpower_rtl"/engine/*.sv rtl/top/*.sv)
+    ;;
   *)
     echo "unknown variant $variant"
     exit 1
@@ -53,7 +63,7 @@ fi
 
 # Runs, each with the clock period appended last as the sign-off does
 runs=("$@")
-if [ ${#runs[@]} -eq 0 ] && [ "$variant" = eco ]; then
+if [ ${#runs[@]} -eq 0 ] && [ "$variant" != base ]; then
   runs=("workload +variant=eco" single conv punct "backpressure +variant=eco" tables "reconfig +variant=eco"
         core_reset ctrl_reset registers ingest_errors full_region)
 elif [ ${#runs[@]} -eq 0 ]; then

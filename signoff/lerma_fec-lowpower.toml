@@ -1,0 +1,22 @@
+# ============================================================================
+# lerma_fec-lowpower.toml : low-power top with the low-power partition
+# ============================================================================
+
+include = "signoff/lerma_fec-lowpower.limits.toml"
+design  = "designs/lerma_fec-lowpower.json"
+
+[files]
+synth = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/lowpower/1_2_yosys.v"
+odb   = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/lowpower_repair/6_final.odb"
+gds   = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/lowpower_repair/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Hardened partition
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name   = "turbo_engine"
+lef    = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/lowpower_hold/turbo_engine.lef"
+gds    = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/lowpower_hold/6_final.gds"
+lib    = { slow = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/lowpower_hold/turbo_engine_slow.lib", typical = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/lowpower_hold/turbo_engine_typ.lib", fast = "build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/lowpower_hold/turbo_engine_fast.lib" }
+report = "build/signoff/turbo_engine-lowpower/report.json"

@@ -387,16 +387,13 @@ the slow corner, 5.4% of the period (0.297 ns at the fast corner; record
 2026-12-22-lerma_fec-closure, section 10). The registers are then clocked
 7.06 ns after the ``clk`` port.
 
-A shorter tree is worth a rebuild only if the routed top still misses setup
-after the repair in the route stages. It does (-0.689 ns at 66 ends), and
-the 0.524 ns that the tree costs is most of that miss, so a shorter tree is
-now one of the fixes to weigh against a deeper repair and the RTL change of
-the worst enables. A clock entry nearer the die's middle
-would shorten the trunk to the top's registers. Shortening the engine's
-1.8 ns chain that matches the SRAM clock pins would also rebuild and sign off
-the partition again, and whether the SRAM read path needs that skew has not
-been checked. Neither is done while the routed top of the current flow is
-outstanding.
+The routed top of release 1.0 missed setup after its route stage (-0.689 ns
+at 66 ends on the first route) and was closed by four ECO rounds on the
+routed database: its sign-off runs read setup +0.134 ns and hold +0.093 ns
+(record 2026-12-23-release-build, section 6). Its tree was kept, so its
+registers are still clocked 7.06 ns after the ``clk`` port. The low-power
+design builds a shorter tree at both levels (section 13).
+
 6.4 Load latency
 ----------------
 
@@ -778,3 +775,108 @@ chains, routing layers, unmoved instances in the ECO). CI runs the checks of
 the design and the bench, the early checks of both levels and the flow through
 global placement of the partition. The full build to GDS with sign-off of
 both levels runs outside CI, and its results stand in the run records.
+
+13. Power
+=========
+
+Power is judged by sign-off on the released workload (bench run ``workload``,
+all four engines busy) at the typical corner, on the final netlist with its
+extracted parasitics. The engines' timing views carry no power, so the top's
+figure covers its own cells and the eight banks, and the decoder's total is
+the top's figure plus four times the partition's.
+
+13.1 Breakdown of the released design
+-------------------------------------
+
+The partition's breakdown of the ECO design is given in the following table,
+summed by group from ``power/instances.tsv`` of its sign-off power run
+(record 2026-12-24-lowpower, section 2).
+
+========================== ========== ========= =======
+Group                      Instances  Power     Share
+========================== ========== ========= =======
+Clock tree cells           1,324      13.08 mW  42.4%
+Registers                  5,148      12.91 mW  41.9%
+SRAMs                      3          2.30 mW   7.4%
+Logic and data buffers     19,012     2.40 mW   7.8%
+Hold delay cells           852        0.13 mW   0.4%
+Clock gates                2          0.01 mW   0.0%
+Total                                 30.83 mW
+========================== ========== ========= =======
+
+Of the 1,324 tree cells, 1,185 are ``sg13g2_buf_16`` buffers, which take
+12.95 mW. The others are the tree builder's dummy loads and 25 ``sg13g2_buf_8``
+buffers. Counted from the ``clk`` pin, the tree has 13 levels of two to eight
+16x buffers before it fans out, 585 16x leaf buffers at level 19 with 4.3
+sinks each on average, and the SRAM clock pins at levels 31 to 33. The
+registers are clocked 2.81 to 3.29 ns after the pin at the slow corner (the
+view's insertion delay). Two clock gates serve 5,147 registers: the SISO's step
+gate (4,075 registers) and the engine gate (660).
+
+The top's breakdown is given in section 13.4, together with the low-power
+top's.
+
+13.2 SRAM read path
+-------------------
+
+Each SRAM output goes straight into a register (section 6.1). With the SRAM
+clock pin and the capturing register on one balanced tree, the worst read
+path of the two-port macro at the slow corner is made up as follows (4_cts
+database of the low-power partition, placement parasitics, 5% derate).
+
+============================================ ==========
+Item                                         Time
+============================================ ==========
+Clock period                                 9.708 ns
+SRAM clock-to-output, derated (``A_DOUT``)   -7.825 ns
+Register setup (``sg13g2_sdfrbpq_1``)        -0.321 ns
+Setup uncertainty                            -0.300 ns
+Clock arrival, SRAM pin late less register
+early (derate and placement of the branches) -0.534 ns
+Slack                                        +0.728 ns
+============================================ ==========
+
+The single-port macros read with +1.26 and +1.28 ns. The read path therefore
+needs no skew at the SRAM clock pins, and the low-power partition keeps none.
+
+13.3 Levers
+-----------
+
+The following levers were estimated from the breakdown before the low-power
+build. Each gain is at the typical corner on the workload.
+
+====================================== ============================================ ===========
+Lever                                  Estimate                                     Gain
+====================================== ============================================ ===========
+Partition tree of 8x and 4x buffers    Buffer input and internal power fall with    6 to 8 mW
+                                       size: a 16x buffer loads its driver with
+                                       17 fF, an 8x one with 8.6 fF and a 4x one
+                                       with 3.7 fF, while a cluster of eight
+                                       registers is 23 fF of clock pins
+No delay at the SRAM clock pins        Section 13.2; shortens the tree and the      under 0.1 mW
+                                       partition's insertion delay
+A clock gate per window-stack entry    1,540 registers are written once in 20       1 to 3 mW
+                                       steps; their clock pins and hold
+                                       multiplexers stop between writes
+Power recovery after the tree          Logic and data buffers are 2.40 mW           0.1 to 0.3 mW
+Top: entry buffer, trunk, small leaves The top's tree and delay buffers (13.4)      section 13.4
+Top: delay from the engines' insertion The partition's shorter insertion delay      section 13.4
+                                       lets the top's registers be clocked earlier
+====================================== ============================================ ===========
+
+13.4 Low-power implementation
+-----------------------------
+
+The low-power design (variant ``lowpower``) has the function, clocks,
+outline, pins and limits of the ECO design and is built again from synthesis.
+Its RTL is the ECO RTL with one patch, applied to a copy: each window-stack
+entry has a clock gate of its own whose enable is the step's write to that
+entry, so the stack loses its hold multiplexers. The change is cycle-exact,
+and the bench and the equivalence checks pass on it unchanged.
+
+The partition's tree has 4x leaf buffers of at most eight sinks within
+40 um, 8x buffers above them and at the root, and a buffer every 200 um on
+the way. The tree builder balances the gated branches against the free ones
+and takes no insertion delay for the SRAMs. The leaf buffer of each SRAM
+clock pin is a 16x one, to keep that pin's slew under 150 ps. Cells on paths
+with more than 0.4 ns of slack are downsized after the tree.

@@ -142,7 +142,7 @@ lerma_fec-lowpower-fit-rc: lerma_fec-final
 LP_TOP_SYNTH_INPUTS     = $(TOP_SYNTH_INPUTS) $(LP_TOP_DIR)/config.mk
 LP_TOP_FLOORPLAN_INPUTS = $(TOP_FLOORPLAN_INPUTS) $(LP_TOP_DIR)/pin_positions.tcl $(LP_VIEWS)/turbo_engine.lef
 LP_TOP_PLACE_INPUTS     = $(TOP_PLACE_INPUTS) $(addprefix $(LP_VIEWS)/turbo_engine_,slow.lib fast.lib typ.lib)
-LP_TOP_CTS_INPUTS       = $(PROJECT_DIR)/flow/lerma_fec/clock_gates.tcl $(addprefix $(LP_TOP_DIR)/,clock_entry.tcl clock.tcl)
+LP_TOP_CTS_INPUTS       = $(PROJECT_DIR)/flow/lerma_fec/clock_gates.tcl $(addprefix $(LP_TOP_DIR)/,clock_entry.tcl clock.tcl fitted_rc.tcl)
 LP_TOP_GRT_INPUTS       = $(TOP_GRT_INPUTS) $(addprefix $(LP_TOP_DIR)/,route.tcl fitted_rc.tcl)
 
 .PHONY: lerma_fec-lowpower-synth lerma_fec-lowpower-floorplan lerma_fec-lowpower-place lerma_fec-lowpower-cts \
@@ -169,3 +169,156 @@ lerma_fec-lowpower-route: lerma_fec-lowpower-grt
 
 lerma_fec-lowpower-final: lerma_fec-lowpower-route
 	$(call lp_run_stage,lerma_fec) final clean_finish "do-finish do-gds" route -- $(LP_VIEWS)/6_final.gds
+
+# ============================================================================
+# Repair on the routed top
+# ============================================================================
+
+# One scripted round on the routed database, extracted as sign-off extracts
+# it: limits, setup, hold and antennas, with the frozen top's first ECO
+# script (flow/lerma_fec/eco.tcl) and its route rounds. Its variant holds
+# the low-power top's signed-off and hand-off views.
+LP_REPAIR_VARIANT = lowpower_repair
+LP_REPAIR         = $(FLOW_BUILD)/lerma_fec/results/ihp-sg13g2/lerma_fec/$(LP_REPAIR_VARIANT)
+LP_REPAIR_WORK    = $(FLOW_BUILD)/lerma_fec/lowpower_repair
+LP_TOP_LIBS_slow  = $(ENGINE_CORNER_LIBS_slow) $(SRAM_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(LP_VIEWS)/turbo_engine_slow.lib
+LP_TOP_LIBS_fast  = $(ENGINE_CORNER_LIBS_fast) $(SRAM_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
+	$(LP_VIEWS)/turbo_engine_fast.lib
+
+.PHONY: lerma_fec-lowpower-repair lerma_fec-lowpower-abstract lerma_fec-lowpower
+
+lerma_fec-lowpower-repair: lerma_fec-lowpower-final
+	@stamps=$(FLOW_BUILD)/lerma_fec/stamps/$(LP_VARIANT); \
+	key=$$(cat $$stamps/final $(addprefix $(PROJECT_DIR)/flow/,lerma_fec/eco.tcl lerma_fec/eco_finish.tcl lerma_fec/eco_route.tcl \
+	  lib/antenna_diodes.tcl lib/signoff_rc.tcl lib/routing_layers.tcl lib/route_layers.tcl) \
+	  $(PROJECT_DIR)/constraints/lerma_fec.sdc | sha256sum | cut -c1-16); \
+	if [ "$$(cat $$stamps/repair 2>/dev/null)" = "$$key" ]; then echo "lerma_fec lowpower repair: up to date"; exit 0; fi; \
+	rm -f $$stamps/repair; rm -rf $(LP_REPAIR) $(LP_REPAIR_WORK); \
+	mkdir -p $(LP_REPAIR) $(LP_REPAIR_WORK) $(FLOW_BUILD)/lerma_fec/logs/ihp-sg13g2/lerma_fec/$(LP_REPAIR_VARIANT); \
+	start=$$(date +%s); \
+	cd $(PROJECT_DIR) && export SIGNOFF_MODE=func FLOW_HOME=$(FLOW_HOME) \
+	  ECO_ODB=$(LP_TOP)/6_final.odb ECO_SDC=constraints/lerma_fec.sdc \
+	  ECO_LIBS_SLOW='$(LP_TOP_LIBS_slow)' ECO_LIBS_FAST='$(LP_TOP_LIBS_fast)' \
+	  ECO_RC_RULES=$(ECO_RC_RULES) ECO_CUT_OHMS='$(ECO_CUT_OHMS)' \
+	  ECO_HOLD_MARGIN=0.1 ECO_DONT_USE='sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2' \
+	  ECO_FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	  ECO_OUT=$(LP_REPAIR_WORK) ECO_RESULTS=$(LP_REPAIR); \
+	openroad -exit -no_init -threads $(LP_CORES) flow/lerma_fec/eco.tcl \
+	  > $(LP_REPAIR_WORK)/eco.log 2>&1 || { tail -20 $(LP_REPAIR_WORK)/eco.log; exit 1; }; \
+	round=1; while [ -f $(LP_REPAIR_WORK)/antenna_route.odb ]; do \
+	  ECO_ANTENNA_ROUND=$$round openroad -exit -no_init -threads $(LP_CORES) flow/lerma_fec/eco_route.tcl \
+	    > $(LP_REPAIR_WORK)/eco_route_$$round.log 2>&1 || { tail -20 $(LP_REPAIR_WORK)/eco_route_$$round.log; exit 1; }; \
+	  round=$$((round + 1)); \
+	done; test -f $(LP_REPAIR)/6_1_fill.odb; \
+	cp $(LP_TOP)/6_final.sdc $(LP_REPAIR)/6_1_fill.sdc; \
+	cp $(LP_TOP)/6_final.sdc $(LP_REPAIR)/6_final.sdc; \
+	$(call lp_orfs_make,lerma_fec) FLOW_VARIANT=$(LP_REPAIR_VARIANT) do-6_report do-gds \
+	  > $(LP_REPAIR_WORK)/finish.log 2>&1 || { tail -20 $(LP_REPAIR_WORK)/finish.log; exit 1; }; \
+	echo $$key > $$stamps/repair; \
+	grep -hE '^(before|repaired|antenna violations|diodes added|wires removed|ECO: antenna)' $(LP_REPAIR_WORK)/eco*.log; \
+	echo "lerma_fec lowpower repair: done in $$(( $$(date +%s) - start )) s ($$key)"
+
+# The top's own views, one corner a session, with the low-power partition's
+lerma_fec-lowpower-abstract: lerma_fec-lowpower-repair
+	$(call top_abstract,$(LP_VIEWS),$(LP_REPAIR))
+
+lerma_fec-lowpower: lerma_fec-lowpower-repair
+
+# ============================================================================
+# Outline, pins and pin order against the frozen design
+# ============================================================================
+
+# The partition's LEF must equal the frozen one, as the ECO's must. The
+# frozen top's LEF is written by its last ECO round, hours into its build,
+# so the reference here is a LEF written the same way from the frozen top's
+# placed database, whose pins, outline and supply pins the ECO rounds keep;
+# obstructions are not compared.
+LP_REFERENCE = $(FLOW_BUILD)/lerma_fec/reference
+LEF_PINS     = $(PYTHON_EXE) $(PROJECT_DIR)/scripts/check_lef_pins.py
+
+.PHONY: lowpower-lef-check lowpower-lef-check-bad
+
+$(LP_REFERENCE)/lerma_fec.lef: lerma_fec-place
+	mkdir -p $(LP_REFERENCE)
+	cd $(PROJECT_DIR) && ABSTRACT_ODB=$(TOP_RESULTS)/3_place.odb ABSTRACT_SDC=constraints/lerma_fec.sdc \
+	  ABSTRACT_CORNER=slow ABSTRACT_LIBS='$(TOP_CORNER_LIBS_slow)' ABSTRACT_OUT=$(LP_REFERENCE) ABSTRACT_LEF=1 \
+	  openroad -exit -no_init -threads $(LP_CORES) flow/lib/abstract.tcl > $(LP_REFERENCE)/abstract.log 2>&1 \
+	  || { tail $(LP_REFERENCE)/abstract.log; exit 1; }
+
+lowpower-lef-check: turbo_engine-abstract turbo_engine-lowpower-abstract lerma_fec-lowpower-abstract $(LP_REFERENCE)/lerma_fec.lef
+	@status=0; \
+	if cmp -s $(ENGINE_VIEWS)/turbo_engine.lef $(LP_VIEWS)/turbo_engine.lef; then \
+	  echo "PASS turbo_engine lowpower: the LEF equals the frozen one"; \
+	else \
+	  diff $(ENGINE_VIEWS)/turbo_engine.lef $(LP_VIEWS)/turbo_engine.lef | head -20; \
+	  echo "FAIL turbo_engine lowpower: the LEF differs from the frozen one"; status=1; \
+	fi; \
+	$(LEF_PINS) $(LP_REFERENCE)/lerma_fec.lef $(LP_REPAIR)/lerma_fec.lef || status=1; \
+	exit $$status
+
+# A copy of the low-power top's LEF with the clk pin moved by one track
+# must fail the pin check
+lowpower-lef-check-bad:
+	mkdir -p $(LP_REFERENCE)/bad
+	$(LEF_PINS) $(LP_REFERENCE)/lerma_fec.lef $(LP_REPAIR)/lerma_fec.lef --spoil $(LP_REFERENCE)/bad/lerma_fec.lef
+	if $(LEF_PINS) $(LP_REFERENCE)/lerma_fec.lef $(LP_REFERENCE)/bad/lerma_fec.lef > $(LP_REFERENCE)/bad/check.log 2>&1; then \
+	  cat $(LP_REFERENCE)/bad/check.log; echo "the pin check passed a moved pin"; exit 1; \
+	fi; grep FAIL $(LP_REFERENCE)/bad/check.log; echo "lowpower-lef-check-bad: the spoiled LEF failed the check"
+
+# ============================================================================
+# Sign-off of the low-power design
+# ============================================================================
+
+.PHONY: signoff-lowpower turbo_engine-lowpower-signoff lerma_fec-lowpower-signoff \
+        scan-shift-lowpower flat-timing-lowpower xcheck-final-lowpower
+
+# The partition is built first. Its sign-off runs beside the top's stages;
+# the top's sign-off reads the partition's report, so it comes next; then
+# the own checks, which read both runs' netlists and parasitics, and the
+# outline and pin check against the frozen design. A miss in one does not
+# stop the others, and any miss fails the target.
+signoff-lowpower:
+	status=0; \
+	$(MAKE) --no-print-directory turbo_engine-lowpower-abstract || exit 1; \
+	$(MAKE) --no-print-directory -k -j2 lerma_fec-lowpower-abstract \
+	  turbo_engine-lowpower-signoff SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) || status=1; \
+	$(MAKE) --no-print-directory lerma_fec-lowpower-signoff || status=1; \
+	for check in scan-shift-lowpower flat-timing-lowpower xcheck-final-lowpower lowpower-lef-check; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	echo "make signoff-lowpower: $$( [ $$status = 0 ] && echo all runs and checks passed || echo a run or check failed)"; \
+	exit $$status
+
+turbo_engine-lowpower-signoff: turbo_engine-lowpower-abstract
+	cd $(PROJECT_DIR) && $(SIGNOFF) run $(SIGNOFF_BARS) $(ENGINE_SIGNOFF) -D variant=$(LP_VARIANT) -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/turbo_engine-$(LP_VARIANT)
+
+lerma_fec-lowpower-signoff: lerma_fec-lowpower-repair
+	cd $(PROJECT_DIR) && $(SIGNOFF) run $(SIGNOFF_BARS) $(TOP_SIGNOFF) -D variant=$(LP_VARIANT) -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/lerma_fec-$(LP_VARIANT)
+
+# Each level is shifted on its final database, whose chains its placement
+# stage stitched
+scan-shift-lowpower:
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	FLOW_VARIANT=$(LP_HOLD_VARIANT) STITCH_VARIANT=$(LP_VARIANT) $(SCAN_SHIFT) turbo_engine --work $(CHECKS_DIR)/scan_shift_lowpower \
+	  > $(CHECKS_DIR)/scan_shift_turbo_engine_lowpower.log 2>&1 || status=1; \
+	cat $(CHECKS_DIR)/scan_shift_turbo_engine_lowpower.log; \
+	FLOW_VARIANT=$(LP_REPAIR_VARIANT) ENGINE_VARIANT=$(LP_HOLD_VARIANT) STITCH_VARIANT=$(LP_VARIANT) $(SCAN_SHIFT) lerma_fec \
+	  --work $(CHECKS_DIR)/scan_shift_lowpower > $(CHECKS_DIR)/scan_shift_lerma_fec_lowpower.log 2>&1 || status=1; \
+	cat $(CHECKS_DIR)/scan_shift_lerma_fec_lowpower.log; \
+	exit $$status
+
+flat-timing-lowpower:
+	mkdir -p $(CHECKS_DIR)
+	$(FLAT_TIMING) --require-signoff --engine-variant $(LP_VARIANT) --top-variant $(LP_VARIANT) \
+	  --work $(CHECKS_DIR)/flat_timing_lowpower > $(CHECKS_DIR)/flat_timing_lowpower.log 2>&1; status=$$?; \
+	cat $(CHECKS_DIR)/flat_timing_lowpower.log; exit $$status
+
+xcheck-final-lowpower:
+	mkdir -p $(CHECKS_DIR)
+	XCHECK_BUILD=$(CHECKS_DIR)/xcheck_final_lowpower bash $(XCHECK_RUN) --gate $(LP_REPAIR)/6_final.v $(LP_VIEWS)/6_final.v \
+	  > $(CHECKS_DIR)/xcheck_final_lowpower.log 2>&1; status=$$?; \
+	cat $(CHECKS_DIR)/xcheck_final_lowpower.log; exit $$status

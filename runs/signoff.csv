@@ -95,3 +95,19 @@ turbo_engine-eco,setup_slack_ns,0.720301
 turbo_engine-eco,synth_cells,22954
 turbo_engine-eco,timed_endpoints,21375
 turbo_engine-eco,wire_length_um,1.3564e+06
+turbo_engine-lowpower,bench_block_cycles,13819
+turbo_engine-lowpower,bench_cycles,70248
+turbo_engine-lowpower,bench_load_latency_cycles,9
+turbo_engine-lowpower,cell_area_um2,546802
+turbo_engine-lowpower,core_area_um2,1.841e+06
+turbo_engine-lowpower,die_area_um2,1.86337e+06
+turbo_engine-lowpower,excepted_endpoints,510
+turbo_engine-lowpower,exceptions,4
+turbo_engine-lowpower,hold_slack_ns,0.060875
+turbo_engine-lowpower,max_delays_ns,49.708
+turbo_engine-lowpower,period_ns,9.708
+turbo_engine-lowpower,power_mw,21.3054
+turbo_engine-lowpower,setup_slack_ns,0.877116
+turbo_engine-lowpower,synth_cells,19583
+turbo_engine-lowpower,timed_endpoints,21415
+turbo_engine-lowpower,wire_length_um,1.27182e+06

@@ -20,8 +20,9 @@ what the chip team needs to place, connect and time it.
 ===============
 
 The repository builds every view from a clean checkout with its Makefile.
-Neither the views nor the databases are committed. The frozen design and the
-ECO each give the views in the following table, for both levels.
+Neither the views nor the databases are committed. The frozen design, the
+ECO and the low-power design each give the views in the following table, for
+both levels.
 
 ============= ============================================ ===================
 View          ``lerma_fec``                                ``turbo_engine``
@@ -30,41 +31,51 @@ GDS           Full layout, engines and SRAM macros merged  Partition layout
 LEF           Outline, pins and obstructions               The same
 Liberty       Timing model, one file per corner            The same
 Netlist       Routed Verilog, engines as instances         Routed Verilog
-SPEF          One file per corner                          The same
-SDC           ``func`` and ``shift``, clocks and port      The same, with the
-              budgets                                      partition budgets
+SPEF          Extracted by the flow                        The same
+SDC           One file per mode (``func``, ``shift``),     The same
+              and the partition budgets per mode
 ============= ============================================ ===================
 
 The ``turbo_engine`` views are needed only for a flat timing run through the
-block (section 2.1). The routed databases of both levels, frozen and ECO, are
-handed over with their budgets. The ECO keeps the outline and the pins, so its
-LEF is the same as the frozen one.
+block (section 2.1). The routed databases of both levels are handed over with
+their budgets. The ECO and the low-power design keep the outline and the
+pins, so their LEFs have the frozen one's pins, pin order and outline.
+
+Each SDC is self-contained. It is written by ``make handoff`` on the level's
+final database and parasitics, with every port delay resolved: the project's
+constraints count each budget from the mean clock arrival of the built tree,
+so an input delay holds that arrival added and an output delay has it taken
+away, the slow corner's arrival for ``-max`` values and the fast corner's for
+``-min`` values. The first lines of each file say which design, mode and
+arrivals it was written from. The partition budgets are the partition's own
+SDC of each mode (``turbo_engine_budgets_func.sdc`` and
+``turbo_engine_budgets_shift.sdc``), which states the partition's context.
 
 ``make handoff`` writes the views into ``build/handoff``, one folder for each
 design and level, as the following table gives. Each folder holds the
 level's OpenROAD database (``.odb``), GDS, LEF, Liberty of each corner
-(``_slow``, ``_fast``, ``_typ``), routed netlist (``.v``), SPEF and SDC.
+(``_slow``, ``_fast``, ``_typ``), routed netlist (``.v``), SPEF and one SDC
+per mode (``_func.sdc``, ``_shift.sdc``).
 
 =================================== ============================================
 Folder                              Content
 =================================== ============================================
-``frozen/lerma_fec``                The frozen block, with the frozen engines
-``frozen/turbo_engine``             The frozen partition, and
-                                    ``turbo_engine_budgets.txt``
-``eco/lerma_fec``                   The frozen block's database, netlist, SPEF
-                                    and SDC, its GDS merged with the ECO
-                                    partition and its Liberty written with the
-                                    ECO partition's timing
-``eco/turbo_engine``                The ECO partition, and
-                                    ``turbo_engine_budgets.txt``
+``frozen/lerma_fec``                The frozen block, with the frozen engines,
+                                    and the frozen partition's budgets
+``frozen/turbo_engine``             The frozen partition
+``eco/lerma_fec``                   The frozen block's database, netlist and
+                                    SPEF, its GDS merged with the ECO partition
+                                    and its Liberty and SDC written with the
+                                    ECO partition's timing, and the ECO
+                                    partition's budgets
+``eco/turbo_engine``                The ECO partition
+``lowpower/lerma_fec``              The low-power block, with the low-power
+                                    engines, and their budgets
+``lowpower/turbo_engine``           The low-power partition
 =================================== ============================================
 
-``turbo_engine_budgets.txt`` gives the partition's clock and port budgets, as
-its SDC states them, and the target arrival of the clock at each engine's
-``clk`` pin that the block's tree was built to: the mean arrival at the
-block's registers less the partition's insertion delay from its slow-corner
-Liberty. ``make handoff-frozen`` and ``make handoff-eco`` build one design
-each.
+``make handoff-frozen``, ``make handoff-eco`` and ``make handoff-lowpower``
+build one design each.
 
 1.1 The ECO's compatibility with the frozen views
 -------------------------------------------------
@@ -130,8 +141,7 @@ Target arrival at each engine ``clk``    4.006 ns
 Arrival at ``u_engine_0`` to ``_3``      4.015, 4.003, 3.994, 4.024 ns
 ======================================== ==========================
 
-The hand-off's ``turbo_engine_budgets.txt`` repeats this table for each
-design. Registers behind the block's clock gates are clocked 0.38 ns later
+Registers behind the block's clock gates are clocked 0.38 ns later
 on average than the others (7.055 against 6.673 ns on the route stage's
 sign-off layout, ``make lerma_fec-clock-groups``), and the block's timing
 includes that skew.

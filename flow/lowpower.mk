@@ -322,3 +322,18 @@ xcheck-final-lowpower:
 	XCHECK_BUILD=$(CHECKS_DIR)/xcheck_final_lowpower bash $(XCHECK_RUN) --gate $(LP_REPAIR)/6_final.v $(LP_VIEWS)/6_final.v \
 	  > $(CHECKS_DIR)/xcheck_final_lowpower.log 2>&1; status=$$?; \
 	cat $(CHECKS_DIR)/xcheck_final_lowpower.log; exit $$status
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+.PHONY: handoff-lowpower turbo_engine-lowpower-handoff lerma_fec-lowpower-handoff
+
+handoff-lowpower: turbo_engine-lowpower-handoff lerma_fec-lowpower-handoff
+
+turbo_engine-lowpower-handoff: turbo_engine-lowpower-abstract
+	$(call handoff_copy,turbo_engine,$(LP_VIEWS),lowpower,$(ENGINE_CORNER_LIBS_slow),$(ENGINE_CORNER_LIBS_fast))
+
+lerma_fec-lowpower-handoff: lerma_fec-lowpower-abstract turbo_engine-lowpower-handoff
+	$(call handoff_copy,lerma_fec,$(LP_REPAIR),lowpower,$(LP_TOP_LIBS_slow),$(LP_TOP_LIBS_fast))
+	$(call handoff_budgets,lowpower)

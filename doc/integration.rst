@@ -146,6 +146,13 @@ on average than the others (7.055 against 6.673 ns on the route stage's
 sign-off layout, ``make lerma_fec-clock-groups``), and the block's timing
 includes that skew.
 
+In the low-power design the block's registers are clocked about 3.3 ns after
+the ``clk`` pin at the slow corner (placement parasitics), and the engines'
+``clk`` pins 1.1 to 1.4 ns after it, by branches of their own from the
+clock trunk. The low-power engine's insertion delay is 1.95 to 2.45 ns in its
+slow-corner Liberty. The gated and free registers' means agree within
+0.03 ns on the tree stage's database.
+
 2.3 Resets
 ----------
 
@@ -218,8 +225,19 @@ straps to their ends, at the same pitch.
 The specification's IR-drop limit is 3% per rail, 36 mV of 1.2 V, and the
 block uses all of it, 1.5% in the top's grid and 1.5% in the engines' grid,
 measured from the TopMetal2 pins. The chip's drop up to those pins adds to it
-and must come from the chip's budget. The block's power at the typical
-corner in the sustained workload is given in the run records.
+and must come from the chip's budget.
+
+The block's power at the typical corner in the sustained workload is given
+in the following table, as sign-off measures it. The block's figure counts
+each engine at the power of the engine's own sign-off run.
+
+================= =================== ======================================
+Design            ``turbo_engine``    ``lerma_fec`` (four engines included)
+================= =================== ======================================
+Frozen            30.98 mW            163.95 mW
+ECO               30.83 mW            163.36 mW (40.0 mW of its own)
+Low-power         21.31 mW            see the README's release table
+================= =================== ======================================
 
 6. Scan
 =======

@@ -372,7 +372,7 @@ extracted parasitics checks setup and hold of the boundary paths at both
 corners.
 
 6.3.1 Cost of the clock tree's length
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The top's registers are clocked 6.42 ns after the ``clk`` port at the slow
 corner on the clocked database of the current flow, and the engines' ``clk``
@@ -813,8 +813,15 @@ registers are clocked 2.81 to 3.29 ns after the pin at the slow corner (the
 view's insertion delay). Two clock gates serve 5,147 registers: the SISO's step
 gate (4,075 registers) and the engine gate (660).
 
-The top's breakdown is given in section 13.4, together with the low-power
-top's.
+The top's own cells and banks take 40.0 mW at the route stage of the frozen
+top with the ECO partition (its four ECO rounds not included): the tree
+31.54 mW (3,582 16x buffers, 31.13 mW), registers 4.97 mW, banks 1.62 mW,
+clock gates 0.94 mW, logic and data buffers 0.77 mW and hold delay cells
+0.16 mW. Sign-off's figure for the top counts each engine at the power of
+its own run, so the released 163.36 mW is 40.0 mW of the top's own and
+4 x 30.83 mW of engines. The top's registers are clocked 7.06 ns after the
+``clk`` port, and about 4.1 ns of that is delay buffers ahead of the
+register tree that wait for the engines' insertion delay (section 6.3.1).
 
 13.2 SRAM read path
 -------------------
@@ -859,9 +866,14 @@ A clock gate per window-stack entry    1,540 registers are written once in 20   
                                        steps; their clock pins and hold
                                        multiplexers stop between writes
 Power recovery after the tree          Logic and data buffers are 2.40 mW           0.1 to 0.3 mW
-Top: entry buffer, trunk, small leaves The top's tree and delay buffers (13.4)      section 13.4
-Top: delay from the engines' insertion The partition's shorter insertion delay      section 13.4
-                                       lets the top's registers be clocked earlier
+Top: entry buffer, trunk, small leaves The top's 3,582 16x tree buffers take        15 to 25 mW
+                                       31.1 mW of its own 40.0 mW (route stage of
+                                       the frozen top); 8x and 4x buffers as in
+                                       the partition
+Top: delay from the engines' insertion The top's registers need to be clocked only  in the
+                                       the engines' insertion delay after the       above
+                                       engines' pins, 3.3 ns in place of 7.06 ns,
+                                       so most of the delay buffers go
 ====================================== ============================================ ===========
 
 13.4 Low-power implementation
@@ -880,3 +892,27 @@ the way. The tree builder balances the gated branches against the free ones
 and takes no insertion delay for the SRAMs. The leaf buffer of each SRAM
 clock pin is a 16x one, to keep that pin's slew under 150 ps. Cells on paths
 with more than 0.4 ns of slack are downsized after the tree.
+
+The top's ``clk`` pin on the west edge drives one 16x buffer, whose wire runs
+on the upper layers to a second 16x buffer in the die's middle, where the
+tree starts. Its clock nets are routed on Metal4, Metal5 and TopMetal1. Each
+engine's ``clk`` pin has a 16x buffer of its own in the pin-access strip,
+driven from that trunk, so the engines are clocked early by about their own
+insertion delay. The tree below the middle buffer has 4x leaf buffers of at
+most eight sinks within 40 um and 8x buffers above them, one every 300 um.
+Every clock gate copy drives a 4x buffer among its registers, and any clock
+net over eight loads is split into groups of eight. The free registers and
+banks then get 8x buffers at the root of their branch until their mean
+arrival equals the gated registers', the ``ctrl_clk`` root gets buffers until
+its mean equals ``clk``'s, and each engine pin that arrives early gets buffers
+until it lies within 0.1 ns of its target. The top's registers are then
+clocked about 3.3 ns after the ``clk`` port at the slow corner (placement
+parasitics), against 7.06 ns in release 1.0, as the engines' insertion delay
+of 1.95 to 2.45 ns and the trunk require.
+
+The tree, the balance, the repairs and the global route estimate each wire
+with the per-layer resistance and capacitance that sign-off's extraction
+gives a routed wire of the frozen top (``flow/lerma_fec/lowpower/fitted_rc.tcl``,
+written by ``make lerma_fec-lowpower-fit-rc``). The top is then closed by its
+route stage, one repair stage on the routed database (the frozen top's first
+ECO script) and an antenna pass.

@@ -219,11 +219,38 @@ lerma_fec-lowpower-repair: lerma_fec-lowpower-final
 	grep -hE '^(before|repaired|antenna violations|diodes added|wires removed|ECO: antenna)' $(LP_REPAIR_WORK)/eco*.log; \
 	echo "lerma_fec lowpower repair: done in $$(( $$(date +%s) - start )) s ($$key)"
 
-# The top's own views, one corner a session, with the low-power partition's
-lerma_fec-lowpower-abstract: lerma_fec-lowpower-repair
-	$(call top_abstract,$(LP_VIEWS),$(LP_REPAIR))
+# The antenna faults that the repair stage's passes leave get more diodes,
+# routed in the same session (antenna_fix.tcl). Its variant holds the
+# low-power top's signed-off and hand-off views.
+LP_FIX_VARIANT = lowpower_fix
+LP_FIX         = $(FLOW_BUILD)/lerma_fec/results/ihp-sg13g2/lerma_fec/$(LP_FIX_VARIANT)
+LP_FIX_WORK    = $(FLOW_BUILD)/lerma_fec/lowpower_fix
 
-lerma_fec-lowpower: lerma_fec-lowpower-repair
+.PHONY: lerma_fec-lowpower-fix
+
+lerma_fec-lowpower-fix: lerma_fec-lowpower-repair
+	@stamps=$(FLOW_BUILD)/lerma_fec/stamps/$(LP_VARIANT); \
+	key=$$(cat $$stamps/repair $(LP_TOP_DIR)/antenna_fix.tcl $(PROJECT_DIR)/flow/lib/antenna_diodes.tcl | sha256sum | cut -c1-16); \
+	if [ "$$(cat $$stamps/fix 2>/dev/null)" = "$$key" ]; then echo "lerma_fec lowpower fix: up to date"; exit 0; fi; \
+	rm -f $$stamps/fix; rm -rf $(LP_FIX) $(LP_FIX_WORK); \
+	mkdir -p $(LP_FIX) $(LP_FIX_WORK) $(FLOW_BUILD)/lerma_fec/logs/ihp-sg13g2/lerma_fec/$(LP_FIX_VARIANT); \
+	start=$$(date +%s); \
+	cd $(PROJECT_DIR) && ECO_ODB=$(LP_REPAIR)/6_1_fill.odb ECO_OUT=$(LP_FIX_WORK) ECO_RESULTS=$(LP_FIX) \
+	  ECO_FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	  openroad -exit -no_init -threads $(LP_CORES) $(LP_TOP_DIR)/antenna_fix.tcl \
+	  > $(LP_FIX_WORK)/antenna_fix.log 2>&1 || { tail -20 $(LP_FIX_WORK)/antenna_fix.log; exit 1; }; \
+	cp $(LP_TOP)/6_final.sdc $(LP_FIX)/6_1_fill.sdc; \
+	cp $(LP_TOP)/6_final.sdc $(LP_FIX)/6_final.sdc; \
+	$(call lp_orfs_make,lerma_fec) FLOW_VARIANT=$(LP_FIX_VARIANT) do-6_report do-gds \
+	  > $(LP_FIX_WORK)/finish.log 2>&1 || { tail -20 $(LP_FIX_WORK)/finish.log; exit 1; }; \
+	echo $$key > $$stamps/fix; grep -E '^antenna fix' $(LP_FIX_WORK)/antenna_fix.log; \
+	echo "lerma_fec lowpower fix: done in $$(( $$(date +%s) - start )) s ($$key)"
+
+# The top's own views, one corner a session, with the low-power partition's
+lerma_fec-lowpower-abstract: lerma_fec-lowpower-fix
+	$(call top_abstract,$(LP_VIEWS),$(LP_FIX))
+
+lerma_fec-lowpower: lerma_fec-lowpower-fix
 
 # ============================================================================
 # Outline, pins and pin order against the frozen design
@@ -254,14 +281,14 @@ lowpower-lef-check: turbo_engine-abstract turbo_engine-lowpower-abstract lerma_f
 	  diff $(ENGINE_VIEWS)/turbo_engine.lef $(LP_VIEWS)/turbo_engine.lef | head -20; \
 	  echo "FAIL turbo_engine lowpower: the LEF differs from the frozen one"; status=1; \
 	fi; \
-	$(LEF_PINS) $(LP_REFERENCE)/lerma_fec.lef $(LP_REPAIR)/lerma_fec.lef || status=1; \
+	$(LEF_PINS) $(LP_REFERENCE)/lerma_fec.lef $(LP_FIX)/lerma_fec.lef || status=1; \
 	exit $$status
 
 # A copy of the low-power top's LEF with the clk pin moved by one track
 # must fail the pin check
 lowpower-lef-check-bad:
 	mkdir -p $(LP_REFERENCE)/bad
-	$(LEF_PINS) $(LP_REFERENCE)/lerma_fec.lef $(LP_REPAIR)/lerma_fec.lef --spoil $(LP_REFERENCE)/bad/lerma_fec.lef
+	$(LEF_PINS) $(LP_REFERENCE)/lerma_fec.lef $(LP_FIX)/lerma_fec.lef --spoil $(LP_REFERENCE)/bad/lerma_fec.lef
 	if $(LEF_PINS) $(LP_REFERENCE)/lerma_fec.lef $(LP_REFERENCE)/bad/lerma_fec.lef > $(LP_REFERENCE)/bad/check.log 2>&1; then \
 	  cat $(LP_REFERENCE)/bad/check.log; echo "the pin check passed a moved pin"; exit 1; \
 	fi; grep FAIL $(LP_REFERENCE)/bad/check.log; echo "lowpower-lef-check-bad: the spoiled LEF failed the check"
@@ -294,7 +321,7 @@ turbo_engine-lowpower-signoff: turbo_engine-lowpower-abstract
 	cd $(PROJECT_DIR) && $(SIGNOFF) run $(SIGNOFF_BARS) $(ENGINE_SIGNOFF) -D variant=$(LP_VARIANT) -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/turbo_engine-$(LP_VARIANT)
 
-lerma_fec-lowpower-signoff: lerma_fec-lowpower-repair
+lerma_fec-lowpower-signoff: lerma_fec-lowpower-fix
 	cd $(PROJECT_DIR) && $(SIGNOFF) run $(SIGNOFF_BARS) $(TOP_SIGNOFF) -D variant=$(LP_VARIANT) -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/lerma_fec-$(LP_VARIANT)
 
@@ -306,7 +333,7 @@ scan-shift-lowpower:
 	FLOW_VARIANT=$(LP_HOLD_VARIANT) STITCH_VARIANT=$(LP_VARIANT) $(SCAN_SHIFT) turbo_engine --work $(CHECKS_DIR)/scan_shift_lowpower \
 	  > $(CHECKS_DIR)/scan_shift_turbo_engine_lowpower.log 2>&1 || status=1; \
 	cat $(CHECKS_DIR)/scan_shift_turbo_engine_lowpower.log; \
-	FLOW_VARIANT=$(LP_REPAIR_VARIANT) ENGINE_VARIANT=$(LP_HOLD_VARIANT) STITCH_VARIANT=$(LP_VARIANT) $(SCAN_SHIFT) lerma_fec \
+	FLOW_VARIANT=$(LP_FIX_VARIANT) ENGINE_VARIANT=$(LP_HOLD_VARIANT) STITCH_VARIANT=$(LP_VARIANT) $(SCAN_SHIFT) lerma_fec \
 	  --work $(CHECKS_DIR)/scan_shift_lowpower > $(CHECKS_DIR)/scan_shift_lerma_fec_lowpower.log 2>&1 || status=1; \
 	cat $(CHECKS_DIR)/scan_shift_lerma_fec_lowpower.log; \
 	exit $$status
@@ -319,7 +346,7 @@ flat-timing-lowpower:
 
 xcheck-final-lowpower:
 	mkdir -p $(CHECKS_DIR)
-	XCHECK_BUILD=$(CHECKS_DIR)/xcheck_final_lowpower bash $(XCHECK_RUN) --gate $(LP_REPAIR)/6_final.v $(LP_VIEWS)/6_final.v \
+	XCHECK_BUILD=$(CHECKS_DIR)/xcheck_final_lowpower bash $(XCHECK_RUN) --gate $(LP_FIX)/6_final.v $(LP_VIEWS)/6_final.v \
 	  > $(CHECKS_DIR)/xcheck_final_lowpower.log 2>&1; status=$$?; \
 	cat $(CHECKS_DIR)/xcheck_final_lowpower.log; exit $$status
 
@@ -335,5 +362,22 @@ turbo_engine-lowpower-handoff: turbo_engine-lowpower-abstract
 	$(call handoff_copy,turbo_engine,$(LP_VIEWS),lowpower,$(ENGINE_CORNER_LIBS_slow),$(ENGINE_CORNER_LIBS_fast))
 
 lerma_fec-lowpower-handoff: lerma_fec-lowpower-abstract turbo_engine-lowpower-handoff
-	$(call handoff_copy,lerma_fec,$(LP_REPAIR),lowpower,$(LP_TOP_LIBS_slow),$(LP_TOP_LIBS_fast))
+	$(call handoff_copy,lerma_fec,$(LP_FIX),lowpower,$(LP_TOP_LIBS_slow),$(LP_TOP_LIBS_fast))
 	$(call handoff_budgets,lowpower)
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+.PHONY: lerma_fec-lowpower-clock-groups lowpower-pictures
+
+# Clock arrival of the top's gated and free registers, on the layout and
+# slow-corner parasitics of the low-power top's sign-off run
+lerma_fec-lowpower-clock-groups:
+	$(MAKE) --no-print-directory lerma_fec-clock-groups GROUPS_RUN=$(SIGNOFF_OUT)/lerma_fec-$(LP_VARIANT) \
+	  TOP_SLOW_LIBS='$(KIT_LIB) $(SRAM_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib $(LP_VIEWS)/turbo_engine_slow.lib'
+
+# The routed pictures of both low-power levels, committed in runs/
+lowpower-pictures: turbo_engine-lowpower-hold lerma_fec-lowpower-fix
+	$(PICTURE) $(LP_VIEWS)/6_final.odb $(PROJECT_DIR)/runs/turbo_engine_lowpower_routed.png 1600
+	$(PICTURE) $(LP_FIX)/6_final.odb $(PROJECT_DIR)/runs/lerma_fec_lowpower_routed.png 1600

@@ -76,3 +76,108 @@ design. Survivor 98 holds the reset term of a window-stack entry's clock
 gate at 1, so the entry no longer loads during reset; the stack holds no
 value that is read before it is written after reset, so no output changes
 and no test can catch it.
+
+3. Top: breakdown of the released design
+========================================
+
+The frozen top's route stage (``base`` variant, ``6_final.odb``, rebuilt on
+2026-12-24 with the flow of release 1.0) was run through sign-off's power
+check with the ECO partition's views and a scratch configuration that is not
+kept. Its ECO rounds were not rebuilt, so the figures leave out the cells
+that the four rounds added. The engines' power was not read from a whole
+sign-off run, so the run counted none, which gives the top's own share.
+
+=========================== ========== ==========
+Group                       Instances  Power
+=========================== ========== ==========
+Clock tree cells            3,992      31.54 mW
+Registers                   5,917      4.97 mW
+SRAMs (banks)               8          1.62 mW
+Clock gates                 678        0.94 mW
+Logic and data buffers      24,104     0.77 mW
+Hold delay cells            3,884      0.16 mW
+Total                                  40.00 mW
+=========================== ========== ==========
+
+Of the tree cells, 3,582 are ``sg13g2_buf_16`` buffers (31.13 mW). The top's
+sign-off figure counts each engine at its own run's power, so release 1.0's
+163.36 mW is 40.0 mW of the top's own cells and banks and 4 x 30.83 mW of
+engines (163.95 mW, 4 x 30.98 mW, for the frozen design). The locked limit's
+note and the job's text call the top's figure its own cells and banks only;
+the target of 147.0 mW is judged here on the figure as sign-off gives it.
+
+4. Top: layer RC fitted to sign-off's extraction
+================================================
+
+``make lerma_fec-lowpower-fit-rc`` extracted the frozen top's routed
+database as sign-off does (the kit's rules, the cut resistances, nominal
+capacitance) and fitted each layer's capacitance and resistance per micron
+to 36,579 nets (median capacitance error of a net 11.8%).
+
+=========== ============= =================== ==================
+Layer       Routed length Fitted C, nominal   Platform estimate
+=========== ============= =================== ==================
+Metal2      662,918 um    0.134 fF/um, 0.446  0.169 fF/um, 2.54
+                          ohm/um              ohm/um
+Metal3      1,353,947 um  0.200 fF/um, 0.445  0.183 fF/um, 1.54
+                          ohm/um              ohm/um
+Metal4      688,546 um    0.164 fF/um, 0.439  0.166 fF/um, 0.63
+                          ohm/um              ohm/um
+Metal5      1,131,551 um  0.207 fF/um, 0.442  0.086 fF/um, 0.68
+                          ohm/um              ohm/um
+TopMetal1   207,036 um    0.126 fF/um, 0.012  (not given)
+                          ohm/um
+=========== ============= =================== ==================
+
+The platform's Metal5 capacitance is 2.4 times too small, and its
+resistances up to 5.7 times too large, which is why repair at the global
+route gave the long, single-driven wires too little load. The low-power
+top's tree, balance, repair and global route use the fitted values, the
+clock estimate those of Metal4 and Metal5, where its clock nets are routed.
+
+5. Top: first build
+===================
+
+The first low-power top (commit ``daffd82``) reached the following figures.
+
+============================== ============================================
+Stage                          Result
+============================== ============================================
+Clock tree (placement          clk mean 3.37 ns; gated 3.369 ns, free
+parasitics, slow)              3.385 ns after 5 buffers at the register
+                               tree's root; ctrl_clk 20 buffers at its root
+Global route                   0 overflow; setup -0.441 ns before the
+                               flow's repair, +0.086 ns after
+Route stage, extracted as      setup +0.159 ns, hold +0.040 ns (fast), no
+sign-off extracts              failing end
+Repair stage (65 min)          hold +0.100 ns after repair; three whole
+                               reroutes for antenna diodes; one net left
+                               over the antenna rule (ratio 512 against
+                               200)
+Antenna pass                   three diodes at that gate, 0 nets left
+============================== ============================================
+
+The frozen top's route stage had read -2.014 ns at sign-off after +0.102 ns
+at global route; with the fitted RC the low-power top's route stage needs no
+setup repair at all. A whole sign-off run of the repair stage's database
+(working bars) passed slack at every corner and mode, power, IR drop,
+routing, equivalence, mutants and gate-level simulation, and failed three
+items:
+
+- Clock slew: 4,140 of 5,917 register clock pins over 150 ps at the typical
+  corner, up to 570 ps. Each gate copy (``sg13g2_slgcp_1``) drove its eight
+  registers directly, because the tree is built only below the middle
+  buffer and at the ``ctrl_clk`` port.
+- Fanout: two ``ctrl_clk`` branch buffers of the tree builder drove 16 loads.
+- Capacitance: four placement buffers 1 to 9 fF over 300 fF at the slow
+  corner after the repair's reroute, and port buffers: ``scan_in[8]`` met
+  a register with no buffer, since the repair bypassed the hold delay cell
+  that was its only buffer.
+
+Its power was 15.14 mW for the top's own cells (tree 6.56 mW, registers
+4.91 mW, banks 1.62 mW), 100.4 mW with the four engines.
+
+The clock script now gives every gate a 4x buffer among its registers,
+splits any clock net over eight loads into groups of eight, and buffers each
+input port that drives no buffer; the route stage keeps 20% of the
+capacitance and slew limits in hand. The top was built again from its tree.

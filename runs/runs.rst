@@ -150,6 +150,29 @@ lerma_fec    release run,      +0.134    0           +0.093 (worst)  0          
              commit 77f8164                                                       0
              (SIGNOFF PASS,                                                       antenna,
              release bars)                                                        LVS clean
+turbo_engine low-power, hold   +0.879    0           +0.247 (slow),  0            0 router  52.7%          2026-12-24-lowpower,
+             ECO on the                              +0.100 (fast)                                         section 2
+             routed database
+turbo_engine low-power         +0.877    0           +0.061 (worst)  0            0 deck,   as above,      2026-12-24-lowpower,
+             sign-off                                                             0 router  21.31 mW       section 2
+             (SIGNOFF PASS,
+             working bars)
+lerma_fec    low-power, first  -0.441    n/a         met (flow       0            n/a       3,554.88 x     2026-12-24-lowpower,
+             build: global     before,               repair)                                3,231.12 um    section 5
+             route (flow       +0.086
+             repair)           after
+lerma_fec    low-power, first  +0.159    0           +0.040 (fast)   0            0 router  as above       2026-12-24-lowpower,
+             build: route                                                                                  section 5
+             stage, extracted
+             as sign-off
+lerma_fec    low-power, first  met       0           met             0            0 router  as above,      2026-12-24-lowpower,
+             build: repair                                                                  15.14 mW own   section 5
+             stage, sign-off
+             (working bars;
+             FAIL: clock
+             slew, fanout,
+             capacitance,
+             port buffer)
 ============ ================= ========= =========== =============== ============ ========= ============== ===============================
 
 2. Pictures and paths

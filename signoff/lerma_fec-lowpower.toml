@@ -7,8 +7,8 @@ design  = "designs/lerma_fec-lowpower.json"
 
 [files]
 synth = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/lowpower/1_2_yosys.v"
-odb   = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/lowpower_repair/6_final.odb"
-gds   = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/lowpower_repair/6_final.gds"
+odb   = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/lowpower_fix/6_final.odb"
+gds   = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/lowpower_fix/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Hardened partition

@@ -18,6 +18,135 @@ estimate_parasitics -placement
 # legalization reaches. The repair runs here, and its repeaters are legalized
 # as far as the top's placement allows.
 repair_clock_nets
+
+# ============================================================================
+# Gate outputs and wide clock nets
+# ============================================================================
+
+# A gate copy drives its registers without a tree below it, and the gate
+# (sg13g2_slgcp_1, the only size with a scan enable) is too weak for them:
+# on the first routed low-power top 4,140 register clock pins had slews up
+# to 570 ps at the typical corner, against 150. Each gate therefore drives a
+# 4x buffer among its loads.
+set block [ord::get_db_block]
+
+proc load_centroid {net} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    return [list [expr {$sum_x / max(1, $count) / 1000.0}] [expr {$sum_y / max(1, $count) / 1000.0}]]
+}
+
+set gate_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [load_centroid $net] \
+        -buffer_name clkbuf_gate_$gate_buffers
+    incr gate_buffers
+}
+utl::report "Clock gates: $gate_buffers gates drive a 4x buffer"
+
+# The tree builder left two ctrl_clk branch buffers with 16 loads each.
+# Every clock net over eight loads has its loads split by location into
+# groups of at most eight, each behind a 4x buffer of its own.
+proc split_loads_by_location {loads} {
+    set keyed {}
+    foreach load $loads {
+        lassign [[$load getInst] getLocation] x y
+        lappend keyed [list $x $y $load]
+    }
+    set groups {}
+    set group {}
+    foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+        lappend group [lindex $item 2]
+        if {[llength $group] == 8} {
+            lappend groups $group
+            set group {}
+        }
+    }
+    if {[llength $group]} {
+        lappend groups $group
+    }
+    return $groups
+}
+
+set split_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set index 0
+    foreach group [split_loads_by_location $loads] {
+        set pins {}
+        foreach iterm $group {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        lassign [[[lindex $group 0] getInst] getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $pins \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkbuf_split_${split_nets}_$index
+        incr index
+    }
+    incr split_nets
+}
+utl::report "Clock nets split: $split_nets"
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+# Scan inputs come with the chains after placement, so the flow's port
+# buffering never saw them, and the repair on the routed top may bypass the
+# hold delay cell that is their only buffer. Each input port that drives no
+# buffer gets one beside its pin.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ctrl_clk}} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {$buffered} {
+        continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] \
+        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] -buffer_name port_buffer_$port_buffers
+    incr port_buffers
+}
+utl::report "Port buffers: $port_buffers input ports given a buffer"
+
+global_connect
 detailed_placement -max_displacement {2000 1200}
 estimate_parasitics -placement
 

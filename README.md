@@ -19,19 +19,37 @@ and the 40 um channel between the engines. Larger pictures of both levels are
 
 ## Status
 
-Release 1.0 is commit `77f8164`. Both levels pass their whole sign-off runs
-with the sign-off command's release bars (`signoff run --release`), for the
-frozen design and for the extrinsic-scaling ECO, and every own check
-passes. The release's `make signoff` ran in a clean clone: it started from
-an empty build folder at commit `da13eb4`, built both designs at both
-levels, and was resumed at the later commits, whose changes (testbench,
-cases, documents and the release bars) reach no layout stage, so it found
-every stage up to date by its content key. Every stage result equals the
-earlier build (dates in GDS and SPEF aside), and the sign-off runs, own
-checks and `make handoff` ran at `77f8164` itself
+Release 1.0 is commit `77f8164`: the frozen design and the
+extrinsic-scaling ECO. Release 1.1 adds the low-power design (variant
+`lowpower`), a new implementation of the ECO design from synthesis at both
+levels with the same function, clocks, outline, pins and limits; its status
+is given in the release table below. The frozen and ECO designs are built
+and signed off as in 1.0 (`make signoff`), and the low-power design by
+`make signoff-lowpower`.
+
+| Release | Commit    | Designs             | Power, typical, workload (partition; top with four engines) | Setup, slow (partition; top) | Hold, worst (partition; top) | Verdicts |
+|---------|-----------|---------------------|--------------------------------------------|-------------------|-------------------|----------|
+| 1.0     | `77f8164` | frozen, ECO         | 30.98 and 30.83 mW; 163.95 and 163.36 mW   | +0.722 / +0.720 ns; +0.134 ns | +0.050 / +0.066 ns; +0.093 ns | `SIGNOFF PASS` at both levels, release bars |
+| 1.1     | @@        | low-power           | 21.31 mW; @@ mW                            | +0.877 ns; @@ ns  | +0.061 ns; @@ ns  | @@ |
+
+The top's figure counts each engine at the power of its own sign-off run, so
+the top's own cells and banks take 40.0 mW of the 1.0 figures (frozen top's
+route stage with the ECO partition, record 2026-12-24-lowpower, section 3)
+and the low-power top's own @@ mW.
+
+Release 1.0's figures below come from its release run unless a record says
+otherwise. Its `make signoff` ran in a clean clone: it started from an empty
+build folder at commit `da13eb4`, built both designs at both levels, and was
+resumed at the later commits, whose changes reach no layout stage, so it
+found every stage up to date by its content key
 (runs/2026-12-23-release-build.rst, sections 5 to 8). One uninterrupted
 `make signoff` from an empty build folder at `77f8164` itself was not made.
-The figures below come from the release run unless a record says otherwise.
+On this kind of machine the whole 1.0 build takes about 6 hours of layout
+(partition 50 min with its ECO, top 70 min to its route stage, then 86, 74,
+69 and 31 min for its four ECO rounds) and about an hour of sign-off runs
+and checks. `make signoff` resumes at the first stage whose inputs' content
+changed, so a change that reaches no layout stage reruns only the sign-off
+runs and checks.
 
 | Level and design          | Sign-off verdict                                  | Setup, slow | Hold, worst | Record |
 |---------------------------|---------------------------------------------------|-------------|-------------|--------|
@@ -207,10 +225,17 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff-eco`   | The sign-off command on the ECO partition and on the frozen top with the ECO partition (variant `scale`), then flat timing, the four-state check and scan shift of the ECO design |
 | `make flat-timing-eco` | Flat timing of the ECO design, from both levels' ECO sign-off runs |
 | `make size-report`   | Cells of each unit at both levels                                          |
-| `make handoff`       | Hand-off views of the frozen design and of the ECO (database, GDS, LEF, Liberty per corner, netlist, SPEF, SDC, partition budgets) in `build/handoff/frozen` and `build/handoff/eco` |
+| `make handoff`       | Hand-off views of the frozen, ECO and low-power designs (database, GDS, LEF, Liberty per corner, netlist, SPEF, one self-contained SDC per mode, the partition budgets as an SDC per mode) in `build/handoff/frozen`, `build/handoff/eco` and `build/handoff/lowpower` |
 | `make scan-shift`, `make flat-timing`, `make xcheck-final`, `make checks-bad` | The project's own scan, flat-timing and gate-level four-state checks of the frozen design, and their spoiled inputs |
 | `make turbo_engine-eco-unmoved-bad` | The unmoved-instance check on a spoiled copy, which must fail |
 | `make lerma_fec-clock-target`, `make lerma_fec-clock-groups` | Clock arrival at the engines' pins against their target, and at the top's gated and ungated registers |
+| `make lowpower-rtl`, `make bench-lowpower` | The low-power RTL (the ECO RTL with the clock-gate patch of `lowpower/`) and its twelve testbench runs |
+| `make turbo_engine-lowpower` | The low-power partition from synthesis to its hold ECO and views |
+| `make lerma_fec-lowpower` | The low-power top from synthesis through its route stage, its repair stage on the routed database and its antenna pass |
+| `make signoff-lowpower` | The low-power design at both levels, the sign-off command on each level with the release bars, then scan shift, flat timing, the four-state check and the outline and pin check against the frozen LEFs |
+| `make lerma_fec-lowpower-fit-rc` | Fits the per-layer RC of the global route's estimates to sign-off's extraction of the frozen top's routed database (writes `flow/lerma_fec/lowpower/fitted_rc.tcl`) |
+| `make turbo_engine-lowpower-pins`, `make lerma_fec-lowpower-pins` | Write the frozen levels' pin positions as place_pin commands (`flow/*/lowpower/pin_positions.tcl`) |
+| `make lowpower-lef-check`, `make lowpower-lef-check-bad` | The low-power LEFs against the frozen ones, and the check on a LEF with a moved pin, which must fail |
 
 `.ci/run` calls `make ci`.
 
@@ -224,7 +249,8 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `tests/`      | Generated cases, unit benches, four-state check                 |
 | `constraints/`| SDC of both levels, modes `func` and `shift`                    |
 | `flow/`       | Flow scripts by level and stage, Tcl library, make fragment     |
-| `scripts/`    | Floorplan and scan check                                        |
+| `scripts/`    | Floorplan, scan, LEF pin and unmoved-instance checks, size report, layer RC fit, power groups |
+| `lowpower/`   | Clock-gate patch of the low-power RTL                           |
 | `signoff/`    | Sign-off configurations, locked limits, pending list            |
 | `doc/`        | Specification, plan, integration notes, review record           |
 | `runs/`       | Run table, run records, layout pictures, report excerpts        |

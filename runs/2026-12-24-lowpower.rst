@@ -160,9 +160,12 @@ Antenna pass                   three diodes at that gate, 0 nets left
 The frozen top's route stage had read -2.014 ns at sign-off after +0.102 ns
 at global route; with the fitted RC the low-power top's route stage needs no
 setup repair at all. A whole sign-off run of the repair stage's database
-(working bars) passed slack at every corner and mode, power, IR drop,
-routing, equivalence, mutants and gate-level simulation, and failed three
-items:
+(working bars; ``SIGNOFF FAIL lerma_fec-lowpower: 27 passed; failed:
+antenna, clocks, electrical, record``) passed slack at every corner and mode
+(setup +0.136 ns, hold +0.050 ns), power, IR drop, DRC, LVS, routing,
+equivalence, mutants and gate-level simulation. It failed on the one
+antenna net that the antenna pass was then written for, on ``record`` (no
+row yet), and on these items:
 
 - Clock slew: 4,140 of 5,917 register clock pins over 150 ps at the typical
   corner, up to 570 ps. Each gate copy (``sg13g2_slgcp_1``) drove its eight
@@ -174,8 +177,9 @@ items:
   a register with no buffer, since the repair bypassed the hold delay cell
   that was its only buffer.
 
-Its power was 15.14 mW for the top's own cells (tree 6.56 mW, registers
-4.91 mW, banks 1.62 mW), 100.4 mW with the four engines.
+Its power was 100.37 mW with the four engines at 21.31 mW each, 15.14 mW
+for the top's own cells (tree 6.56 mW, registers 4.91 mW, banks 1.62 mW,
+clock gates 0.96 mW).
 
 The clock script now gives every gate a 4x buffer among its registers,
 splits any clock net over eight loads into groups of eight, and buffers each

@@ -165,12 +165,13 @@ lerma_fec    low-power, first  +0.159    0           +0.040 (fast)   0          
              build: route                                                                                  section 5
              stage, extracted
              as sign-off
-lerma_fec    low-power, first  met       0           met             0            0 router  as above,      2026-12-24-lowpower,
-             build: repair                                                                  15.14 mW own   section 5
+lerma_fec    low-power, first  +0.136    0           +0.050 (worst)  0            0 deck,   as above,      2026-12-24-lowpower,
+             build: repair                                                        0 router  100.37 mW      section 5
              stage, sign-off
              (working bars;
-             FAIL: clock
-             slew, fanout,
+             FAIL: antenna,
+             clock slew,
+             fanout,
              capacitance,
              port buffer)
 ============ ================= ========= =========== =============== ============ ========= ============== ===============================

@@ -20,22 +20,29 @@ and the 40 um channel between the engines. Larger pictures of both levels are
 ## Status
 
 Release 1.0 is commit `77f8164`: the frozen design and the
-extrinsic-scaling ECO. Release 1.1 adds the low-power design (variant
+extrinsic-scaling ECO. Release 1.1 is to add the low-power design (variant
 `lowpower`), a new implementation of the ECO design from synthesis at both
-levels with the same function, clocks, outline, pins and limits; its status
-is given in the release table below. The frozen and ECO designs are built
-and signed off as in 1.0 (`make signoff`), and the low-power design by
-`make signoff-lowpower`.
+levels with the same function, clocks, outline, pins and limits. Release 1.1
+is not made yet: its partition is signed off, and its top is being built
+again after its first build's sign-off run failed (see the release table and
+the open items). The frozen and ECO designs are built and signed off as in
+1.0 (`make signoff`), and the low-power design by `make signoff-lowpower`.
 
-| Release | Commit    | Designs             | Power, typical, workload (partition; top with four engines) | Setup, slow (partition; top) | Hold, worst (partition; top) | Verdicts |
-|---------|-----------|---------------------|--------------------------------------------|-------------------|-------------------|----------|
-| 1.0     | `77f8164` | frozen, ECO         | 30.98 and 30.83 mW; 163.95 and 163.36 mW   | +0.722 / +0.720 ns; +0.134 ns | +0.050 / +0.066 ns; +0.093 ns | `SIGNOFF PASS` at both levels, release bars |
-| 1.1     | @@        | low-power           | 21.31 mW; @@ mW                            | +0.877 ns; @@ ns  | +0.061 ns; @@ ns  | @@ |
+The release table gives each release's figures. A figure of the top counts
+each engine at the power of the engine's own sign-off run.
 
-The top's figure counts each engine at the power of its own sign-off run, so
-the top's own cells and banks take 40.0 mW of the 1.0 figures (frozen top's
-route stage with the ECO partition, record 2026-12-24-lowpower, section 3)
-and the low-power top's own @@ mW.
+| Release | Commit    | Design   | Partition: power, setup, hold; verdict | Top: power (own cells), setup, hold; verdict | Record |
+|---------|-----------|----------|----------------------------------------|-----------------------------------------------|--------|
+| 1.0     | `77f8164` | frozen   | 30.98 mW, +0.722 ns, +0.050 ns; `SIGNOFF PASS turbo_engine-base: 30 passed` | 163.95 mW, +0.134 ns, +0.093 ns; `SIGNOFF PASS lerma_fec-base: 31 passed` | runs/2026-12-23-release-build.rst, section 6 |
+| 1.0     | `77f8164` | ECO      | 30.83 mW, +0.720 ns, +0.066 ns; `SIGNOFF PASS turbo_engine-eco: 31 passed` | 163.36 mW (40.0 mW), +0.134 ns, +0.093 ns; `SIGNOFF PASS lerma_fec-eco: 31 passed` | runs/2026-12-23-release-build.rst, section 6; runs/2026-12-24-lowpower.rst, section 3 |
+| 1.1     | not made  | low-power | 21.31 mW, +0.877 ns, +0.061 ns; `SIGNOFF PASS turbo_engine-lowpower: 29 passed` (working bars, commit `daffd82`) | first build: 100.37 mW (15.14 mW), setup +0.136 ns, hold +0.050 ns; failed antenna, clock slew, fanout, capacitance and a port buffer (commit `daffd82`); second build running | runs/2026-12-24-lowpower.rst, sections 2 and 5 |
+
+The targets of the low-power design are 26.0 mW for the partition and
+147.0 mW for the top. The rebuild of release 1.0's partitions on 2026-12-24
+in the same build folder gave `SIGNOFF PASS turbo_engine-base: 30 passed` and
+`SIGNOFF PASS turbo_engine-eco: 31 passed` with the release bars, every
+figure within the record check of `runs/signoff.csv` (30.976 mW, as in 1.0).
+The 1.0 top was rebuilt only to its route stage.
 
 Release 1.0's figures below come from its release run unless a record says
 otherwise. Its `make signoff` ran in a clean clone: it started from an empty
@@ -157,11 +164,41 @@ Closed:
   check; each fails on its spoiled input (`make checks-bad`).
 - Hand-off views of the frozen design and of the ECO at both levels
   (`make handoff`).
+- Low-power partition: clock gates on the window stack (patch in
+  `lowpower/`), a tree of 8x and 4x buffers, no delay at the SRAM clock
+  pins (plan section 13.2), power recovery after the tree; its whole
+  sign-off run passes at 21.31 mW against the target of 26.0 mW, and its
+  LEF equals the frozen one byte for byte.
+- Per-layer RC of the top's estimates fitted to sign-off's extraction of the
+  frozen top: the low-power top's route stage reads setup +0.159 ns and hold
+  +0.040 ns when extracted as sign-off extracts it (release 1.0's route
+  stage: -2.014 ns).
+- Hand-off SDC: one self-contained SDC per level, design and mode, with the
+  port delays resolved against the built tree, and the partition budgets as
+  the partition's SDC per mode (`make handoff`).
 - Release 1.0 at `77f8164`: the clean-clone `make signoff` with the
   release bars, its results equal to the earlier build's, and `make
   handoff` in the same clone (runs/2026-12-23-release-build.rst).
 
 Open:
+- Release 1.1: the low-power top's second build (tree with gate buffers,
+  split clock nets, port buffers) is running; its sign-off run, the own
+  checks of the low-power design (flat timing, scan shift of the top, the
+  four-state check on the final netlists), the LEF check against the frozen
+  top and `make handoff-lowpower` for the top are still to run. No
+  `make signoff-lowpower` from an empty build folder at a release commit was
+  made (about 3.5 hours: partition 30 min, top 45 min to its route stage,
+  65 min for its repair stage, sign-off runs and checks about an hour).
+- The locked limit of the low-power top and the job's text call the top's
+  power figure its own cells and banks; sign-off counts each engine at its
+  own run's power in it. The 147.0 mW target is judged on the figure as
+  sign-off gives it.
+- Low-power partition mutant 98 (the reset term of a window-stack entry's
+  clock gate held at 1) changes no output, since no stack entry is read
+  after reset before it is written, so no test can catch it.
+- The east engines' `clk` pins of the low-power top arrive 0.29 ns after
+  their target at the tree stage (placement parasitics), since the trunk
+  reaches them last and the balance only delays early pins.
 - No uninterrupted `make signoff` from an empty build folder at the release
   commit itself: the release build was started at `da13eb4` and resumed at
   later commits that reach no layout stage (about 6 h 20 min of layout and
@@ -177,13 +214,14 @@ Open:
   route, -2.014 ns at sign-off) lies in the data path of single-drive gates,
   to which extraction gives 22% more load than the global route's estimate
   (runs/2026-12-23-release-build.rst, section 4).
-- Clock skew between gated and ungated registers: 0.38 ns on average (7.055
-  against 6.673 ns, slow corner, `make lerma_fec-clock-groups`); the tree is
-  not balanced further, and the hold repair absorbs it.
-- The top's 7.06 ns clock tree costs the worst path 0.441 ns of setup at
-  the slow corner under the 5% derate on the final database (flat timing,
-  clock paths underated; plan section 6.3.1 gives 0.524 ns from the first
-  round's database); no shorter tree was built.
+- Release 1.0's clock skew between gated and ungated registers: 0.38 ns on
+  average (7.055 against 6.673 ns, slow corner, `make
+  lerma_fec-clock-groups`); its tree is not balanced further, and the hold
+  repair absorbs it. The low-power top balances the two groups.
+- Release 1.0's 7.06 ns clock tree costs the worst path 0.441 ns of setup
+  at the slow corner under the 5% derate on the final database (flat
+  timing, clock paths underated; plan section 6.3.1 gives 0.524 ns from the
+  first round's database). The low-power top's tree is about 3.3 ns long.
 - In the gate-level four-state check, `scan_out[0]` to `scan_out[7]` stay
   unknown after reset, since the engines' chains end on flops without a
   reset; the check leaves the scan outputs out in both modes.

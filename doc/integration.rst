@@ -236,7 +236,7 @@ Design            ``turbo_engine``    ``lerma_fec`` (four engines included)
 ================= =================== ======================================
 Frozen            30.98 mW            163.95 mW
 ECO               30.83 mW            163.36 mW (40.0 mW of its own)
-Low-power         21.31 mW            see the README's release table
+Low-power         21.31 mW            100.37 mW on its first build (not signed off)
 ================= =================== ======================================
 
 6. Scan
@@ -322,7 +322,9 @@ ECO, and flat timing passes across them (setup +0.134 ns, hold +0.044 ns at
 the fast corner, clock offset at the engines within 0.113 ns). The views in
 ``build/handoff`` were built by ``make handoff`` in a clean clone after its
 ``make signoff``, and each equals the view of the project's earlier build,
-dates aside (Run Record: Clean-Clone Release Build, section 7).
+dates aside (Run Record: Clean-Clone Release Build, section 7). The SDC views
+are now written per mode with resolved port delays (section 1); release 1.0's
+hand-off held the project's SDC, which needs the sign-off command's script.
 
 Open, as listed in the README: the release build was started at an earlier
 commit and resumed at the release commit, whose later changes reach no layout
@@ -331,3 +333,7 @@ round's reroute removed, was not found; ``scan_out[0]`` to ``scan_out[7]``
 are unknown after reset until the chains are shifted; the top's clock tree
 is 7.06 ns long at the slow corner and costs 0.441 ns of setup under the
 derate.
+
+The low-power design is not released yet. Its partition passes sign-off
+(21.31 mW) and its LEF equals the frozen one; its top's sign-off and own
+checks are open (README, open items).

@@ -185,3 +185,54 @@ The clock script now gives every gate a 4x buffer among its registers,
 splits any clock net over eight loads into groups of eight, and buffers each
 input port that drives no buffer; the route stage keeps 20% of the
 capacitance and slew limits in hand. The top was built again from its tree.
+
+6. Top: second build
+====================
+
+The second build (commit ``37c7911``'s flow) gave the following figures.
+
+============================== ============================================
+Stage                          Result
+============================== ============================================
+Clock tree (placement          678 gates each drive a 4x buffer, 2 clock
+parasitics, slow)              nets split, 11 input ports buffered; gated
+                               3.328 ns, free 3.298 ns after 5 buffers at
+                               the register tree's root; ctrl_clk 18
+                               buffers; engine pins 1.10, 1.42, 1.11 and
+                               1.42 ns against a target of 1.13 ns
+Global route                   0 overflow; setup -0.430 ns before the
+                               flow's repair, +0.135 ns after
+Route stage, extracted as      setup -0.058 ns (one end), hold -0.028 ns
+sign-off extracts              (two ends)
+Repair stage (66 min)          setup +0.131 ns, hold +0.101 ns after
+                               repair; three whole reroutes for antenna
+                               diodes, 0 nets left
+Antenna pass                   0 nets before, nothing added
+============================== ============================================
+
+The whole sign-off run of the antenna pass's database (working bars,
+``--record``) passed slack at every corner and mode (setup +0.116 ns at the
+slow corner, hold +0.055 ns), antenna, placement, equivalence and the SDC
+checks, and failed two checks, which stand in ``signoff/pending``:
+
+- ``clocks``: 2 of 5,917 register clock pins over 150 ps at the typical
+  corner (170 ps at ``u_viterbi.stat_busy``).
+- ``electrical``: at the slow corner 17 pins over the slew limit, the worst
+  4.52 ns against 2.51 ns on crossbar data nets of ``u_deint_arbiter``
+  driven by single gates (``_34398_``, ``_34161_``, ``_29906_``,
+  ``_31071_``), and 0.73 ns against 0.60 ns at ``u_bank_5``'s clock pin,
+  whose leaf buffer is a 4x one (the partition makes its SRAMs' 16x); 6 pins
+  over the capacitance limit, the worst 352.6 fF against 300 fF.
+
+The own checks on this build: the four-state check of the final netlists
+passes (control outputs known from cycle 8), scan shift passes through all
+12 chains of the top (5,914 flops) and both of the partition, and the LEF
+has the frozen top's outline, 219 pins, pin order and pin shapes (against a
+LEF written from the frozen top's placed database). A copy with the ``clk``
+pin moved by one track fails that check. The rest of the sign-off run
+(power, DRC, LVS and the bench's runs), flat timing and the hand-off were
+still running when this record was written.
+
+The fixes that follow from the misses are a 16x leaf buffer at each bank's
+clock pin, as in the partition, and a slew and capacitance repair on the
+routed database whose whole reroute keeps the margin; neither was run.

@@ -182,18 +182,22 @@ lerma_fec    low-power, first  +0.136    0           +0.050 (worst)  0          
 The layout pictures and worst-path excerpts are listed in the following
 table.
 
-================================== ================================================
-File                               Contents
-================================== ================================================
-``turbo_engine_placed.png``        Partition after placement
-``turbo_engine_routed.png``        Partition after its hold ECO, 1600 pixels wide
-``turbo_engine_routed_paths.txt``  Worst setup and hold paths of the routed partition
-``lerma_fec_placed.png``           Top after placement, current RTL
-``lerma_fec_placed_paths.txt``     Worst setup path of the placed top, ideal clocks
-``lerma_fec_routed.png``           Top's final database (its ECO stage's), 1600 pixels wide
-``lerma_fec_small.png``            Top's final database, 500 pixels wide
-``lerma_fec_routed_paths.txt``     Worst setup and hold paths of the routed top (sign-off)
-================================== ================================================
+========================================== =========================================================================
+File                                       Contents
+========================================== =========================================================================
+``turbo_engine_placed.png``                Partition after placement
+``turbo_engine_routed.png``                Partition after its hold ECO, 1600 pixels wide
+``turbo_engine_routed_paths.txt``          Worst setup and hold paths of the routed partition
+``lerma_fec_placed.png``                   Top after placement, current RTL
+``lerma_fec_placed_paths.txt``             Worst setup path of the placed top, ideal clocks
+``lerma_fec_routed.png``                   Top's final database (its ECO stage's), 1600 pixels wide
+``lerma_fec_small.png``                    Top's final database, 500 pixels wide
+``lerma_fec_routed_paths.txt``             Worst setup and hold paths of the routed top (sign-off)
+``turbo_engine_lowpower_routed.png``       Low-power partition after its hold ECO
+``turbo_engine_lowpower_routed_paths.txt`` Worst setup and hold paths of the low-power partition (sign-off)
+``lerma_fec_lowpower_routed.png``          Low-power top's second build after its antenna pass
+``lerma_fec_lowpower_routed_paths.txt``    Worst setup and hold paths of the low-power top's second build (sign-off)
+========================================== =========================================================================
 
 The routed pictures are drawn by ``flow/lib/picture.py`` (``make
 turbo_engine-picture-routed`` and ``make lerma_fec-picture-routed``). Macros

@@ -23,9 +23,10 @@ Release 1.0 is commit `77f8164`: the frozen design and the
 extrinsic-scaling ECO. Release 1.1 is to add the low-power design (variant
 `lowpower`), a new implementation of the ECO design from synthesis at both
 levels with the same function, clocks, outline, pins and limits. Release 1.1
-is not made yet: its partition is signed off, and its top is being built
-again after its first build's sign-off run failed (see the release table and
-the open items). The frozen and ECO designs are built and signed off as in
+is not made yet: its partition is signed off, and its top's second build
+passes setup and hold at every corner and mode, antenna, the own four-state
+check and the outline and pin check, but misses two limits (see the release
+table and the open items). The frozen and ECO designs are built and signed off as in
 1.0 (`make signoff`), and the low-power design by `make signoff-lowpower`.
 
 The release table gives each release's figures. A figure of the top counts
@@ -35,7 +36,7 @@ each engine at the power of the engine's own sign-off run.
 |---------|-----------|----------|----------------------------------------|-----------------------------------------------|--------|
 | 1.0     | `77f8164` | frozen   | 30.98 mW, +0.722 ns, +0.050 ns; `SIGNOFF PASS turbo_engine-base: 30 passed` | 163.95 mW, +0.134 ns, +0.093 ns; `SIGNOFF PASS lerma_fec-base: 31 passed` | runs/2026-12-23-release-build.rst, section 6 |
 | 1.0     | `77f8164` | ECO      | 30.83 mW, +0.720 ns, +0.066 ns; `SIGNOFF PASS turbo_engine-eco: 31 passed` | 163.36 mW (40.0 mW), +0.134 ns, +0.093 ns; `SIGNOFF PASS lerma_fec-eco: 31 passed` | runs/2026-12-23-release-build.rst, section 6; runs/2026-12-24-lowpower.rst, section 3 |
-| 1.1     | not made  | low-power | 21.31 mW, +0.877 ns, +0.061 ns; `SIGNOFF PASS turbo_engine-lowpower: 29 passed` (working bars, commit `daffd82`) | first build: 100.37 mW (15.14 mW), setup +0.136 ns, hold +0.050 ns; failed antenna, clock slew, fanout, capacitance and a port buffer (commit `daffd82`); second build running | runs/2026-12-24-lowpower.rst, sections 2 and 5 |
+| 1.1     | not made  | low-power | 21.31 mW, +0.877 ns, +0.061 ns; `SIGNOFF PASS turbo_engine-lowpower: 29 passed` (working bars, commit `daffd82`) | second build: setup +0.116 ns, hold +0.055 ns; fails clock slew (2 of 5,917 pins at 170 ps) and electrical (17 slew and 6 capacitance misses), both on the pending list; first build 100.37 mW (15.14 mW) | runs/2026-12-24-lowpower.rst, sections 2, 5 and 6 |
 
 The targets of the low-power design are 26.0 mW for the partition and
 147.0 mW for the top. The rebuild of release 1.0's partitions on 2026-12-24
@@ -181,14 +182,18 @@ Closed:
   handoff` in the same clone (runs/2026-12-23-release-build.rst).
 
 Open:
-- Release 1.1: the low-power top's second build (tree with gate buffers,
-  split clock nets, port buffers) is running; its sign-off run, the own
-  checks of the low-power design (flat timing, scan shift of the top, the
-  four-state check on the final netlists), the LEF check against the frozen
-  top and `make handoff-lowpower` for the top are still to run. No
-  `make signoff-lowpower` from an empty build folder at a release commit was
-  made (about 3.5 hours: partition 30 min, top 45 min to its route stage,
-  65 min for its repair stage, sign-off runs and checks about an hour).
+- Release 1.1: the low-power top's second build (commit `247a5a8` and
+  later) misses the clock-slew bar at 2 of 5,917 register clock pins (170 ps
+  against 150 ps) and the electrical limits at the slow corner: slew at 17
+  pins (up to 4.52 ns against 2.51 ns, on deint_arbiter crossbar data nets
+  driven by single gates, and 0.73 ns against 0.60 ns at `u_bank_5`'s clock
+  pin, whose leaf buffer is a 4x one) and capacitance at 6 pins (up to
+  352.6 fF against 300 fF). Both stand in `signoff/pending`. Its power,
+  flat timing across both levels and hand-off were still running when this
+  README was written. No `make signoff-lowpower` from an empty build folder
+  at a release commit was made (about 3.5 hours: partition 30 min, top
+  45 min to its route stage, 65 min for its repair stage, sign-off runs and
+  checks about an hour).
 - The locked limit of the low-power top and the job's text call the top's
   power figure its own cells and banks; sign-off counts each engine at its
   own run's power in it. The 147.0 mW target is judged on the figure as

@@ -229,10 +229,24 @@ passes (control outputs known from cycle 8), scan shift passes through all
 12 chains of the top (5,914 flops) and both of the partition, and the LEF
 has the frozen top's outline, 219 pins, pin order and pin shapes (against a
 LEF written from the frozen top's placed database). A copy with the ``clk``
-pin moved by one track fails that check. The rest of the sign-off run
-(power, DRC, LVS and the bench's runs), flat timing and the hand-off were
-still running when this record was written.
+pin moved by one track fails that check. Its power is 100.38 mW with the four
+engines, 15.16 mW of its own (tree 6.64 mW with the gate buffers, registers
+4.91 mW, banks 1.62 mW, clock gates 0.91 mW). Flat timing across both
+levels (``make flat-timing-lowpower``) fails, as the following lines of its
+log give, and stands in ``signoff/pending``::
+
+    func   fast        3.314       0.000      0     -0.030      -0.087      3           0
+    func   slow   u_engine_1    1.643     2.400       4.042     3.308   0.735
+    func   slow   u_engine_3    1.659     2.400       4.059     3.371   0.688
+    FAIL func/slow: u_engine_1 clock offset 0.735 ns exceeds 0.7 ns
+
+The east engines' ``clk`` pins arrive 0.6 ns after the west ones', because
+their branch buffers hang on the far end of the trunk, and the balance only
+delays early pins. The rest of the sign-off run (DRC, LVS) and the hand-off
+were still running when this record was written.
 
 The fixes that follow from the misses are a 16x leaf buffer at each bank's
-clock pin, as in the partition, and a slew and capacitance repair on the
-routed database whose whole reroute keeps the margin; neither was run.
+clock pin, as in the partition, a slew and capacitance repair on the routed
+database whose whole reroute keeps the margin, and the east engines'
+branches driven from the middle buffer's input near the die's middle, or
+the west engines delayed to match; none was run.

@@ -36,7 +36,7 @@ each engine at the power of the engine's own sign-off run.
 |---------|-----------|----------|----------------------------------------|-----------------------------------------------|--------|
 | 1.0     | `77f8164` | frozen   | 30.98 mW, +0.722 ns, +0.050 ns; `SIGNOFF PASS turbo_engine-base: 30 passed` | 163.95 mW, +0.134 ns, +0.093 ns; `SIGNOFF PASS lerma_fec-base: 31 passed` | runs/2026-12-23-release-build.rst, section 6 |
 | 1.0     | `77f8164` | ECO      | 30.83 mW, +0.720 ns, +0.066 ns; `SIGNOFF PASS turbo_engine-eco: 31 passed` | 163.36 mW (40.0 mW), +0.134 ns, +0.093 ns; `SIGNOFF PASS lerma_fec-eco: 31 passed` | runs/2026-12-23-release-build.rst, section 6; runs/2026-12-24-lowpower.rst, section 3 |
-| 1.1     | not made  | low-power | 21.31 mW, +0.877 ns, +0.061 ns; `SIGNOFF PASS turbo_engine-lowpower: 29 passed` (working bars, commit `daffd82`) | second build: setup +0.116 ns, hold +0.055 ns; fails clock slew (2 of 5,917 pins at 170 ps) and electrical (17 slew and 6 capacitance misses), both on the pending list; first build 100.37 mW (15.14 mW) | runs/2026-12-24-lowpower.rst, sections 2, 5 and 6 |
+| 1.1     | not made  | low-power | 21.31 mW, +0.877 ns, +0.061 ns; `SIGNOFF PASS turbo_engine-lowpower: 29 passed` (working bars, commit `daffd82`) | second build: 100.38 mW (15.16 mW), setup +0.116 ns, hold +0.055 ns; fails clock slew (2 of 5,917 pins at 170 ps) and electrical (17 slew and 6 capacitance misses), flat timing fails (fast hold -0.030 ns, east engines' clock offset 0.735 ns); all on the pending list; first build 100.37 mW (15.14 mW) | runs/2026-12-24-lowpower.rst, sections 2, 5 and 6 |
 
 The targets of the low-power design are 26.0 mW for the partition and
 147.0 mW for the top. The rebuild of release 1.0's partitions on 2026-12-24
@@ -188,9 +188,13 @@ Open:
   pins (up to 4.52 ns against 2.51 ns, on deint_arbiter crossbar data nets
   driven by single gates, and 0.73 ns against 0.60 ns at `u_bank_5`'s clock
   pin, whose leaf buffer is a 4x one) and capacitance at 6 pins (up to
-  352.6 fF against 300 fF). Both stand in `signoff/pending`. Its power,
-  flat timing across both levels and hand-off were still running when this
-  README was written. No `make signoff-lowpower` from an empty build folder
+  352.6 fF against 300 fF). Flat timing across both levels fails: hold
+  -0.030 ns at 3 ends at the fast corner, and the east engines' clock
+  offset is 0.735 and 0.688 ns against the 0.7 ns kept between the levels,
+  because the trunk reaches their pins 0.6 ns after the west engines'. All
+  three stand in `signoff/pending`. Its power is 100.38 mW (15.16 mW of its
+  own) against the 147.0 mW target. The rest of its sign-off run and its
+  hand-off were still running when this README was written. No `make signoff-lowpower` from an empty build folder
   at a release commit was made (about 3.5 hours: partition 30 min, top
   45 min to its route stage, 65 min for its repair stage, sign-off runs and
   checks about an hour).
@@ -201,9 +205,6 @@ Open:
 - Low-power partition mutant 98 (the reset term of a window-stack entry's
   clock gate held at 1) changes no output, since no stack entry is read
   after reset before it is written, so no test can catch it.
-- The east engines' `clk` pins of the low-power top arrive 0.29 ns after
-  their target at the tree stage (placement parasitics), since the trunk
-  reaches them last and the balance only delays early pins.
 - No uninterrupted `make signoff` from an empty build folder at the release
   commit itself: the release build was started at `da13eb4` and resumed at
   later commits that reach no layout stage (about 6 h 20 min of layout and

@@ -242,8 +242,10 @@ log give, and stands in ``signoff/pending``::
 
 The east engines' ``clk`` pins arrive 0.6 ns after the west ones', because
 their branch buffers hang on the far end of the trunk, and the balance only
-delays early pins. The rest of the sign-off run (DRC, LVS) and the hand-off
-were still running when this record was written.
+delays early pins. The sign-off run ended with ``SIGNOFF FAIL lerma_fec-lowpower (not signed
+off): 28 passed; failed: clocks, electrical``, DRC and LVS clean, and wrote
+its figures to ``runs/signoff.csv`` (``--record``). It started before the
+pending rows were written. ``make handoff-lowpower`` was not run for the top.
 
 The fixes that follow from the misses are a 16x leaf buffer at each bank's
 clock pin, as in the partition, a slew and capacitance repair on the routed

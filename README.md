@@ -193,8 +193,10 @@ Open:
   offset is 0.735 and 0.688 ns against the 0.7 ns kept between the levels,
   because the trunk reaches their pins 0.6 ns after the west engines'. All
   three stand in `signoff/pending`. Its power is 100.38 mW (15.16 mW of its
-  own) against the 147.0 mW target. The rest of its sign-off run and its
-  hand-off were still running when this README was written. No `make signoff-lowpower` from an empty build folder
+  own) against the 147.0 mW target. Its whole sign-off run reads `SIGNOFF FAIL
+  lerma_fec-lowpower (not signed off): 28 passed; failed: clocks,
+  electrical` (DRC and LVS clean; run started before the pending rows were
+  written), and its hand-off was not built. No `make signoff-lowpower` from an empty build folder
   at a release commit was made (about 3.5 hours: partition 30 min, top
   45 min to its route stage, 65 min for its repair stage, sign-off runs and
   checks about an hour).

@@ -219,9 +219,11 @@ lerma_fec-lowpower-repair: lerma_fec-lowpower-final
 	grep -hE '^(before|repaired|antenna violations|diodes added|wires removed|ECO: antenna)' $(LP_REPAIR_WORK)/eco*.log; \
 	echo "lerma_fec lowpower repair: done in $$(( $$(date +%s) - start )) s ($$key)"
 
-# The antenna faults that the repair stage's passes leave get more diodes,
-# routed in the same session (antenna_fix.tcl). Its variant holds the
-# low-power top's signed-off and hand-off views.
+# The electrical limits and antenna faults that the repair stage leaves:
+# nets within 10% of a limit get a buffer beside their driver, and gates
+# over the antenna rule more diodes (fix_find.tcl finds the nets, fix.tcl
+# buffers and routes them in a session of its own).
+# Its variant holds the low-power top's signed-off and hand-off views.
 LP_FIX_VARIANT = lowpower_fix
 LP_FIX         = $(FLOW_BUILD)/lerma_fec/results/ihp-sg13g2/lerma_fec/$(LP_FIX_VARIANT)
 LP_FIX_WORK    = $(FLOW_BUILD)/lerma_fec/lowpower_fix
@@ -230,20 +232,24 @@ LP_FIX_WORK    = $(FLOW_BUILD)/lerma_fec/lowpower_fix
 
 lerma_fec-lowpower-fix: lerma_fec-lowpower-repair
 	@stamps=$(FLOW_BUILD)/lerma_fec/stamps/$(LP_VARIANT); \
-	key=$$(cat $$stamps/repair $(LP_TOP_DIR)/antenna_fix.tcl $(PROJECT_DIR)/flow/lib/antenna_diodes.tcl | sha256sum | cut -c1-16); \
+	key=$$(cat $$stamps/repair $(LP_TOP_DIR)/fix_find.tcl $(LP_TOP_DIR)/fix.tcl $(addprefix $(PROJECT_DIR)/flow/lib/,antenna_diodes.tcl eco_parasitics.tcl \
+	  signoff_rc.tcl routing_layers.tcl route_layers.tcl) $(PROJECT_DIR)/constraints/lerma_fec.sdc | sha256sum | cut -c1-16); \
 	if [ "$$(cat $$stamps/fix 2>/dev/null)" = "$$key" ]; then echo "lerma_fec lowpower fix: up to date"; exit 0; fi; \
 	rm -f $$stamps/fix; rm -rf $(LP_FIX) $(LP_FIX_WORK); \
 	mkdir -p $(LP_FIX) $(LP_FIX_WORK) $(FLOW_BUILD)/lerma_fec/logs/ihp-sg13g2/lerma_fec/$(LP_FIX_VARIANT); \
 	start=$$(date +%s); \
-	cd $(PROJECT_DIR) && ECO_ODB=$(LP_REPAIR)/6_1_fill.odb ECO_OUT=$(LP_FIX_WORK) ECO_RESULTS=$(LP_FIX) \
+	cd $(PROJECT_DIR) && SIGNOFF_MODE=func FLOW_HOME=$(FLOW_HOME) ECO_ODB=$(LP_REPAIR)/6_1_fill.odb \
+	  ECO_SDC=constraints/lerma_fec.sdc ECO_LIBS_SLOW='$(LP_TOP_LIBS_slow)' ECO_LIBS_FAST='$(LP_TOP_LIBS_fast)' \
+	  ECO_RC_RULES=$(ECO_RC_RULES) ECO_CUT_OHMS='$(ECO_CUT_OHMS)' ECO_OUT=$(LP_FIX_WORK) ECO_RESULTS=$(LP_FIX) \
 	  ECO_FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
-	  openroad -exit -no_init -threads $(LP_CORES) $(LP_TOP_DIR)/antenna_fix.tcl \
-	  > $(LP_FIX_WORK)/antenna_fix.log 2>&1 || { tail -20 $(LP_FIX_WORK)/antenna_fix.log; exit 1; }; \
+	  sh -c 'openroad -exit -no_init -threads $(LP_CORES) $(LP_TOP_DIR)/fix_find.tcl > $(LP_FIX_WORK)/fix_find.log 2>&1 && \
+	    openroad -exit -no_init -threads $(LP_CORES) $(LP_TOP_DIR)/fix.tcl > $(LP_FIX_WORK)/fix.log 2>&1' \
+	  || { tail -20 $(LP_FIX_WORK)/fix_find.log $(LP_FIX_WORK)/fix.log; exit 1; }; \
 	cp $(LP_TOP)/6_final.sdc $(LP_FIX)/6_1_fill.sdc; \
 	cp $(LP_TOP)/6_final.sdc $(LP_FIX)/6_final.sdc; \
 	$(call lp_orfs_make,lerma_fec) FLOW_VARIANT=$(LP_FIX_VARIANT) do-6_report do-gds \
 	  > $(LP_FIX_WORK)/finish.log 2>&1 || { tail -20 $(LP_FIX_WORK)/finish.log; exit 1; }; \
-	echo $$key > $$stamps/fix; grep -E '^antenna fix' $(LP_FIX_WORK)/antenna_fix.log; \
+	echo $$key > $$stamps/fix; grep -hE '^(before|limits:|antenna fix)' $(LP_FIX_WORK)/fix_find.log $(LP_FIX_WORK)/fix.log; \
 	echo "lerma_fec lowpower fix: done in $$(( $$(date +%s) - start )) s ($$key)"
 
 # The top's own views, one corner a session, with the low-power partition's

@@ -114,6 +114,93 @@ foreach net [$block getNets] {
 utl::report "Clock nets split: $split_nets"
 
 # ============================================================================
+# SRAM clock pins and sinks on the tree's upper levels
+# ============================================================================
+
+# An SRAM clock pin is a heavier load than a cluster of eight registers: on
+# the second routed low-power top, u_bank_5's clock pin had 0.73 ns of slew
+# at the slow corner, against its limit of 0.60 ns, behind a 4x leaf buffer
+# that drove 0.35 pF. As in the low-power partition, the leaf buffer of each
+# SRAM clock pin is made a 16x one.
+set sram_leaves 0
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || ![string match *CLK [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            replace_cell [get_cells [[$driver getInst] getName]] sg13g2_buf_16
+            incr sram_leaves
+        }
+    }
+}
+utl::report "SRAM clock leaves: $sram_leaves made 16x buffers"
+
+# The tree builder left a few registers on nets that also feed clock
+# buffers, so that such a register's clock comes over that net's whole
+# span: on the second routed low-power top, two register clock pins there
+# had 170 ps of slew at the typical corner, against the limit of 150. The
+# sinks of every such net (registers, clock gates, SRAMs) get a 4x buffer of
+# their own among them (a 16x one where an SRAM is among them), which also
+# puts them a leaf's delay deeper, as their neighbours are.
+proc is_tree_buffer {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match sg13g2_buf_* $master] && ![string match clkload* [$inst getName]]}]
+}
+set sink_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    set buffers 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_tree_buffer $inst]} {
+            incr buffers
+        } elseif {![string match clkload* [$inst getName]] && ![[$inst getMaster] isBlock] ||
+                  [string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+            lappend sinks $iterm
+        }
+    }
+    if {$buffers == 0 || [llength $sinks] == 0} {
+        continue
+    }
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $sinks]
+    set cell sg13g2_buf_4
+    foreach iterm $sinks {
+        if {[string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} {
+            set cell sg13g2_buf_16
+        }
+    }
+    insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $pins \
+        -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
+        -buffer_name clkbuf_sinks_$sink_buffers
+    incr sink_buffers
+}
+utl::report "Clock sinks on upper tree nets: $sink_buffers nets given a 4x leaf buffer"
+
+# ============================================================================
 # Port buffers
 # ============================================================================
 
@@ -154,13 +241,14 @@ estimate_parasitics -placement
 # Clock balance
 # ============================================================================
 
-# The clk tree is built to the engines' insertion delay and ends deeper
-# than the ctrl_clk tree, which reaches only the AXI slave and register
-# file. Paths between the two clocks are timed as synchronous, so
-# the ctrl_clk root gets a chain of buffers until both mean arrivals agree.
-# Each engine's clk pin is then delayed by single buffers until it lies within
-# 0.1 ns of its target, the top's mean arrival less the view's insertion
-# delay.
+# In order: the free registers against the gated ones, the top's tree
+# against the latest engine pin, the ctrl_clk tree against the clk tree, and
+# each engine's clk pin against its target, the top's mean arrival less the
+# view's insertion delay. The clk tree ends deeper than the ctrl_clk tree,
+# which reaches only the AXI slave and register file, and paths between the
+# two clocks are timed as synchronous, so the ctrl_clk root gets a chain of
+# buffers until both mean arrivals agree. Each engine's clk pin is delayed
+# by buffers until it lies within 0.15 ns of its target.
 set ::balance_cell sg13g2_buf_4
 set block [ord::get_db_block]
 
@@ -242,39 +330,12 @@ while {$gated - $free > 0.05 && $::regs_chain < 10} {
 utl::report [format "Clock balance: %d buffers at the register tree's root, %d gated registers %.3f ns, %d free %.3f ns" \
     $::regs_chain $gated_count $gated $free_count $free]
 
-# ctrl_clk root
-# One buffer gives the delay of a stage, and the rest of the chain is added
-# at once. Each reading of the mean arrival times the whole block.
-# The flow sources this file inside a proc, so the chain's state is global.
-set ::root_net [[$block findBTerm ctrl_clk] getNet]
-set ::chain 0
-set clk_mean [mean_arrival clk]
-set lag [expr {$clk_mean - [mean_arrival ctrl_clk]}]
-proc add_root_buffers {count} {
-    for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $::balance_cell -net [$::root_net getName] \
-            -location [first_load_location $::root_net] -buffer_name ctrl_clk_balance_$::chain
-        incr ::chain
-    }
-}
-if {$lag > 0.1} {
-    add_root_buffers 1
-    set stage [expr {$lag - ($clk_mean - [mean_arrival ctrl_clk])}]
-    add_root_buffers [expr {min(40, int(round(($lag - $stage) / $stage)))}]
-    while {$clk_mean - [mean_arrival ctrl_clk] > 0.1 && $::chain < 48} {
-        add_root_buffers 1
-    }
-}
-utl::report [format "Clock balance: %d buffers at the ctrl_clk root, clk %.3f ns, ctrl_clk %.3f ns" \
-    $::chain $clk_mean [mean_arrival ctrl_clk]]
-
 # Engine clock pins
 set engine_lib [lsearch -inline -glob $::env(ADDITIONAL_SLOW_LIBS) */turbo_engine_slow.lib]
 set text [read [open $engine_lib]]
 regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> early
 regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> late
 set insertion [expr {($early + $late) / 2.0}]
-set target [expr {$clk_mean - $insertion}]
 
 proc pin_arrival {pin_name} {
     set pin [get_pins $pin_name]
@@ -301,20 +362,106 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Each round adds one buffer before every engine pin still early by more
-# than 0.1 ns, and times the block once.
+# Top tree delay for the latest engine
+# The engines' clk pins hang on the trunk ahead of clk_middle, and each must
+# be clocked its view's insertion delay ahead of the top's registers; the
+# balance below can only delay a pin. On the second routed low-power top the
+# east engines' pins, 2.5 mm further along the trunk than the west ones',
+# were clocked 0.6 ns later, so that their registers ran 0.735 ns after the
+# top's (0.7 ns allowed) and fast-corner hold failed by 0.030 ns across
+# their boundary. The top's tree therefore gets 8x buffers at clk_middle's
+# output until its mean arrival is the latest engine pin's arrival, plus
+# the view's insertion delay, plus 0.05 ns; the other engines are then
+# delayed to that target. One buffer gives the delay of a stage, and the
+# rest of the chain is added at once.
+set middle_inst [$block findInst clk_middle]
+if {$middle_inst eq "NULL"} {
+    utl::error FLW 971 "Clock balance: the buffer clk_middle was not found"
+}
+lassign [$middle_inst getLocation] middle_x middle_y
+set middle_location [list [expr {$middle_x / 1000.0}] [expr {$middle_y / 1000.0}]]
+proc latest_engine_pin {engines} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set latest 0.0
+    foreach engine $engines {
+        set latest [expr {max($latest, [pin_arrival [$engine getName]/clk])}]
+    }
+    return $latest
+}
+set ::root_delay 0
+proc add_root_delay {count location} {
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell sg13g2_buf_8 -net clk_tree -location $location \
+            -buffer_name clk_root_delay_$::root_delay
+        incr ::root_delay
+    }
+}
+set latest [latest_engine_pin $engines]
+set needed [expr {$latest + $insertion + 0.05}]
+set clk_mean [mean_arrival clk]
+set clk_before $clk_mean
+if {$clk_mean < $needed} {
+    add_root_delay 1 $middle_location
+    set stage [expr {[mean_arrival clk] - $clk_mean}]
+    if {$stage <= 0.0} {
+        utl::error FLW 972 "Clock balance: a root delay buffer did not delay the top's registers"
+    }
+    add_root_delay [expr {min(15, int(floor(($needed - $clk_mean) / $stage)) - 1)}] $middle_location
+    while {[mean_arrival clk] < $needed && $::root_delay < 20} {
+        add_root_delay 1 $middle_location
+    }
+}
+utl::report [format "Clock balance: latest engine pin %.3f ns, insertion %.3f ns, %d buffers at clk_middle's output, clk %.3f ns before, %.3f ns after" \
+    $latest $insertion $::root_delay $clk_before [mean_arrival clk]]
+
+# ctrl_clk root
+# One buffer gives the delay of a stage, and the rest of the chain is added
+# at once. Each reading of the mean arrival times the whole block.
+# The flow sources this file inside a proc, so the chain's state is global.
+set ::root_net [[$block findBTerm ctrl_clk] getNet]
+set ::chain 0
+set clk_mean [mean_arrival clk]
+set lag [expr {$clk_mean - [mean_arrival ctrl_clk]}]
+proc add_root_buffers {count} {
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $::balance_cell -net [$::root_net getName] \
+            -location [first_load_location $::root_net] -buffer_name ctrl_clk_balance_$::chain
+        incr ::chain
+    }
+}
+if {$lag > 0.1} {
+    add_root_buffers 1
+    set stage [expr {$lag - ($clk_mean - [mean_arrival ctrl_clk])}]
+    add_root_buffers [expr {min(40, int(round(($lag - $stage) / $stage)))}]
+    while {$clk_mean - [mean_arrival ctrl_clk] > 0.1 && $::chain < 48} {
+        add_root_buffers 1
+    }
+}
+utl::report [format "Clock balance: %d buffers at the ctrl_clk root, clk %.3f ns, ctrl_clk %.3f ns" \
+    $::chain $clk_mean [mean_arrival ctrl_clk]]
+
+# Each round adds, before every engine pin still early by more than 0.15 ns,
+# as many buffers as its lag less 0.05 ns holds at 0.12 ns each (a 4x
+# buffer gives 0.12 ns or more here at the slow corner), and times the
+# block once. On a first try with a threshold of 0.1 ns, a pin 0.103 ns
+# early got one buffer and ended 0.136 ns late.
+set target [expr {$clk_mean - $insertion}]
 set added [dict create]
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set early_pins 0
     foreach engine $engines {
         set name [$engine getName]
-        if {[pin_arrival $name/clk] < $target - 0.1} {
-            insert_buffer -buffer_cell $::balance_cell -net [get_name [get_nets -of_objects [get_pins $name/clk]]] \
-                -load_pins [get_pins $name/clk] -buffer_name ${name}_clk_balance_$round \
-                -location [strip_location $engine]
-            dict incr added $name
+        set lag [expr {$target - [pin_arrival $name/clk]}]
+        if {$lag > 0.15} {
+            for {set index 0} {$index < max(1, int(($lag - 0.05) / 0.12))} {incr index} {
+                insert_buffer -buffer_cell $::balance_cell -net [get_name [get_nets -of_objects [get_pins $name/clk]]] \
+                    -load_pins [get_pins $name/clk] -buffer_name ${name}_clk_balance_${round}_$index \
+                    -location [strip_location $engine]
+                dict incr added $name
+            }
             incr early_pins
         }
     }

@@ -1,0 +1,121 @@
+# ============================================================================
+# fix_find.tcl : nets near an electrical limit on the repaired top
+# ============================================================================
+
+# The first session of the fix stage (fix.tcl is the second): the repaired
+# database is extracted as sign-off extracts it, and every signal net within
+# 10% of a limit is written to ECO_OUT/limit_nets.tsv with its driver. The
+# detailed router stopped on wires that it could not read (DRT-1010) when it
+# ran in the session that had extracted the database, so the edits and the
+# route are made in a session of their own.
+
+define_corners slow fast
+foreach lib $::env(ECO_LIBS_SLOW) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_LIBS_FAST) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+source $::env(PROJECT_DIR)/flow/lib/eco_parasitics.tcl
+
+eco_extract $::env(ECO_RC_RULES) $::env(ECO_CUT_OHMS) $::env(ECO_OUT)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(PROJECT_DIR)/flow/lib/signoff_rc.tcl
+eco_report_slack before
+report_check_types -max_slew -max_capacitance -violators > $::env(ECO_OUT)/limits_before.rpt
+
+# ============================================================================
+# Electrical limits
+# ============================================================================
+
+# The kit's slew limit is 2.507 ns and a 1x or 2x output's capacitance limit
+# 0.3 pF. With both limits lowered to 90% on the design, the report lists
+# every pin within 10% of them: these are the final routes, and only the
+# nets changed here are routed again. (At 80%, 354 nets were listed on the
+# second low-power top, against 23 pins over the limits at sign-off.) A net whose driver is a 4x cell or larger is
+# left alone where only its capacitance is listed, since its own limit is
+# higher. Clock nets are the tree's, and nets driven by a port have no cell
+# to buffer: both are reported and left.
+set_max_transition 2.25 [current_design]
+set_max_capacitance 0.27 [current_design]
+set report $::env(ECO_OUT)/limits_margin.rpt
+report_check_types -max_slew -max_capacitance -violators > $report
+
+# The database term of a reported pin, or NULL for a port
+proc report_iterm {name} {
+    set name [string map {\\ {}} $name]
+    set separator [string last / $name]
+    if {$separator < 0} {
+        return NULL
+    }
+    # The database keeps the brackets of bus names escaped, the report not
+    set inst_name [string range $name 0 [expr {$separator - 1}]]
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL" || [$inst findITerm [string range $name [expr {$separator + 1}] end]] eq "NULL"} {
+        utl::error FLW 985 "limits: pin $name of the report not found"
+    }
+    return [$inst findITerm [string range $name [expr {$separator + 1}] end]]
+}
+
+set nets [dict create]
+set section ""
+set listed 0
+set parsed 0
+set file [open $report]
+while {[gets $file line] >= 0} {
+    if {[regexp {^max slew} $line]} {
+        set section slew
+    } elseif {[regexp {^max capacitance} $line]} {
+        set section capacitance
+    }
+    if {[string match *VIOLATED* $line]} {
+        incr listed
+    }
+    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+    }
+    incr parsed
+    set iterm [report_iterm $name]
+    if {$iterm eq "NULL"} {
+        puts "limits: $section near the limit at port $name, left"
+        continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    dict lappend nets [$net getName] $section
+}
+close $file
+if {$parsed != $listed} {
+    utl::error FLW 986 "limits: $listed faults listed in $report, $parsed parsed"
+}
+puts "limits: $parsed pins within 10% of a limit, on [dict size $nets] nets"
+
+set out [open $::env(ECO_OUT)/limit_nets.tsv w]
+dict for {name sections} $nets {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        puts "limits: net $name ([lsort -unique $sections]) is driven by a port, left"
+        continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+        puts "limits: clock net $name ([lsort -unique $sections]), left"
+        continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[lsearch -exact $sections slew] < 0 && [regexp {_(4|8|16)$} $master]} {
+        continue
+    }
+    puts $out [join [list $name [[$driver getInst] getName] $master [join [lsort -unique $sections] ,]] \t]
+}
+close $out

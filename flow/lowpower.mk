@@ -176,7 +176,8 @@ lerma_fec-lowpower-final: lerma_fec-lowpower-route
 
 # One scripted round on the routed database, extracted as sign-off extracts
 # it: limits, setup, hold and antennas, with the frozen top's first ECO
-# script (flow/lerma_fec/eco.tcl) and its route rounds. Its variant holds
+# script (flow/lerma_fec/eco.tcl, run by lowpower/repair.tcl without buffer
+# removal in its timing repair) and its route rounds. Its variant holds
 # the low-power top's signed-off and hand-off views.
 LP_REPAIR_VARIANT = lowpower_repair
 LP_REPAIR         = $(FLOW_BUILD)/lerma_fec/results/ihp-sg13g2/lerma_fec/$(LP_REPAIR_VARIANT)
@@ -190,7 +191,7 @@ LP_TOP_LIBS_fast  = $(ENGINE_CORNER_LIBS_fast) $(SRAM_LIB)/RM_IHPSG13_1P_1024x64
 
 lerma_fec-lowpower-repair: lerma_fec-lowpower-final
 	@stamps=$(FLOW_BUILD)/lerma_fec/stamps/$(LP_VARIANT); \
-	key=$$(cat $$stamps/final $(addprefix $(PROJECT_DIR)/flow/,lerma_fec/eco.tcl lerma_fec/eco_finish.tcl lerma_fec/eco_route.tcl \
+	key=$$(cat $$stamps/final $(addprefix $(PROJECT_DIR)/flow/,lerma_fec/lowpower/repair.tcl lerma_fec/eco.tcl lerma_fec/eco_finish.tcl lerma_fec/eco_route.tcl \
 	  lib/antenna_diodes.tcl lib/signoff_rc.tcl lib/routing_layers.tcl lib/route_layers.tcl) \
 	  $(PROJECT_DIR)/constraints/lerma_fec.sdc | sha256sum | cut -c1-16); \
 	if [ "$$(cat $$stamps/repair 2>/dev/null)" = "$$key" ]; then echo "lerma_fec lowpower repair: up to date"; exit 0; fi; \
@@ -204,7 +205,7 @@ lerma_fec-lowpower-repair: lerma_fec-lowpower-final
 	  ECO_HOLD_MARGIN=0.1 ECO_DONT_USE='sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2' \
 	  ECO_FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
 	  ECO_OUT=$(LP_REPAIR_WORK) ECO_RESULTS=$(LP_REPAIR); \
-	openroad -exit -no_init -threads $(LP_CORES) flow/lerma_fec/eco.tcl \
+	openroad -exit -no_init -threads $(LP_CORES) flow/lerma_fec/lowpower/repair.tcl \
 	  > $(LP_REPAIR_WORK)/eco.log 2>&1 || { tail -20 $(LP_REPAIR_WORK)/eco.log; exit 1; }; \
 	round=1; while [ -f $(LP_REPAIR_WORK)/antenna_route.odb ]; do \
 	  ECO_ANTENNA_ROUND=$$round openroad -exit -no_init -threads $(LP_CORES) flow/lerma_fec/eco_route.tcl \

@@ -252,3 +252,78 @@ clock pin, as in the partition, a slew and capacitance repair on the routed
 database whose whole reroute keeps the margin, and the east engines'
 branches driven from the middle buffer's input near the die's middle, or
 the west engines delayed to match; none was run.
+
+7. Top: third build
+===================
+
+The third build's flow (commits ``e802ec5`` and ``fc8584f``) answers the
+second build's misses as follows.
+
+- Tree (``clock.tcl``): the leaf buffer of each SRAM clock pin is made a
+  16x one, as in the partition (8 leaves); the sinks of a clock net that
+  also feeds tree buffers get a 4x leaf of their own (9 nets); the top's
+  tree gets 8x buffers at ``clk_middle``'s output until its mean arrival is
+  the latest engine pin's arrival plus the view's insertion delay plus
+  0.05 ns (4 buffers, 3.323 to 3.717 ns at placement parasitics); each
+  engine pin early by more than 0.15 ns is then delayed in batches of
+  buffers.
+- Fix stage: ``fix_find.tcl`` extracts the repaired database as sign-off
+  does and lists every signal net within 10% of the slew or capacitance
+  limit (both lowered to 90% on the design); ``fix.tcl`` puts a 4x buffer
+  beside each listed net's driver on the nearest free site and routes the
+  changed nets in a session of its own, then runs the antenna passes. In
+  one session, the detailed route after the extraction stopped with
+  DRT-1010 (non-orthogonal wires that it could not read), so the two are
+  separate sessions.
+- Repair stage: the frozen top's ``eco.tcl`` through ``lowpower/repair.tcl``,
+  whose timing repairs leave out buffer removal.
+
+The fix stage was first tried on the second build's repaired database: it
+buffered 121 nets, routed them with no faults left, and added three diodes
+on 11 nets and then 2; extracted as sign-off extracts, the result read setup
++0.211 ns and hold +0.005 ns at the slow corner, and one pin over a limit,
+``u_bank_5``'s clock pin (0.74 ns against 0.60 ns), which the tree change
+addresses.
+
+The release run of commit ``217c8f5`` (``make signoff-lowpower`` in a clean
+clone, empty build folder) built and signed off the partition with the
+release bars (``SIGNOFF PASS turbo_engine-lowpower: 29 passed``, 21.31 mW,
+setup +0.877 ns, hold +0.061 ns, equal to the working-bar run), built the
+top through its route stage, and stopped after 1 h 47 min in the repair
+stage: ``repair_timing -setup`` stopped on its first move with GRT-0703 (no
+routing segment reaches a pin position), after the stage's
+``repair_design`` had inserted 10 buffers in 31 nets and taken setup from
+-0.143 to -0.660 ns. The main build stopped in the same place. The frozen
+top's script notes the same error for ``remove_buffers`` under the
+incremental global route, so ``fc8584f`` runs it with buffer removal left
+out; the repair then ran through. No second release run fits in this
+session.
+
+The main build then ran through with the flow of ``fc8584f``:
+
+============================== ============================================
+Stage                          Result
+============================== ============================================
+Clock tree (placement          8 SRAM clock leaves made 16x, 9 sink leaves
+parasitics, slow)              added; 4 buffers at ``clk_middle``'s output
+                               (3.323 to 3.717 ns); ctrl_clk 21 buffers;
+                               engine pins 1.584, 1.418, 1.475 and
+                               1.418 ns against a target of 1.521 ns
+Global route                   0 overflow; setup -0.602 ns before the
+                               flow's repair, +0.103 ns after
+Route stage, extracted as      setup -0.143 ns (3 ends), hold +0.158 ns
+sign-off extracts              (slow) and +0.047 ns (fast)
+Repair stage (3,549 s)         setup +0.112 ns, hold +0.237 ns (slow) and
+                               +0.100 ns (fast) after repair; two whole
+                               reroutes and one in-session pass for
+                               antenna diodes, 0 nets left
+Fix stage (1,220 s)            on entry setup +0.025 ns, hold +0.216 ns
+                               (slow) and +0.088 ns (fast); 173 pins on
+                               169 nets within 10% of a limit, 104 nets
+                               given a 4x buffer; antenna 9 nets, then 2,
+                               then 0
+============================== ============================================
+
+Its sign-off run was started at the end of the session and is not part of
+this record; the third build is not signed off, and its own checks (flat
+timing, scan shift, four-state, LEF) were not run on it.

@@ -174,6 +174,35 @@ lerma_fec    low-power, first  +0.136    0           +0.050 (worst)  0          
              fanout,
              capacitance,
              port buffer)
+lerma_fec    low-power, second -0.430    n/a         met (flow       0            n/a       as above       2026-12-24-lowpower,
+             build: global     before,               repair)                                               section 6
+             route (flow       +0.135
+             repair)           after
+lerma_fec    low-power, second -0.058    n/a         -0.028          0            n/a       as above       2026-12-24-lowpower,
+             build: route                                                                                  section 6
+             stage, extracted
+             as sign-off
+lerma_fec    low-power, second +0.131    n/a         +0.101 (slow),  0            n/a       as above       2026-12-24-lowpower,
+             build: repair                           +0.100 (fast)                                         section 6
+             stage, before
+             its reroute
+lerma_fec    low-power, second +0.116    0           +0.055 (worst)  0            0 deck,   as above,      2026-12-24-lowpower,
+             build: sign-off                                                      0 router  100.38 mW      section 6
+             (working bars;
+             FAIL: clocks,
+             electrical)
+lerma_fec    low-power, third  -0.602    n/a         met (flow       0            n/a       as above       2026-12-24-lowpower,
+             build: global     before,               repair)                                               section 7
+             route (flow       +0.103
+             repair)           after
+lerma_fec    low-power, third  -0.143    n/a         +0.158 (slow),  0            n/a       as above       2026-12-24-lowpower,
+             build: route                            +0.047 (fast)                                         section 7
+             stage, extracted
+             as sign-off
+lerma_fec    low-power, third  +0.112    n/a         +0.237 (slow),  0            n/a       as above       2026-12-24-lowpower,
+             build: repair                           +0.100 (fast)                                         section 7
+             stage, before
+             its reroute
 ============ ================= ========= =========== =============== ============ ========= ============== ===============================
 
 2. Pictures and paths

@@ -324,6 +324,19 @@ Fix stage (1,220 s)            on entry setup +0.025 ns, hold +0.216 ns
                                then 0
 ============================== ============================================
 
-Its sign-off run was started at the end of the session and is not part of
-this record; the third build is not signed off, and its own checks (flat
-timing, scan shift, four-state, LEF) were not run on it.
+Its whole sign-off run (working bars) was started at the end of the
+session. When this was written it had passed ``electrical`` (19 of 19:
+the slew and capacitance misses of the second build are gone), ``clocks``
+(16 of 16: clock slew now within 150 ps), ``antenna``, ``power``,
+``gatesim``, ``equiv``, ``crossings`` and the SDC checks, and failed
+``slack`` on one end::
+
+    fail setup/func/slow_1p08V_125C: -0.024198 ns (at least 0),
+    u_ingest.slot_head_valid_q$_DFFE_PN0P_/Q to u_bank_7.row_q[6]$_DFF_PN0_/D;
+    1 of 13963 endpoints miss, by 0.0242 ns in all
+
+DRC, LVS and the rest were still running, and its verdict is not part of
+this record. The fix stage's 104 buffers were placed and routed with no
+timing repair after them, on an entry of +0.025 ns. The third build is not
+signed off, and its own checks (flat timing, scan shift, four-state, LEF)
+were not run on it.

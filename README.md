@@ -37,7 +37,7 @@ each engine at the power of the engine's own sign-off run.
 |---------|-----------|----------|----------------------------------------|-----------------------------------------------|--------|
 | 1.0     | `77f8164` | frozen   | 30.98 mW, +0.722 ns, +0.050 ns; `SIGNOFF PASS turbo_engine-base: 30 passed` | 163.95 mW, +0.134 ns, +0.093 ns; `SIGNOFF PASS lerma_fec-base: 31 passed` | runs/2026-12-23-release-build.rst, section 6 |
 | 1.0     | `77f8164` | ECO      | 30.83 mW, +0.720 ns, +0.066 ns; `SIGNOFF PASS turbo_engine-eco: 31 passed` | 163.36 mW (40.0 mW), +0.134 ns, +0.093 ns; `SIGNOFF PASS lerma_fec-eco: 31 passed` | runs/2026-12-23-release-build.rst, section 6; runs/2026-12-24-lowpower.rst, section 3 |
-| 1.1     | not made  | low-power | 21.31 mW, +0.877 ns, +0.061 ns; `SIGNOFF PASS turbo_engine-lowpower: 29 passed` (release bars, clean-clone run of `217c8f5`; working bars at `daffd82` gave equal figures) | third build (`fc8584f`): not signed off, its fix stage's entry read setup +0.025 ns, hold +0.088 ns as sign-off extracts; second build: 100.38 mW (15.16 mW), setup +0.116 ns, hold +0.055 ns; fails clock slew (2 of 5,917 pins at 170 ps) and electrical (17 slew and 6 capacitance misses), flat timing fails (fast hold -0.030 ns, east engines' clock offset 0.735 ns); all on the pending list; first build 100.37 mW (15.14 mW) | runs/2026-12-24-lowpower.rst, sections 2, 5, 6 and 7 |
+| 1.1     | not made  | low-power | 21.31 mW, +0.877 ns, +0.061 ns; `SIGNOFF PASS turbo_engine-lowpower: 29 passed` (release bars, clean-clone run of `217c8f5`; working bars at `daffd82` gave equal figures) | third build (`fc8584f`): not signed off; its sign-off run passed electrical and clock slew and failed setup by 0.024 ns at 1 end when DRC and LVS were still running; second build: 100.38 mW (15.16 mW), setup +0.116 ns, hold +0.055 ns; fails clock slew (2 of 5,917 pins at 170 ps) and electrical (17 slew and 6 capacitance misses), flat timing fails (fast hold -0.030 ns, east engines' clock offset 0.735 ns); all on the pending list; first build 100.37 mW (15.14 mW) | runs/2026-12-24-lowpower.rst, sections 2, 5, 6 and 7 |
 
 The targets of the low-power design are 26.0 mW for the partition and
 147.0 mW for the top. The rebuild of release 1.0's partitions on 2026-12-24
@@ -188,8 +188,11 @@ Open:
   tree delayed for the east engines, a fix stage that buffers every net
   within 10% of a slew or capacitance limit, and a repair stage without
   buffer removal) is routed through its fix stage in the working build
-  folder but not signed off: its sign-off run and own checks had not ended
-  when this was written (`release-1.1-lowpower` in `signoff/pending`). The
+  folder but not signed off: its sign-off run passed electrical, clock
+  slew, antenna and power and failed setup at 1 end by 0.024 ns (slow
+  corner) with DRC, LVS and the rest still running when this was written,
+  and its own checks were not run (`lerma_fec-lowpower:slack` and
+  `release-1.1-lowpower` in `signoff/pending`). The
   release run of `217c8f5` (`make signoff-lowpower`, clean clone, empty
   build folder) signed off the partition with the release bars and stopped
   after 1 h 47 min in the top's repair stage (GRT-0703 in its setup

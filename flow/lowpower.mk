@@ -223,11 +223,15 @@ lerma_fec-lowpower-repair: lerma_fec-lowpower-final
 # The electrical limits and antenna faults that the repair stage leaves:
 # nets within 10% of a limit get a buffer beside their driver, and gates
 # over the antenna rule more diodes (fix_find.tcl finds the nets, fix.tcl
-# buffers and routes them in a session of its own).
+# buffers and routes them in a session of its own). Nets on paths near the
+# setup target are buffered the same way. Routing the changed nets moves
+# other wires, so the stage runs in rounds until fix_find.tcl lists nothing,
+# at most LP_FIX_ROUNDS of them, and the last listing is left in the log.
 # Its variant holds the low-power top's signed-off and hand-off views.
 LP_FIX_VARIANT = lowpower_fix
 LP_FIX         = $(FLOW_BUILD)/lerma_fec/results/ihp-sg13g2/lerma_fec/$(LP_FIX_VARIANT)
 LP_FIX_WORK    = $(FLOW_BUILD)/lerma_fec/lowpower_fix
+LP_FIX_ROUNDS  = 3
 
 .PHONY: lerma_fec-lowpower-fix
 
@@ -239,18 +243,30 @@ lerma_fec-lowpower-fix: lerma_fec-lowpower-repair
 	rm -f $$stamps/fix; rm -rf $(LP_FIX) $(LP_FIX_WORK); \
 	mkdir -p $(LP_FIX) $(LP_FIX_WORK) $(FLOW_BUILD)/lerma_fec/logs/ihp-sg13g2/lerma_fec/$(LP_FIX_VARIANT); \
 	start=$$(date +%s); \
-	cd $(PROJECT_DIR) && SIGNOFF_MODE=func FLOW_HOME=$(FLOW_HOME) ECO_ODB=$(LP_REPAIR)/6_1_fill.odb \
+	cd $(PROJECT_DIR) && export SIGNOFF_MODE=func FLOW_HOME=$(FLOW_HOME) \
 	  ECO_SDC=constraints/lerma_fec.sdc ECO_LIBS_SLOW='$(LP_TOP_LIBS_slow)' ECO_LIBS_FAST='$(LP_TOP_LIBS_fast)' \
-	  ECO_RC_RULES=$(ECO_RC_RULES) ECO_CUT_OHMS='$(ECO_CUT_OHMS)' ECO_OUT=$(LP_FIX_WORK) ECO_RESULTS=$(LP_FIX) \
-	  ECO_FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
-	  sh -c 'openroad -exit -no_init -threads $(LP_CORES) $(LP_TOP_DIR)/fix_find.tcl > $(LP_FIX_WORK)/fix_find.log 2>&1 && \
-	    openroad -exit -no_init -threads $(LP_CORES) $(LP_TOP_DIR)/fix.tcl > $(LP_FIX_WORK)/fix.log 2>&1' \
-	  || { tail -20 $(LP_FIX_WORK)/fix_find.log $(LP_FIX_WORK)/fix.log; exit 1; }; \
+	  ECO_RC_RULES=$(ECO_RC_RULES) ECO_CUT_OHMS='$(ECO_CUT_OHMS)' \
+	  ECO_FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1; \
+	odb=$(LP_REPAIR)/6_1_fill.odb; round=1; \
+	while :; do \
+	  out=$(LP_FIX_WORK)/round_$$round; mkdir -p $$out; \
+	  ECO_ODB=$$odb ECO_OUT=$$out openroad -exit -no_init -threads $(LP_CORES) $(LP_TOP_DIR)/fix_find.tcl \
+	    > $$out/fix_find.log 2>&1 || { tail -20 $$out/fix_find.log; exit 1; }; \
+	  grep -hE '^(before|limits:|setup:)' $$out/fix_find.log | sed "s/^/round $$round: /"; \
+	  if [ ! -s $$out/limit_nets.tsv ]; then break; fi; \
+	  if [ $$round -gt $(LP_FIX_ROUNDS) ]; then echo "lerma_fec lowpower fix: nets still listed after $(LP_FIX_ROUNDS) rounds"; break; fi; \
+	  ECO_ODB=$$odb ECO_OUT=$$out ECO_RESULTS=$$out ECO_ROUND=$$round \
+	    openroad -exit -no_init -threads $(LP_CORES) $(LP_TOP_DIR)/fix.tcl \
+	    > $$out/fix.log 2>&1 || { tail -20 $$out/fix.log; exit 1; }; \
+	  grep -hE '^(limits: [0-9]|antenna fix)' $$out/fix.log | sed "s/^/round $$round: /"; \
+	  odb=$$out/6_1_fill.odb; round=$$((round + 1)); \
+	done; \
+	cp $$odb $(LP_FIX)/6_1_fill.odb; \
 	cp $(LP_TOP)/6_final.sdc $(LP_FIX)/6_1_fill.sdc; \
 	cp $(LP_TOP)/6_final.sdc $(LP_FIX)/6_final.sdc; \
 	$(call lp_orfs_make,lerma_fec) FLOW_VARIANT=$(LP_FIX_VARIANT) do-6_report do-gds \
 	  > $(LP_FIX_WORK)/finish.log 2>&1 || { tail -20 $(LP_FIX_WORK)/finish.log; exit 1; }; \
-	echo $$key > $$stamps/fix; grep -hE '^(before|limits:|antenna fix)' $(LP_FIX_WORK)/fix_find.log $(LP_FIX_WORK)/fix.log; \
+	echo $$key > $$stamps/fix; \
 	echo "lerma_fec lowpower fix: done in $$(( $$(date +%s) - start )) s ($$key)"
 
 # The top's own views, one corner a session, with the low-power partition's

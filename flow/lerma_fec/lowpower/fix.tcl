@@ -16,7 +16,8 @@
 # wire (a 4x buffer may drive 1.2 pF). The buffers go on the nearest free
 # sites, no other cell moves, and only the changed nets are routed again in
 # this session. The antenna faults that are left get three diodes each, as
-# before.
+# before. Nets on paths near the setup target are listed and buffered the
+# same way, and the stage runs in rounds until nothing is listed.
 
 foreach lib $::env(ECO_LIBS_SLOW) {
     read_liberty $lib
@@ -45,6 +46,8 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
+# Each round of the stage names its cells apart
+set round $::env(ECO_ROUND)
 set buffered {}
 set changed_nets {}
 free_site_init
@@ -60,7 +63,7 @@ foreach entry $listed {
     lassign [$driver getAvgXY] - x y
     insert_buffer -buffer_cell sg13g2_buf_4 -net [string map {[ \\[ ] \\]} [string map {\\ {}} $name]] \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name limit_buffer_$count -net_name limit_net_$count
+        -buffer_name limit_buffer_${round}_$count -net_name limit_net_${round}_$count
     set buffer {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -109,7 +112,7 @@ for {set pass 0} {$violations > 0 && $pass < 3} {incr pass} {
     global_route -start_incremental
     set pins [antenna_violating_pins $report]
     foreach copy {0 1 2} {
-        set diode_nets [antenna_add_diodes $pins antenna_fix_${pass}_$copy]
+        set diode_nets [antenna_add_diodes $pins antenna_fix_${round}_${pass}_$copy]
     }
     antenna_finish "antenna fix pass $pass"
     global_route -end_incremental -congestion_report_file $::env(ECO_OUT)/congestion_$pass.rpt

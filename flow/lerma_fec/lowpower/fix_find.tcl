@@ -100,6 +100,38 @@ if {$parsed != $listed} {
 }
 puts "limits: $parsed pins within 10% of a limit, on [dict size $nets] nets"
 
+# ============================================================================
+# Setup
+# ============================================================================
+
+# Routing the changed nets again moves some wires of other nets: on the third
+# low-power top, one net of a bank's row address grew from 72 to 108 fF on its
+# 1x driver, and that end fell from +0.302 to -0.024 ns at sign-off. On the
+# worst path to each end within 0.1 ns of the setup target at the slow corner,
+# every net whose 1x or 2x driver switches slower than 0.6 ns is buffered as
+# above, unless a hold check through it has less than 0.1 ns.
+set setup_ends [find_timing_paths -path_delay max -corner slow -slack_max 0.1 \
+    -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+set setup_nets 0
+foreach end $setup_ends {
+    foreach pin [[$end path] pins] {
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {![regexp {_(1|2)$} $master] || [get_property $pin slew_max] < 0.6 || [get_property $pin slack_min] < 0.1} {
+            continue
+        }
+        set net [[report_iterm [get_full_name $pin]] getNet]
+        if {[$net getSigType] eq "CLOCK" || [dict exists $nets [$net getName]]} {
+            continue
+        }
+        dict lappend nets [$net getName] setup
+        incr setup_nets
+    }
+}
+puts "setup: [llength $setup_ends] ends within 0.1 ns, $setup_nets nets on their paths listed"
+
 set out [open $::env(ECO_OUT)/limit_nets.tsv w]
 dict for {name sections} $nets {
     set net [$block findNet $name]

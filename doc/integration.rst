@@ -236,7 +236,7 @@ Design            ``turbo_engine``    ``lerma_fec`` (four engines included)
 ================= =================== ======================================
 Frozen            30.98 mW            163.95 mW
 ECO               30.83 mW            163.36 mW (40.0 mW of its own)
-Low-power         21.31 mW            100.37 mW on its first build (not signed off)
+Low-power         21.31 mW            100.53 mW (15.31 mW of its own)
 ================= =================== ======================================
 
 6. Scan

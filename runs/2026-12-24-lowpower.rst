@@ -335,8 +335,103 @@ the slew and capacitance misses of the second build are gone), ``clocks``
     u_ingest.slot_head_valid_q$_DFFE_PN0P_/Q to u_bank_7.row_q[6]$_DFF_PN0_/D;
     1 of 13963 endpoints miss, by 0.0242 ns in all
 
-DRC, LVS and the rest were still running, and its verdict is not part of
-this record. The fix stage's 104 buffers were placed and routed with no
+DRC, LVS and the rest were still running when the session ended, which
+stopped the run, so it gave no verdict. The fix stage's 104 buffers were placed and routed with no
 timing repair after them, on an entry of +0.025 ns. The third build is not
 signed off, and its own checks (flat timing, scan shift, four-state, LEF)
 were not run on it.
+
+
+8. Top: fourth build, fix stage in rounds
+=========================================
+
+The third build's one miss was not on a net that the fix stage had
+buffered. The fix stage's own extraction of its result (``fix_find.tcl``
+run again on the fixed database) read the same -0.024 ns at the same end as
+sign-off, and the same path on the repaired database, before the fix stage,
+read +0.302 ns. The difference lies in two nets at the path's end, whose
+wires the router had laid out again around the new buffers' nets.
+
+=============================== ==================== ====================
+Net at the end's input          Repaired database    Fixed database
+=============================== ==================== ====================
+``_32854_`` (1x NAND3) output   72 fF, 0.47 ns slew  108 fF, 1.47 ns slew
+``place11215`` (1x buffer)      207 fF, 1.31 ns slew 235 fF, 1.21 ns slew
+End ``u_bank_7.row_q[6]``       +0.302 ns            -0.024 ns
+=============================== ==================== ====================
+
+Commit ``48dc794`` makes two changes to the fix stage. ``fix_find.tcl``
+also lists the nets on the worst path to each end within 0.1 ns of the
+setup target at the slow corner whose 1x or 2x driver switches slower than
+0.6 ns, unless a hold check through the net has less than 0.1 ns, and these
+nets get the same 4x buffer. The stage then runs in rounds, each a listing
+and a fix, until the listing is empty, at most three rounds. The rest of
+the third build's flow is unchanged, so the build reused its stages through
+the repair stage and ran the fix stage again (2,071 s on eight threads).
+The rounds read as follows, each figure extracted as sign-off extracts.
+
+======= ================ ========== ============ ========== ===============
+Round   Setup, hold on   Limit nets Setup nets   Buffered   Antenna nets
+        entry (slow,     listed     listed                  (passes)
+        fast hold)
+======= ================ ========== ============ ========== ===============
+1       +0.025, +0.088   169        4 (1 end)    108        8, 2, 0
+2       +0.010, +0.085   123        3 (1 end)    15         0
+3       +0.130, +0.081   113        0            3          0
+4       +0.130, +0.083   112        0            none       not run
+======= ================ ========== ============ ========== ===============
+
+The nets that a listing counts but does not buffer are clock nets, nets
+driven by a port, and nets whose 4x or larger driver is near only its
+capacitance limit. The fourth listing buffered nothing, so the stage ended
+there.
+
+The whole sign-off run of the result (working bars, ``--record``) ended
+with ``SIGNOFF PASS lerma_fec-lowpower: 30 passed; not applicable: frozen,
+rebuilt, faults, record``. The first run on it, with the release bars, had
+passed every check but ``record``, because ``runs/signoff.csv`` still held the
+second build's figures (``excepted_endpoints: 11610, recorded as 11600``).
+The own checks on this build all pass:
+
+- flat timing across both levels: setup +0.130 ns, hold +0.183 ns (slow)
+  and +0.016 ns (fast), clock offset at the engines 0.202 to 0.316 ns
+  (slow);
+- scan shift through both chains of the partition and the 12 chains of the
+  top (5,914 flops);
+- four-state check of the final netlists: control outputs known from cycle
+  8;
+- LEF check: the partition's LEF equals the frozen one, and the top's LEF
+  has the frozen top's outline (3,554.88 x 3,231.12 um) and its 219 pins in
+  the same order with the same shapes.
+
+The sign-off run and the partition's run give the following comparison
+with the ECO design. The top's groups come from ``scripts/power_groups.py``
+on the run's ``power/instances.tsv``. The ECO top's groups are those of
+section 3, which leave out the cells of its four ECO rounds.
+
+=========================== ================== ==================
+Figure                      ECO design         Low-power
+=========================== ================== ==================
+Decoder power (sign-off)    163.36 mW          100.53 mW
+Top's own cells and banks   40.00 mW           15.31 mW
+Top clock tree cells        31.54 mW           6.76 mW
+Top registers               4.97 mW            4.91 mW
+Top clock gates             0.94 mW            0.91 mW
+Top banks                   1.62 mW            1.62 mW
+Top tree buffers by size    3,582 16x          10 16x, 166 8x,
+                                               1,011 4x
+Engine power (each)         30.83 mW           21.31 mW
+Top register clock, slow    7.06 ns            3.58 ns (mean)
+Clock skew (sign-off)       not in the records 0.81 ns top, 0.46 ns
+                            (top), 0.34 ns     partition
+                            partition
+Setup, slow                 +0.134 ns          +0.130 ns
+Hold, worst                 +0.093 ns          +0.083 ns
+Top cell area               862,716 um2        681,935 um2
+Top wire length             4,071,220 um       3,617,570 um
+=========================== ================== ==================
+
+The low-power top's power figure is 32% below the limit of 147.0 mW and its
+partition's 18% below 26.0 mW. A release run of ``make signoff-lowpower``
+from an empty build folder at the commit that records these figures was
+started after them, and its result is given in the README.

@@ -203,6 +203,26 @@ lerma_fec    low-power, third  +0.112    n/a         +0.237 (slow),  0          
              build: repair                           +0.100 (fast)                                         section 7
              stage, before
              its reroute
+lerma_fec    low-power, third  +0.025    0           +0.088 (fast)   0            0 router  as above       2026-12-24-lowpower,
+             build: fix stage                                                                              section 7
+             (one pass),
+             on entry
+lerma_fec    low-power, third  -0.024    -0.024      met             0            n/a       as above       2026-12-24-lowpower,
+             build: sign-off                                                                               sections 7
+             (working bars;                                                                                and 8
+             FAIL: slack;
+             stopped before
+             DRC and LVS)
+lerma_fec    low-power,        +0.130    0           +0.225 (slow),  0            0 router  as above       2026-12-24-lowpower,
+             fourth build:                           +0.083 (fast)                                         section 8
+             fix stage in
+             rounds (3),
+             extracted as
+             sign-off
+lerma_fec    low-power,        +0.130    0           +0.083 (worst)  0            0 deck,   as above,      2026-12-24-lowpower,
+             fourth build:                                                        0 router  100.53 mW      section 8
+             sign-off
+             (working bars)
 ============ ================= ========= =========== =============== ============ ========= ============== ===============================
 
 2. Pictures and paths
@@ -224,8 +244,8 @@ File                                       Contents
 ``lerma_fec_routed_paths.txt``             Worst setup and hold paths of the routed top (sign-off)
 ``turbo_engine_lowpower_routed.png``       Low-power partition after its hold ECO
 ``turbo_engine_lowpower_routed_paths.txt`` Worst setup and hold paths of the low-power partition (sign-off)
-``lerma_fec_lowpower_routed.png``          Low-power top's second build after its antenna pass
-``lerma_fec_lowpower_routed_paths.txt``    Worst setup and hold paths of the low-power top's second build (sign-off)
+``lerma_fec_lowpower_routed.png``          Low-power top's fourth build after its fix stage
+``lerma_fec_lowpower_routed_paths.txt``    Worst setup and hold paths of the low-power top's fourth build (sign-off)
 ========================================== =========================================================================
 
 The routed pictures are drawn by ``flow/lib/picture.py`` (``make

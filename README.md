@@ -20,15 +20,18 @@ and the 40 um channel between the engines. Larger pictures of both levels are
 ## Status
 
 Release 1.0 is commit `77f8164`: the frozen design and the
-extrinsic-scaling ECO. Release 1.1 is to add the low-power design (variant
+extrinsic-scaling ECO. Release 1.1 adds the low-power design (variant
 `lowpower`), a new implementation of the ECO design from synthesis at both
-levels with the same function, clocks, outline, pins and limits. Release 1.1
-is not made yet: its partition is signed off with the release bars (release
-run of `217c8f5` in a clean clone), its top's second build missed two
-limits, and its third build (flow of `fc8584f`, built for those misses) is
-routed through its fix stage but not signed off (see the release table and
-the open items). The frozen and ECO designs are built and signed off as in
-1.0 (`make signoff`), and the low-power design by `make signoff-lowpower`.
+levels with the same function, clocks, outline, pins and limits. Both of its
+levels pass sign-off in the working build folder: the partition also with
+the release bars in a clean clone (`217c8f5`), and the top's fourth build
+(flow of `48dc794`) with `SIGNOFF PASS lerma_fec-lowpower: 30 passed`
+(working bars) at 100.53 mW against the 147.0 mW target. Its own checks pass
+on that build. Release 1.1 is not made until one `make signoff-lowpower`
+from an empty build folder at the release commit passes; the run at
+`13a434d` is the candidate (see the open items). The frozen and ECO designs
+are built and signed off as in 1.0 (`make signoff`), and the low-power
+design by `make signoff-lowpower`.
 
 The release table gives each release's figures. A figure of the top counts
 each engine at the power of the engine's own sign-off run.
@@ -37,7 +40,7 @@ each engine at the power of the engine's own sign-off run.
 |---------|-----------|----------|----------------------------------------|-----------------------------------------------|--------|
 | 1.0     | `77f8164` | frozen   | 30.98 mW, +0.722 ns, +0.050 ns; `SIGNOFF PASS turbo_engine-base: 30 passed` | 163.95 mW, +0.134 ns, +0.093 ns; `SIGNOFF PASS lerma_fec-base: 31 passed` | runs/2026-12-23-release-build.rst, section 6 |
 | 1.0     | `77f8164` | ECO      | 30.83 mW, +0.720 ns, +0.066 ns; `SIGNOFF PASS turbo_engine-eco: 31 passed` | 163.36 mW (40.0 mW), +0.134 ns, +0.093 ns; `SIGNOFF PASS lerma_fec-eco: 31 passed` | runs/2026-12-23-release-build.rst, section 6; runs/2026-12-24-lowpower.rst, section 3 |
-| 1.1     | not made  | low-power | 21.31 mW, +0.877 ns, +0.061 ns; `SIGNOFF PASS turbo_engine-lowpower: 29 passed` (release bars, clean-clone run of `217c8f5`; working bars at `daffd82` gave equal figures) | third build (`fc8584f`): not signed off; its sign-off run passed electrical and clock slew and failed setup by 0.024 ns at 1 end when DRC and LVS were still running; second build: 100.38 mW (15.16 mW), setup +0.116 ns, hold +0.055 ns; fails clock slew (2 of 5,917 pins at 170 ps) and electrical (17 slew and 6 capacitance misses), flat timing fails (fast hold -0.030 ns, east engines' clock offset 0.735 ns); all on the pending list; first build 100.37 mW (15.14 mW) | runs/2026-12-24-lowpower.rst, sections 2, 5, 6 and 7 |
+| 1.1     | not made  | low-power | 21.31 mW, +0.877 ns, +0.061 ns; `SIGNOFF PASS turbo_engine-lowpower: 29 passed` (release bars, clean-clone run of `217c8f5`; working bars at `daffd82` gave equal figures) | 100.53 mW (15.31 mW), +0.130 ns, +0.083 ns; `SIGNOFF PASS lerma_fec-lowpower: 30 passed` (working bars, fourth build, flow of `48dc794`); the release run at `13a434d` is pending | runs/2026-12-24-lowpower.rst, sections 2 and 8 |
 
 The targets of the low-power design are 26.0 mW for the partition and
 147.0 mW for the top. The rebuild of release 1.0's partitions on 2026-12-24
@@ -171,6 +174,14 @@ Closed:
   pins (plan section 13.2), power recovery after the tree; its whole
   sign-off run passes at 21.31 mW against the target of 26.0 mW, and its
   LEF equals the frozen one byte for byte.
+- Low-power top (fourth build): a tree of 8x and 4x buffers from an entry
+  buffer at `clk` through a trunk to the die's middle, registers clocked
+  3.58 ns after the port (7.06 ns in 1.0), one repair stage on the routed
+  database and a fix stage in rounds (limit and setup nets buffered beside
+  their drivers). `SIGNOFF PASS lerma_fec-lowpower: 30 passed` (working
+  bars): 100.53 mW, setup +0.130 ns, hold +0.083 ns, DRC and LVS clean.
+  Flat timing (clock offset 0.202 to 0.316 ns), scan shift, the four-state
+  check and the LEF check against the frozen top pass.
 - Per-layer RC of the top's estimates fitted to sign-off's extraction of the
   frozen top: the low-power top's route stage reads setup +0.159 ns and hold
   +0.040 ns when extracted as sign-off extracts it (release 1.0's route
@@ -183,38 +194,17 @@ Closed:
   handoff` in the same clone (runs/2026-12-23-release-build.rst).
 
 Open:
-- Release 1.1: the low-power top's third build (flow of `fc8584f`:
-  16x SRAM clock leaves, a leaf for sinks on upper tree nets, the top's
-  tree delayed for the east engines, a fix stage that buffers every net
-  within 10% of a slew or capacitance limit, and a repair stage without
-  buffer removal) is routed through its fix stage in the working build
-  folder but not signed off: its sign-off run passed electrical, clock
-  slew, antenna and power and failed setup at 1 end by 0.024 ns (slow
-  corner) with DRC, LVS and the rest still running when this was written,
-  and its own checks were not run (`lerma_fec-lowpower:slack` and
-  `release-1.1-lowpower` in `signoff/pending`). The
-  release run of `217c8f5` (`make signoff-lowpower`, clean clone, empty
-  build folder) signed off the partition with the release bars and stopped
-  after 1 h 47 min in the top's repair stage (GRT-0703 in its setup
-  repair), which `fc8584f` fixes; no release run of `fc8584f` was made.
-  The second build (commit `247a5a8` and
-  later) misses the clock-slew bar at 2 of 5,917 register clock pins (170 ps
-  against 150 ps) and the electrical limits at the slow corner: slew at 17
-  pins (up to 4.52 ns against 2.51 ns, on deint_arbiter crossbar data nets
-  driven by single gates, and 0.73 ns against 0.60 ns at `u_bank_5`'s clock
-  pin, whose leaf buffer is a 4x one) and capacitance at 6 pins (up to
-  352.6 fF against 300 fF). Flat timing across both levels fails: hold
-  -0.030 ns at 3 ends at the fast corner, and the east engines' clock
-  offset is 0.735 and 0.688 ns against the 0.7 ns kept between the levels,
-  because the trunk reaches their pins 0.6 ns after the west engines'. All
-  three stood in `signoff/pending` for that build. Its power is 100.38 mW (15.16 mW of its
-  own) against the 147.0 mW target. Its whole sign-off run reads `SIGNOFF FAIL
-  lerma_fec-lowpower (not signed off): 28 passed; failed: clocks,
-  electrical` (DRC and LVS clean; run started before the pending rows were
-  written), and its hand-off was not built. No `make signoff-lowpower` from an empty build folder
-  at a release commit was made (about 3.5 hours: partition 30 min, top
-  45 min to its route stage, 65 min for its repair stage, sign-off runs and
-  checks about an hour).
+- Release 1.1: no `make signoff-lowpower` from an empty build folder at a
+  release commit has passed yet. The run at `13a434d` was started in a
+  clean clone with an empty HOME; a run takes about 3.5 hours on this
+  kind of machine (partition 30 min, top 45 min to its global route, then
+  its route, repair and fix stages, and the sign-off runs and checks). The
+  earlier builds' misses and their fixes are in
+  runs/2026-12-24-lowpower.rst, sections 5 to 8: the second build missed
+  clock slew, the electrical limits and the east engines' clock offset,
+  the third build missed setup by 0.024 ns at one end, and the fourth
+  (fix stage in rounds) passes. The low-power hand-off
+  (`make handoff-lowpower`) was not built for the top.
 - The locked limit of the low-power top and the job's text call the top's
   power figure its own cells and banks; sign-off counts each engine at its
   own run's power in it. The 147.0 mW target is judged on the figure as
@@ -292,7 +282,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make lerma_fec-clock-target`, `make lerma_fec-clock-groups` | Clock arrival at the engines' pins against their target, and at the top's gated and ungated registers |
 | `make lowpower-rtl`, `make bench-lowpower` | The low-power RTL (the ECO RTL with the clock-gate patch of `lowpower/`) and its twelve testbench runs |
 | `make turbo_engine-lowpower` | The low-power partition from synthesis to its hold ECO and views |
-| `make lerma_fec-lowpower` | The low-power top from synthesis through its route stage, its repair stage on the routed database and its fix stage (a buffer on each net near a slew or capacitance limit, then antenna diodes) |
+| `make lerma_fec-lowpower` | The low-power top from synthesis through its route stage, its repair stage on the routed database and its fix stage (in rounds, a buffer on each net near a slew or capacitance limit or on a path near the setup target, then antenna diodes) |
 | `make signoff-lowpower` | The low-power design at both levels, the sign-off command on each level with the release bars, then scan shift, flat timing, the four-state check and the outline and pin check against the frozen LEFs |
 | `make lerma_fec-lowpower-fit-rc` | Fits the per-layer RC of the global route's estimates to sign-off's extraction of the frozen top's routed database (writes `flow/lerma_fec/lowpower/fitted_rc.tcl`) |
 | `make turbo_engine-lowpower-pins`, `make lerma_fec-lowpower-pins` | Write the frozen levels' pin positions as place_pin commands (`flow/*/lowpower/pin_positions.tcl`) |

@@ -203,8 +203,8 @@ Open:
   runs/2026-12-24-lowpower.rst, sections 5 to 8: the second build missed
   clock slew, the electrical limits and the east engines' clock offset,
   the third build missed setup by 0.024 ns at one end, and the fourth
-  (fix stage in rounds) passes. The low-power hand-off
-  (`make handoff-lowpower`) was not built for the top.
+  (fix stage in rounds) passes. `make handoff-lowpower` built the views of
+  both low-power levels from the working build folder.
 - The locked limit of the low-power top and the job's text call the top's
   power figure its own cells and banks; sign-off counts each engine at its
   own run's power in it. The 147.0 mW target is judged on the figure as

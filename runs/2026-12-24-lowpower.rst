@@ -435,3 +435,47 @@ The low-power top's power figure is 32% below the limit of 147.0 mW and its
 partition's 18% below 26.0 mW. A release run of ``make signoff-lowpower``
 from an empty build folder at the commit that records these figures was
 started after them, and its result is given in the README.
+
+9. Release run of 13a434d
+=========================
+
+``make signoff-lowpower`` was run once in a clean clone of commit
+``13a434d``, from an empty build folder, with an empty HOME and only
+``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` set. It started at
+16:34 UTC. The clone had no folder of locked limits beside it when the
+partition's sign-off ran, so that run reports ``lock`` as not applicable. The
+folder was placed beside the clone at 18:29, before the top's sign-off, and
+``signoff lock`` in the clone then read ``LOCK PASS`` (0 of 239 locked files
+missing or changed). The stages took the following times.
+
+=============================== ==========
+Stage                           Time
+=============================== ==========
+Partition, synthesis to final   about 15 min
+Top, synthesis to placement     5 min
+Top clock tree                  265 s
+Top global route                468 s
+Top route stage                 1,742 s
+Top final (GDS merge)           121 s
+Top repair stage                3,901 s
+Top fix stage (3 rounds)        2,047 s
+Top sign-off run                about 27 min
+=============================== ==========
+
+The partition's sign-off ran beside the top's stages. Every stage of the
+top read the same figures as the main build, round for round in the fix
+stage (+0.025, +0.010 and +0.130 ns on entry, 108, 15 and 3 nets
+buffered). The two sign-off runs ended as follows, with the release bars::
+
+    SIGNOFF PASS turbo_engine-lowpower: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS lerma_fec-lowpower: 31 passed; not applicable: frozen, rebuilt, faults
+
+Their figures equal the main build's: 21.31 mW, setup +0.877 ns, hold
++0.061 ns for the partition, and 100.53 mW, setup +0.130 ns, hold +0.083 ns
+for the top, with ``record`` passing at both levels. The own checks that
+followed passed: scan shift through both chains of the partition and the 12
+chains of the top, flat timing (``flat timing: PASS``, setup +0.130 ns, hold
++0.016 ns at the fast corner), and the four-state check (``XCHECK PASS:
+control outputs known from cycle 8 to 337``). The LEF check comes last and
+first builds the frozen references, the ECO partition through its hold ECO
+and the frozen top through placement, which began at 20:06.

@@ -22,14 +22,15 @@ and the 40 um channel between the engines. Larger pictures of both levels are
 Release 1.0 is commit `77f8164`: the frozen design and the
 extrinsic-scaling ECO. Release 1.1 adds the low-power design (variant
 `lowpower`), a new implementation of the ECO design from synthesis at both
-levels with the same function, clocks, outline, pins and limits. Both of its
-levels pass sign-off in the working build folder: the partition also with
-the release bars in a clean clone (`217c8f5`), and the top's fourth build
-(flow of `48dc794`) with `SIGNOFF PASS lerma_fec-lowpower: 30 passed`
-(working bars) at 100.53 mW against the 147.0 mW target. Its own checks pass
-on that build. Release 1.1 is not made until one `make signoff-lowpower`
-from an empty build folder at the release commit passes; the run at
-`13a434d` is the candidate (see the open items). The frozen and ECO designs
+levels with the same function, clocks, outline, pins and limits. The
+candidate release commit is `13a434d`. One `make signoff-lowpower` from an
+empty build folder in a clean clone of it gave `SIGNOFF PASS
+turbo_engine-lowpower: 29 passed` and `SIGNOFF PASS lerma_fec-lowpower: 31
+passed` with the release bars, and its scan shift, flat timing and
+four-state checks passed (runs/2026-12-24-lowpower.rst, section 9). Its
+last check, the LEF check against the frozen design, had not ended when
+this was written, so release 1.1 is not yet declared made. The same check
+passed on the main build of the same flow (section 8). The frozen and ECO designs
 are built and signed off as in 1.0 (`make signoff`), and the low-power
 design by `make signoff-lowpower`.
 
@@ -40,7 +41,7 @@ each engine at the power of the engine's own sign-off run.
 |---------|-----------|----------|----------------------------------------|-----------------------------------------------|--------|
 | 1.0     | `77f8164` | frozen   | 30.98 mW, +0.722 ns, +0.050 ns; `SIGNOFF PASS turbo_engine-base: 30 passed` | 163.95 mW, +0.134 ns, +0.093 ns; `SIGNOFF PASS lerma_fec-base: 31 passed` | runs/2026-12-23-release-build.rst, section 6 |
 | 1.0     | `77f8164` | ECO      | 30.83 mW, +0.720 ns, +0.066 ns; `SIGNOFF PASS turbo_engine-eco: 31 passed` | 163.36 mW (40.0 mW), +0.134 ns, +0.093 ns; `SIGNOFF PASS lerma_fec-eco: 31 passed` | runs/2026-12-23-release-build.rst, section 6; runs/2026-12-24-lowpower.rst, section 3 |
-| 1.1     | not made  | low-power | 21.31 mW, +0.877 ns, +0.061 ns; `SIGNOFF PASS turbo_engine-lowpower: 29 passed` (release bars, clean-clone run of `217c8f5`; working bars at `daffd82` gave equal figures) | 100.53 mW (15.31 mW), +0.130 ns, +0.083 ns; `SIGNOFF PASS lerma_fec-lowpower: 30 passed` (working bars, fourth build, flow of `48dc794`); the release run at `13a434d` is pending | runs/2026-12-24-lowpower.rst, sections 2 and 8 |
+| 1.1     | `13a434d` (candidate) | low-power | 21.31 mW, +0.877 ns, +0.061 ns; `SIGNOFF PASS turbo_engine-lowpower: 29 passed` (release bars, release run of `13a434d`) | 100.53 mW (15.31 mW), +0.130 ns, +0.083 ns; `SIGNOFF PASS lerma_fec-lowpower: 31 passed` (release bars, release run of `13a434d`) | runs/2026-12-24-lowpower.rst, sections 2, 8 and 9 |
 
 The targets of the low-power design are 26.0 mW for the partition and
 147.0 mW for the top. The rebuild of release 1.0's partitions on 2026-12-24
@@ -194,17 +195,15 @@ Closed:
   handoff` in the same clone (runs/2026-12-23-release-build.rst).
 
 Open:
-- Release 1.1: no `make signoff-lowpower` from an empty build folder at a
-  release commit has passed yet. The run at `13a434d` was started in a
-  clean clone with an empty HOME; a run takes about 3.5 hours on this
-  kind of machine (partition 30 min, top 45 min to its global route, then
-  its route, repair and fix stages, and the sign-off runs and checks). The
-  earlier builds' misses and their fixes are in
-  runs/2026-12-24-lowpower.rst, sections 5 to 8: the second build missed
-  clock slew, the electrical limits and the east engines' clock offset,
-  the third build missed setup by 0.024 ns at one end, and the fourth
-  (fix stage in rounds) passes. `make handoff-lowpower` built the views of
-  both low-power levels from the working build folder.
+- Release 1.1: the release run of `13a434d` had passed both sign-off runs
+  and three of its four own checks when this was written; its LEF check
+  was still building the frozen references. The run took 3 h 32 min to the
+  end of the four-state check. The earlier builds' misses and their
+  fixes are in runs/2026-12-24-lowpower.rst, sections 5 to 8.
+- The partition's sign-off in the release run reports `lock` as not
+  applicable, because no folder of locked limits stood beside the clone
+  then. `signoff lock` in the clone passed later, and the top's run
+  passed `lock`.
 - The locked limit of the low-power top and the job's text call the top's
   power figure its own cells and banks; sign-off counts each engine at its
   own run's power in it. The 147.0 mW target is judged on the figure as

@@ -478,4 +478,10 @@ chains of the top, flat timing (``flat timing: PASS``, setup +0.130 ns, hold
 +0.016 ns at the fast corner), and the four-state check (``XCHECK PASS:
 control outputs known from cycle 8 to 337``). The LEF check comes last and
 first builds the frozen references, the ECO partition through its hold ECO
-and the frozen top through placement, which began at 20:06.
+and the frozen top through placement (20:06 to 20:45). It passed::
+
+    PASS turbo_engine lowpower: the LEF equals the frozen one
+    PASS outline 3554.88 x 3231.12, 219 pins in the same order with the same shapes
+    make signoff-lowpower: all runs and checks passed
+
+The run ended at 20:45 UTC, 4 h 11 min after it started, uninterrupted.

@@ -23,14 +23,13 @@ Release 1.0 is commit `77f8164`: the frozen design and the
 extrinsic-scaling ECO. Release 1.1 adds the low-power design (variant
 `lowpower`), a new implementation of the ECO design from synthesis at both
 levels with the same function, clocks, outline, pins and limits. The
-candidate release commit is `13a434d`. One `make signoff-lowpower` from an
-empty build folder in a clean clone of it gave `SIGNOFF PASS
-turbo_engine-lowpower: 29 passed` and `SIGNOFF PASS lerma_fec-lowpower: 31
-passed` with the release bars, and its scan shift, flat timing and
-four-state checks passed (runs/2026-12-24-lowpower.rst, section 9). Its
-last check, the LEF check against the frozen design, had not ended when
-this was written, so release 1.1 is not yet declared made. The same check
-passed on the main build of the same flow (section 8). The frozen and ECO designs
+release commit is `13a434d`. One `make signoff-lowpower` from an empty
+build folder in a clean clone of it, uninterrupted (4 h 11 min), gave
+`SIGNOFF PASS turbo_engine-lowpower: 29 passed` and `SIGNOFF PASS
+lerma_fec-lowpower: 31 passed` with the release bars, and its scan shift,
+flat timing, four-state and LEF checks passed (`make signoff-lowpower: all
+runs and checks passed`; runs/2026-12-24-lowpower.rst, section 9). Later
+commits change only records and documents. The frozen and ECO designs
 are built and signed off as in 1.0 (`make signoff`), and the low-power
 design by `make signoff-lowpower`.
 
@@ -41,7 +40,7 @@ each engine at the power of the engine's own sign-off run.
 |---------|-----------|----------|----------------------------------------|-----------------------------------------------|--------|
 | 1.0     | `77f8164` | frozen   | 30.98 mW, +0.722 ns, +0.050 ns; `SIGNOFF PASS turbo_engine-base: 30 passed` | 163.95 mW, +0.134 ns, +0.093 ns; `SIGNOFF PASS lerma_fec-base: 31 passed` | runs/2026-12-23-release-build.rst, section 6 |
 | 1.0     | `77f8164` | ECO      | 30.83 mW, +0.720 ns, +0.066 ns; `SIGNOFF PASS turbo_engine-eco: 31 passed` | 163.36 mW (40.0 mW), +0.134 ns, +0.093 ns; `SIGNOFF PASS lerma_fec-eco: 31 passed` | runs/2026-12-23-release-build.rst, section 6; runs/2026-12-24-lowpower.rst, section 3 |
-| 1.1     | `13a434d` (candidate) | low-power | 21.31 mW, +0.877 ns, +0.061 ns; `SIGNOFF PASS turbo_engine-lowpower: 29 passed` (release bars, release run of `13a434d`) | 100.53 mW (15.31 mW), +0.130 ns, +0.083 ns; `SIGNOFF PASS lerma_fec-lowpower: 31 passed` (release bars, release run of `13a434d`) | runs/2026-12-24-lowpower.rst, sections 2, 8 and 9 |
+| 1.1     | `13a434d` | low-power | 21.31 mW, +0.877 ns, +0.061 ns; `SIGNOFF PASS turbo_engine-lowpower: 29 passed` (release bars, release run of `13a434d`) | 100.53 mW (15.31 mW), +0.130 ns, +0.083 ns; `SIGNOFF PASS lerma_fec-lowpower: 31 passed` (release bars, release run of `13a434d`) | runs/2026-12-24-lowpower.rst, sections 2, 8 and 9 |
 
 The targets of the low-power design are 26.0 mW for the partition and
 147.0 mW for the top. The rebuild of release 1.0's partitions on 2026-12-24
@@ -190,16 +189,14 @@ Closed:
 - Hand-off SDC: one self-contained SDC per level, design and mode, with the
   port delays resolved against the built tree, and the partition budgets as
   the partition's SDC per mode (`make handoff`).
+- Release 1.1 at `13a434d`: one uninterrupted `make signoff-lowpower`
+  from an empty build folder in a clean clone passed every sign-off run
+  and own check (runs/2026-12-24-lowpower.rst, section 9).
 - Release 1.0 at `77f8164`: the clean-clone `make signoff` with the
   release bars, its results equal to the earlier build's, and `make
   handoff` in the same clone (runs/2026-12-23-release-build.rst).
 
 Open:
-- Release 1.1: the release run of `13a434d` had passed both sign-off runs
-  and three of its four own checks when this was written; its LEF check
-  was still building the frozen references. The run took 3 h 32 min to the
-  end of the four-state check. The earlier builds' misses and their
-  fixes are in runs/2026-12-24-lowpower.rst, sections 5 to 8.
 - The partition's sign-off in the release run reports `lock` as not
   applicable, because no folder of locked limits stood beside the clone
   then. `signoff lock` in the clone passed later, and the top's run

@@ -4,6 +4,7 @@
 module core_regs (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             late_rst_n,
   input  logic             request,
   input  logic             request_write,
   input  logic [11:0]      request_address,
@@ -252,9 +253,6 @@ module core_regs (
       write_data     <= '0;
       engine_enable  <= '0;
       viterbi_enable <= 1'b0;
-      tbl_we         <= '0;
-      tbl_addr       <= '0;
-      tbl_data       <= '0;
     end else begin
       config_write  <= write_config;
       carrier_clear <= write_config && request_data[0] && !selected_enable;
@@ -265,11 +263,40 @@ module core_regs (
         engine_enable  <= request_data[3:0];
         viterbi_enable <= request_data[4];
       end
-      tbl_we <= '0;
-      if (request_write && decode_table_q) begin
-        if (((state_q == DECODE) && table_allowed) || ((state_q == EXECUTE) && !error_q)) begin
-          tbl_we <= engine_select;
-        end
+    end
+  end
+
+  // ===========================================================================
+  // Table writes
+  // ===========================================================================
+  // The two entries of a word reach the engine in consecutive cycles. So that
+  // a core reset never falls between them, the second entry is cleared only
+  // by the late reset, two cycles after the core's: once the first entry has
+  // left, the second follows. The engine's own synchronizer holds it out of
+  // reset for two more cycles, so both entries are written.
+  logic [3:0] tbl_first_we;
+  logic [3:0] tbl_second_we;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tbl_first_we <= '0;
+    end else begin
+      tbl_first_we <= '0;
+      if ((state_q == DECODE) && request_write && decode_table_q && table_allowed) begin
+        tbl_first_we <= engine_select;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge late_rst_n) begin
+    if (!late_rst_n) begin
+      tbl_second_we <= '0;
+      tbl_addr      <= '0;
+      tbl_data      <= '0;
+    end else begin
+      tbl_second_we <= '0;
+      if ((state_q == EXECUTE) && request_write && decode_table_q && !error_q) begin
+        tbl_second_we <= engine_select;
       end
       for (int index = 0; index < 4; index++) begin
         tbl_addr[index] <= {request_address[8:0], state_q == EXECUTE};
@@ -277,6 +304,8 @@ module core_regs (
       end
     end
   end
+
+  assign tbl_we = tbl_first_we | tbl_second_we;
 
   // ===========================================================================
   // Reads
@@ -346,20 +375,26 @@ module core_regs (
   // Response
   // ===========================================================================
   // The acknowledge is high for two clk cycles, so exactly one ctrl_clk edge
-  // samples it. Response and data hold until the next access ends.
+  // samples it. Response and data hold until the next access ends. They are
+  // cleared by the late reset, so an access that reached EXECUTE before a
+  // core reset is still answered, as its table entries are still written.
   logic acknowledge_first_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      error_q             <= 1'b0;
+      error_q <= 1'b0;
+    end else if (state_q == DECODE) begin
+      error_q <= request_write && write_error;
+    end
+  end
+
+  always_ff @(posedge clk or negedge late_rst_n) begin
+    if (!late_rst_n) begin
       acknowledge_first_q <= 1'b0;
       acknowledge         <= 1'b0;
       response            <= OKAY;
       read_data           <= '0;
     end else begin
-      if (state_q == DECODE) begin
-        error_q <= request_write && write_error;
-      end
       acknowledge_first_q <= state_q == EXECUTE;
       acknowledge         <= (state_q == EXECUTE) || acknowledge_first_q;
       if (state_q == EXECUTE) begin

@@ -57,6 +57,7 @@ module lerma_fec (
   // rst_n is synchronized twice: for the core, and for the control domain,
   // where it holds the AXI ready outputs low while the core is in reset.
   logic core_rst_n;
+  logic core_late_rst_n;
   logic ctrl_sync_rst_n;
   logic core_view_rst_n;
 
@@ -72,6 +73,15 @@ module lerma_fec (
     .rst_in_n  (ctrl_rst_n),
     .test_mode (test_mode),
     .rst_out_n (ctrl_sync_rst_n)
+  );
+
+  // The core's reset delayed by two clk cycles, for the register accesses
+  // that a core reset must not split (core_regs)
+  reset_sync u_core_late_reset (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_late_rst_n)
   );
 
   reset_sync u_core_view_reset (
@@ -717,6 +727,7 @@ module lerma_fec (
   core_regs u_core_regs (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .late_rst_n         (core_late_rst_n),
     .request            (request),
     .request_write      (request_write),
     .request_address    (request_address),

@@ -61,18 +61,20 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
-# Shift mode holds scan shift and the reset bypass on.
+# Shift mode holds the reset bypass on. scan_en is left free, so that its
+# wires to the scan flops, the clock gates and the engines are timed against
+# its budget.
 if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports {scan_en test_mode}]
+    set_case_analysis 1 [get_ports test_mode]
 }
 
-# The flow's mode leaves both free only so that shift paths get hold repair.
-# They change only while the clocks run at the shift period of 40 ns, four
+# The flow's mode leaves both free so that shift paths get hold repair. They
+# change only while the clocks run at the shift period of 40 ns, four
 # functional periods or more, so their setup is given four cycles here. This
-# guides repair alone. Sign-off times these paths in mode shift at 40 ns and
-# holds them constant in mode func. Both counts are in cycles of the
-# capturing clock (-end), so that hold stays at the launch edge for the
-# ctrl_clk flops too.
+# guides repair alone. Sign-off times scan_en in mode shift at 40 ns; test_mode
+# is static in test and held in both sign-off modes. Both counts are in
+# cycles of the capturing clock (-end), so that hold stays at the launch edge
+# for the ctrl_clk flops too.
 if {$mode eq "flow"} {
     set_multicycle_path -setup 4 -end -from [get_ports {scan_en test_mode}]
     set_multicycle_path -hold  3 -end -from [get_ports {scan_en test_mode}]

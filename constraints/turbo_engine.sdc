@@ -54,9 +54,10 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
-# Shift mode holds scan shift and the reset bypass on.
+# Shift mode holds the reset bypass on. scan_en is left free, so that its
+# wires to the scan flops and clock gates are timed against its budget.
 if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports {scan_en test_mode}]
+    set_case_analysis 1 [get_ports test_mode]
 }
 
 # ============================================================================
@@ -88,13 +89,18 @@ if {$mode eq "flow"} {
 }
 set minimum_delay [expr {-$port_hold_margin}]
 
+# The top takes 4.5 ns of each port path and 0.7 ns is kept for the clock
+# offset between the levels, which leaves the partition 4.2 ns after the
+# uncertainty.
+set port_budget 5.208
+
 set engine_inputs [get_ports {desc_valid desc_carrier* desc_punct* desc_iterations* desc_ext_scale*
                               fetch_valid fetch_data* dec_credit tbl_we tbl_addr* tbl_data*}]
-set_input_delay {*}$clk_reference -max 4.5 $engine_inputs
+set_input_delay {*}$clk_reference -max $port_budget $engine_inputs
 set_input_delay {*}$clk_reference -min $minimum_delay $engine_inputs
 
 set engine_outputs [get_ports {desc_credit fetch_req dec_valid dec_data* dec_last dec_carrier* stat_*}]
-set_output_delay {*}$clk_reference -max 4.5 $engine_outputs
+set_output_delay {*}$clk_reference -max $port_budget $engine_outputs
 set_output_delay {*}$clk_reference -min $minimum_delay $engine_outputs
 
 # ============================================================================

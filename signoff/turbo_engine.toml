@@ -26,10 +26,11 @@ sdc  = ["constraints/turbo_engine.sdc"]
 # Port budgets, one set for all four placements
 # ----------------------------------------------------------------------------
 
+# The top's 4.5 ns and the 0.7 ns kept for the clock offset between the levels
 [[timing.port]]
 name      = ["desc_*", "fetch_*", "dec_*", "tbl_*", "stat_*"]
-input_ns  = [0.0, 4.5]
-output_ns = [0.0, 4.5]
+input_ns  = [0.0, 5.208]
+output_ns = [0.0, 5.208]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 

@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all cases bench bench-eco xcheck ci ci-model ci-function ci-eco ci-early ci-flow ci-views
+.PHONY: all cases bench bench-eco xcheck ci ci-model ci-function ci-function-top ci-function-engine ci-eco ci-lowpower ci-early ci-flow ci-views
 
 all: ci
 
@@ -78,9 +78,18 @@ TOP_SYNTH     = $(TOP_RESULTS)/1_2_yosys.v
 ci-model:
 	$(PYTHON) model/test_model.py
 
-ci-function:
-	$(SIGNOFF) run signoff/lerma_fec.toml --only lock,design,bench,mutants --out build/signoff/ci/lerma_fec
-	$(SIGNOFF) run signoff/turbo_engine.toml --only lock,design,bench,mutants --out build/signoff/ci/turbo_engine
+# Bench, coverage and mutants of the frozen RTL, both levels side by side
+CI_FUNCTION_CORES ?= 4
+
+ci-function: ci-function-top ci-function-engine
+
+ci-function-top:
+	$(SIGNOFF) run signoff/lerma_fec.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) \
+	  --out build/signoff/ci/lerma_fec
+
+ci-function-engine:
+	$(SIGNOFF) run signoff/turbo_engine.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) \
+	  --out build/signoff/ci/turbo_engine
 
 # ECO bench at both levels
 CI_ECO_CORES ?= 3
@@ -90,6 +99,13 @@ ci-eco: eco-rtl
 	  --out build/signoff/ci/lerma_fec-eco
 	$(SIGNOFF) run signoff/turbo_engine.toml -D variant=eco --only lock,design,bench -j $(CI_ECO_CORES) \
 	  --out build/signoff/ci/turbo_engine-eco
+
+# Low-power bench at both levels
+ci-lowpower: lowpower-rtl
+	$(SIGNOFF) run signoff/lerma_fec.toml -D variant=lowpower --only lock,design,bench -j $(CI_ECO_CORES) \
+	  --out build/signoff/ci/lerma_fec-lowpower
+	$(SIGNOFF) run signoff/turbo_engine.toml -D variant=lowpower --only lock,design,bench -j $(CI_ECO_CORES) \
+	  --out build/signoff/ci/turbo_engine-lowpower
 
 # The top's synthesis reads the engine's timing views. CI writes them from the
 # clocked partition with placement parasitics, into a folder of their own, so
@@ -115,5 +131,8 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/turbo_engine.toml --early $(ENGINE_PLACED) --out build/signoff/ci/turbo_engine.early
 	$(SIGNOFF) run signoff/lerma_fec.toml --early $(TOP_SYNTH) --out build/signoff/ci/lerma_fec.early
 
-ci: ci-model xcheck ci-function ci-eco ci-flow ci-early
+# The function checks of the three designs and the flow's steps run side by
+# side; each signoff run keeps its own output folder.
+ci: ci-model xcheck
+	$(MAKE) --no-print-directory -j5 ci-function ci-eco ci-lowpower ci-early
 	@echo "ci: all steps passed"

@@ -258,7 +258,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command              | What it does                                                              |
 |----------------------|---------------------------------------------------------------------------|
-| `make ci`            | The test command: model self-checks, four-state check, `signoff` on the RTL and bench with mutants at both levels, the partition's flow through the clock tree with its checks, and `signoff --early` on both levels |
+| `make ci`            | The test command: model self-checks, four-state check, `signoff` on the RTL and bench with coverage and mutants at both levels, the bench of the ECO and low-power RTL at both levels, the partition's flow through the clock tree with its checks, and `signoff --early` on both levels |
 | `make bench`         | The twelve testbench runs under Verilator                                  |
 | `make cases`         | Regenerates the test cases from the reference model                      |
 | `make lerma_fec-place` | Both levels from RTL through placement                                 |

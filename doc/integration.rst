@@ -316,24 +316,37 @@ The following limits apply to this release of the block.
 9. Open items of this hand-off
 ==============================
 
-This hand-off is release 1.0, commit ``77f8164``. Both levels pass sign-off
-with the sign-off command's release bars, for the frozen design and for the
-ECO, and flat timing passes across them (setup +0.134 ns, hold +0.044 ns at
-the fast corner, clock offset at the engines within 0.113 ns). The views in
-``build/handoff`` were built by ``make handoff`` in a clean clone after its
-``make signoff``, and each equals the view of the project's earlier build,
-dates aside (Run Record: Clean-Clone Release Build, section 7). The SDC views
-are now written per mode with resolved port delays (section 1); release 1.0's
-hand-off held the project's SDC, which needs the sign-off command's script.
+This hand-off is release 1.1, commit ``13a434d``. It contains the frozen
+design and the ECO of release 1.0 (commit ``77f8164``) and the low-power
+design, a new implementation of the ECO design from synthesis at both levels
+with the same function, clocks, outline, pins and limits. The frozen design
+and the ECO are built and signed off by ``make signoff``, and the low-power
+design by ``make signoff-lowpower``.
 
-Open, as listed in the README: the release build was started at an earlier
-commit and resumed at the release commit, whose later changes reach no layout
-stage; the cause of the third top ECO round's LVS short, which the fourth
-round's reroute removed, was not found; ``scan_out[0]`` to ``scan_out[7]``
-are unknown after reset until the chains are shifted; the top's clock tree
-is 7.06 ns long at the slow corner and costs 0.441 ns of setup under the
-derate.
+Release 1.0's designs pass sign-off at both levels with the sign-off
+command's release bars, and flat timing passes across them (setup +0.134 ns,
+hold +0.044 ns at the fast corner, clock offset at the engines within
+0.113 ns). Their views were built by ``make handoff`` in a clean clone after
+its ``make signoff``, and each equals the view of the project's earlier
+build, dates aside (Run Record: Clean-Clone Release Build, section 7). The SDC
+views are now written per mode with resolved port delays (section 1).
+Release 1.0's hand-off held the project's SDC, which needs the sign-off
+command's script.
 
-The low-power design is not released yet. Its partition passes sign-off
-(21.31 mW) and its LEF equals the frozen one; its top's sign-off and own
-checks are open (README, open items).
+One uninterrupted ``make signoff-lowpower`` from an empty build folder in a
+clean clone of ``13a434d`` gave
+``SIGNOFF PASS turbo_engine-lowpower: 29 passed`` and
+``SIGNOFF PASS lerma_fec-lowpower: 31 passed`` with the release bars, and its
+scan shift, flat timing, four-state and LEF checks passed (Run Record:
+Low-Power Implementation, section 9).
+
+The following items are open.
+
+- Release 1.0's build was started at an earlier commit and resumed at the
+  release commit, whose later changes reach no layout stage.
+- The cause of the LVS short of release 1.0's third top ECO round, which the
+  fourth round's reroute removed, was not found.
+- ``scan_out[0]`` to ``scan_out[7]`` are unknown after reset until the chains
+  are shifted.
+- Release 1.0's top clock tree is 7.06 ns long at the slow corner and costs
+  0.441 ns of setup under the derate.

@@ -105,12 +105,14 @@ clocked by ``ctrl_clk`` and reset by ``ctrl_rst_n``. Its signals are
 inputs are ignored. Every register is a 32-bit word, so address bits 1:0 are
 ignored as well.
 
-The slave serves one access at a time. A write is accepted when the address
-and the data are both valid, and ``s_axi_awready`` and ``s_axi_wready`` rise
-together for one cycle. When a write and a read are both pending, the write is
-served first. A new access is accepted only after the response of the previous
-one has been taken. The response codes are OKAY (0), SLVERR (2) and DECERR
-(3).
+The slave serves one access at a time. A write is pending once its address and
+its data are both valid, and a read once its address is valid. A write is
+accepted with ``s_axi_awready`` and ``s_axi_wready`` high together for one
+cycle. When a write and a read are both pending, the write is served first. A
+read is served before a write that is not yet pending, whose address or data
+alone is on the port. A new access is accepted only after the response of the
+previous one has been taken. The response codes are OKAY (0), SLVERR (2) and
+DECERR (3).
 
 3. Reset behaviour
 ==================
@@ -133,14 +135,15 @@ Event                        Outcome
                              was not completed by the core ends with SLVERR and no effect.
                              ``SCRATCH`` is kept. Bank and table contents are not cleared
                              but are no longer referenced.
-``rst_n`` high again         The core leaves reset before the control domain does, so the
-                             first access accepted after the reset ends is served normally.
+``rst_n`` high again         The core leaves reset no later than the control domain does, so
+                             the first access accepted after the reset ends is served
+                             normally.
                              ``dm_ready`` rises within four cycles.
-``ctrl_rst_n`` low           The AXI4-Lite slave and ``SCRATCH`` are cleared, all ready and
-                             valid outputs of the port are low, and a pending response is
-                             dropped. No register request reaches the core, and a request
-                             already sent completes in the core. Decoding, ``dm_`` and
-                             ``fr_`` traffic continue.
+``ctrl_rst_n`` low           Within three ``ctrl_clk`` cycles the AXI4-Lite slave and
+                             ``SCRATCH`` are cleared, all ready and valid outputs of the port
+                             are low, and a pending response is dropped. No register request
+                             reaches the core, and a request already sent completes in the
+                             core. Decoding, ``dm_`` and ``fr_`` traffic continue.
 ``ctrl_rst_n`` high again    The first access after release is served normally.
 ============================ ===============================================================
 
@@ -253,7 +256,8 @@ A beat that starts a group (``dm_sos``) waits in the input buffer, and
 ``dm_ready`` falls, while the half that it would write still holds a group
 whose blocks have not all been fetched. A half is free again once the last word
 of every block of its group has been read from the banks. While a beat waits,
-no other beat is accepted.
+no other beat is accepted. If its carrier is disabled meanwhile, the waiting
+beat is discarded by rule 1.
 
 4.5 Dispatch and decoding
 -------------------------
@@ -261,9 +265,12 @@ no other beat is accepted.
 A ready group of a turbo carrier gives S blocks, dispatched in order b = 0 to
 S-1, each to an enabled idle engine (the lowest numbered first). A ready group
 of a convolutional carrier gives S blocks for the Viterbi decoder. Carriers
-with ready blocks are served round-robin. A descriptor carries the carrier, the
-puncturing, the iteration count and the extrinsic scale field of the carrier at
-the time of dispatch.
+with ready blocks are served round-robin, one block per turn. A turn goes to
+the first carrier after the carrier served last, in the circular order 0 to 7
+(from carrier 0 after reset), that has a ready block and an enabled idle
+decoder for its code. A descriptor carries the carrier, the puncturing, the
+iteration count and the extrinsic scale field of the carrier at the time of
+dispatch.
 
 Each turbo block is decoded by max-log-MAP with ``ITERATIONS`` iterations and
 the engine's interleaver table. Each convolutional block is decoded by the
@@ -294,9 +301,10 @@ decoder. A waiting request is therefore granted within five cycles.
 5.1 Register map
 ----------------
 
-Registers are 32 bits wide. A write must have ``s_axi_wstrb`` = 4'hF, else it
-ends with SLVERR and no effect. Unmapped addresses answer DECERR, reads with
-data 0. Unused bits read as 0. The register map follows.
+Registers are 32 bits wide. A write to a mapped address must have
+``s_axi_wstrb`` = 4'hF, else it ends with SLVERR and no effect. Unmapped
+addresses answer DECERR, whatever the strobe, and reads return data 0. Unused
+bits read as 0. The register map follows.
 
 ========== ==================== ====== =============================================
 Address    Name                 Access Description
@@ -310,12 +318,16 @@ Address    Name                 Access Description
 0x0020+4e  ENGINE_STAT(e)       RO     Bits 2:0 carrier and bits 5:4 extrinsic
                                        scale field of the current or last block,
                                        bit 8 busy (engine e = 0 to 3)
-0x0030+4e  ENGINE_PERF(e)       RO     Bits 15:0 cycles of the last block,
-                                       bits 23:16 load latency of the last block
+0x0030+4e  ENGINE_PERF(e)       RO     Bits 15:0 block time, saturating at
+                                       65,535, and bits 23:16 load latency,
+                                       saturating at 255, of the last block
+                                       (section 7)
 0x0100+32c CARRIER_CFG(c)       RW     Carrier c configuration (5.2)
 0x0104+32c CARRIER_REGION(c)    RW     Bits 12:0 region base word address
 0x0108+32c CARRIER_STATUS(c)    RO     Bit 0 idle, bit 1 synced, bits 3:2 groups
-                                       stored, bits 24:16 ``frame_words``
+                                       stored (complete groups whose half is
+                                       not yet free, 0 to 2), bits 24:16
+                                       ``frame_words``
 0x010C+32c CARRIER_DISCARDS(c)  RO     Discarded beats, 16 bits, saturating
 0x0110+32c CARRIER_ERRORS(c)    RO     Frame errors, 16 bits, saturating
 0x0114+32c CARRIER_BLOCKS(c)    RO     Blocks dispatched, 16 bits, wrapping
@@ -345,14 +357,18 @@ Bits     Field        Reset   Description
 17:16    ext_scale    0       Extrinsic scale field, sent with each descriptor
 ======== ============ ======= ==================================================
 
+Reserved values of code and punct read back as written.
+
 A write to ``CARRIER_CFG`` that changes code, punct or span, or a write to
 ``CARRIER_REGION`` that changes the base, while the carrier is enabled or not
-idle ends with SLVERR and has no effect. Other writes take effect at once, and
-iterations and ext_scale apply from the next dispatch. A carrier is idle when
-none of its blocks is in an engine or in the Viterbi decoder. When enable goes
-from 0 to 1, the carrier's pointers and stored groups are cleared and the
+idle ends with SLVERR and has no effect. The fields are compared as written,
+so code 0 to 2 and punct 0 to 3 are changes. Other writes take effect at once,
+and iterations and ext_scale apply from the next dispatch. A carrier is idle
+when none of its blocks is in an engine or in the Viterbi decoder. When enable
+goes from 0 to 1, the carrier's pointers and stored groups are cleared and the
 carrier is not synced. When it goes from 1 to 0, no new block is dispatched and
-blocks already dispatched complete and leave on ``fr_``.
+blocks already dispatched complete and leave on ``fr_``. The synced bit keeps
+its value while the carrier is disabled.
 
 In the frozen design ``ext_scale`` is held by the engine and echoed in
 ``ENGINE_STAT``, and the extrinsic scale is 0.75 for every value. In the ECO
@@ -391,8 +407,9 @@ from the carrier's field.
 A write to 0x2000 + 0x800*e + 4*i (i = 0 to 511) writes entries 2i (bits 9:0)
 and 2i+1 (bits 25:16) of the table of engine e. The write is accepted only
 while engine e is disabled in ``ENGINE_CTRL`` and not busy; otherwise it ends
-with SLVERR and has no effect. Reads of a table window answer SLVERR with data
-0. The table is a permutation of 0 to 1023 chosen by software, the same for
+with SLVERR and has no effect. A core reset never leaves a word half written:
+a write that ends with OKAY has written both entries, and one that ends with
+SLVERR neither. Reads of a table window answer SLVERR with data 0. The table is a permutation of 0 to 1023 chosen by software, the same for
 every engine that decodes a carrier's blocks.
 
 6. Ports of turbo_engine
@@ -431,19 +448,28 @@ tbl_data          in    10      Entry value
 stat_busy         out   1       From descriptor until ``desc_credit``
 stat_carrier      out   3       Carrier of the current or last block
 stat_ext_scale    out   2       Extrinsic scale field of the current or last block
-stat_block_cycles out   16      Cycles from descriptor to ``desc_credit`` of the
-                                last block, saturating
-stat_load_latency out   8       Load latency of the last block (section 7)
+stat_block_cycles out   16      Block time of the last block (section 7),
+                                saturating at 65,535
+stat_load_latency out   8       Load latency of the last block (section 7),
+                                saturating at 255
 test_mode         in    1       Reset synchronizer bypass
 scan_en           in    1       Scan shift enable
 scan_in           in    2       Scan chain inputs
 scan_out          out   2       Scan chain outputs
 ================= ===== ======= ===================================================
 
-An engine requests exactly ``frame_words`` words per block and the top returns
-them in order with a fixed latency after each grant. The Viterbi decoder has
-the same ``desc_``, ``fetch_`` and ``dec_`` ports (without iterations and
-extrinsic scale) inside the top.
+An engine requests exactly ``frame_words`` words per block. The top drives the
+inputs of an engine by the following rules. Fetch responses come in request
+order, five or more cycles after their requests. A descriptor may come from the
+cycle after ``desc_credit``. Table writes come only while the engine holds no
+block, after reset or from the cycle after ``desc_credit``, until the next
+descriptor, which may follow the last table write in the next cycle. The two
+entries of a table word come in consecutive cycles, the second possibly in the
+first cycle in which ``rst_n`` is low. Neither a descriptor nor a table write
+comes within five cycles after ``rst_n`` rises.
+
+The Viterbi decoder has the same ``desc_``, ``fetch_`` and ``dec_`` ports
+(without iterations and extrinsic scale) inside the top.
 
 7. Performance
 ==============
@@ -454,9 +480,9 @@ input register of the SISO, both included, without contention. It must be at
 most 11 cycles.
 With contention, the first word of the block waits at most five more cycles for
 its bank (section 4.7), so the load latency is then at most 16 cycles.
-The block time counts from the same first cycle to ``desc_credit``. It must be
-at most 16,000 cycles for six iterations, with all four engines busy and
-ingest at one LLR per cycle.
+The block time counts from the same first cycle to the cycle of
+``desc_credit``, both included. It must be at most 16,000 cycles for six
+iterations, with all four engines busy and ingest at one LLR per cycle.
 
 While convolutional blocks wait for the Viterbi decoder, with ``fr_ready`` high
 and no contention, the first words of consecutive blocks leave on ``fr_`` at

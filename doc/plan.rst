@@ -84,6 +84,9 @@ Reset            Domain       Use
 ``rst_n``        ``clk``      Core logic of the top
 ``rst_n``        ``clk``      One inside each engine, fed from the top's
                               synchronized core reset
+``rst_n``        ``clk``      Acknowledge, response and second table entry
+                              of a register access, fed from the core logic's
+                              synchronizer, two cycles later
 ``rst_n``        ``ctrl_clk`` Holds the AXI ready outputs low and ends pending
                               accesses while the core is in reset
 ``ctrl_rst_n``   ``ctrl_clk`` AXI4-Lite slave and ``SCRATCH``
@@ -93,10 +96,15 @@ The engines take the top's synchronized reset, which is an ordinary timed
 signal at their pins. Their own synchronizer puts them into reset two cycles
 after the top's logic, while every engine output still passes a top register
 that is already in reset, so the three cycles of the Lerma-FEC Interface
-Specification, section 3, hold at the ports. A synchronizer releases
-two or three cycles of its own clock after the port rises. The ``clk`` copies
-therefore release within 29.1 ns and the ``ctrl_clk`` copy no earlier than
-38.8 ns, so the core always leaves reset before the AXI port accepts an access.
+Specification, section 3, hold at the ports. A synchronizer releases at the
+second edge of its own clock after its input rises, one to two periods later.
+The core logic's copy therefore releases 9.7 to 19.4 ns after the port rises,
+the engines' copies 19.4 ns later still, and the ``ctrl_clk`` copy of
+``rst_n`` 19.4 to 38.8 ns after the port. Every ``ctrl_clk`` edge is also a
+``clk`` edge, so the ``ctrl_clk`` copy never releases before the core logic's
+copy. The AXI port can accept an access no earlier than the second
+``ctrl_clk`` edge after that release, and by then the core logic and the
+engines have left reset.
 
 2.3 Crossings between ctrl_clk and clk
 --------------------------------------
@@ -364,6 +372,9 @@ modes.
 One set of partition budgets holds for all four placements of the engine. The
 two sides add to 4.5 + 4.2 = 8.7 ns of the 9.408 ns available, so 0.7 ns is
 kept for the clock offset between the levels and for OCV on the clock paths.
+The partition's constraints give its ports 9.408 - 4.2 = 5.208 ns outside,
+the top's share and the reserve, so the partition is held to its 4.2 ns at its
+own sign-off.
 The top's tree is built to a target arrival at each engine's ``clk`` pin, the
 mean arrival at the top's port registers less the engine's insertion delay in
 its timing view. The top is timed with the engine's Liberty model, which leaves

@@ -50,6 +50,12 @@ from   = ["rst_n", "ctrl_rst_n"]
 modes  = ["func"]
 reason = "both resets are asynchronous at their pins and enter two-stage synchronizers in each domain that uses them"
 
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ctrl_rst_n"]
+modes  = ["shift"]
+reason = "in test mode the synchronizers are bypassed and both resets are static test controls, held inactive by the tester while scan_en and the clocks run"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

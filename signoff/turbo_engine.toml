@@ -78,6 +78,12 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "the partition reset is asynchronous at its pin and enters a two-stage synchronizer"
 
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in test mode the synchronizer is bypassed and rst_n is a static test control, held inactive by the tester while scan_en and the clock run"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -110,27 +110,38 @@ puts "limits: $parsed pins within 10% of a limit, on [dict size $nets] nets"
 # worst path to each end within 0.1 ns of the setup target at the slow corner,
 # every net whose 1x or 2x driver switches slower than 0.6 ns is buffered as
 # above, unless a hold check through it has less than 0.1 ns.
+# Every path is read before any pin's hold slack is asked for, because that
+# updates the timing and leaves the path ends stale (OpenSTA stopped on an
+# assertion in the graph's vertex table).
 set setup_ends [find_timing_paths -path_delay max -corner slow -slack_max 0.1 \
     -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-set setup_nets 0
+set path_outputs [dict create]
 foreach end $setup_ends {
     foreach pin [[$end path] pins] {
-        if {[get_property $pin direction] ne "output"} {
-            continue
+        if {[get_property $pin direction] eq "output"} {
+            dict set path_outputs [get_full_name $pin] $pin
         }
-        set master [get_property [get_cells -of_objects $pin] ref_name]
-        if {![regexp {_(1|2)$} $master] || [get_property $pin slew_max] < 0.6 || [get_property $pin slack_min] < 0.1} {
-            continue
-        }
-        set net [[report_iterm [get_full_name $pin]] getNet]
-        if {[$net getSigType] eq "CLOCK" || [dict exists $nets [$net getName]]} {
-            continue
-        }
-        dict lappend nets [$net getName] setup
-        incr setup_nets
     }
 }
-puts "setup: [llength $setup_ends] ends within 0.1 ns, $setup_nets nets on their paths listed"
+set setup_ends [llength $setup_ends]
+
+set setup_nets 0
+dict for {name pin} $path_outputs {
+    if {[string first / $name] < 0} {
+        continue
+    }
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![regexp {_(1|2)$} $master] || [get_property $pin slew_max] < 0.6 || [get_property $pin slack_min] < 0.1} {
+        continue
+    }
+    set net [[report_iterm $name] getNet]
+    if {[$net getSigType] eq "CLOCK" || [dict exists $nets [$net getName]]} {
+        continue
+    }
+    dict lappend nets [$net getName] setup
+    incr setup_nets
+}
+puts "setup: $setup_ends ends within 0.1 ns, $setup_nets nets on their paths listed"
 
 set out [open $::env(ECO_OUT)/limit_nets.tsv w]
 dict for {name sections} $nets {

@@ -109,7 +109,12 @@ puts "limits: $parsed pins within 10% of a limit, on [dict size $nets] nets"
 # 1x driver, and that end fell from +0.302 to -0.024 ns at sign-off. On the
 # worst path to each end within 0.1 ns of the setup target at the slow corner,
 # every net whose 1x or 2x driver switches slower than 0.6 ns is buffered as
-# above, unless a hold check through it has less than 0.1 ns.
+# above, unless a hold check through it has less than 0.1 ns. On a path that
+# misses the target the bound is 0.25 ns, because a chain of 1x buffers can
+# lose the time with no slew above 0.6 ns: on the top rebuilt with the late
+# reset, the reset's paths to the Viterbi clock gates ended at -0.024 ns
+# through eight such nets of 0.28 to 0.46 ns.
+#
 # Every path is read before any pin's hold slack is asked for, because that
 # updates the timing and leaves the path ends stale (OpenSTA stopped on an
 # assertion in the graph's vertex table).
@@ -117,21 +122,32 @@ set setup_ends [find_timing_paths -path_delay max -corner slow -slack_max 0.1 \
     -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint]
 set path_outputs [dict create]
 foreach end $setup_ends {
+    set path_limit 0.6
+    if {[$end slack] < 0.0} {
+        set path_limit 0.25
+    }
     foreach pin [[$end path] pins] {
-        if {[get_property $pin direction] eq "output"} {
-            dict set path_outputs [get_full_name $pin] $pin
+        if {[get_property $pin direction] ne "output"} {
+            continue
         }
+        set name [get_full_name $pin]
+        set slew_limit $path_limit
+        if {[dict exists $path_outputs $name]} {
+            set slew_limit [expr {min($slew_limit, [lindex [dict get $path_outputs $name] 1])}]
+        }
+        dict set path_outputs $name [list $pin $slew_limit]
     }
 }
 set setup_ends [llength $setup_ends]
 
 set setup_nets 0
-dict for {name pin} $path_outputs {
+dict for {name entry} $path_outputs {
+    lassign $entry pin slew_limit
     if {[string first / $name] < 0} {
         continue
     }
     set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {![regexp {_(1|2)$} $master] || [get_property $pin slew_max] < 0.6 || [get_property $pin slack_min] < 0.1} {
+    if {![regexp {_(1|2)$} $master] || [get_property $pin slew_max] < $slew_limit || [get_property $pin slack_min] < 0.1} {
         continue
     }
     set net [[report_iterm $name] getNet]

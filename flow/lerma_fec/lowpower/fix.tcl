@@ -104,11 +104,15 @@ if {[llength $buffered]} {
 # the rule with one diode beside its gate (cumulative ratio 512 against 200
 # on the first low-power top's repaired database). Each gate still over the
 # rule gets three more diodes, and only the changed nets are routed again.
+# Each pass's route moves other wires, which can bring new nets over the
+# rule: on the top rebuilt with the late reset, 15 nets were over it before
+# the passes, 3 after the first and one after the third, so up to six passes
+# are run.
 set report $::env(ECO_OUT)/antennas_0.log
 set violations [check_antennas -report_file $report]
 puts "antenna fix: $violations nets over the rule before"
 
-for {set pass 0} {$violations > 0 && $pass < 3} {incr pass} {
+for {set pass 0} {$violations > 0 && $pass < 6} {incr pass} {
     global_route -start_incremental
     set pins [antenna_violating_pins $report]
     foreach copy {0 1 2} {

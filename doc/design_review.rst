@@ -49,9 +49,9 @@ No.  Failing case                               Severity Fix                    
      rows                                                engine pins on Metal4 on the inner 1,210 um of the   overflow and detailed route
                                                          pin edge, at least 6 um apart; the AXI port in one   with no violation, record
                                                          corner                                               2026-12-22-lerma_fec-routing
-12   Partition budgets left 8 ps for the        medium   4.5 ns outside and 4.2 ns inside, 0.7 ns kept;       ``make flat-timing``: offset
-     clock offset between levels                         target arrival at each engine's ``clk`` pin          -0.10 to +0.17 ns on the clocked
-                                                                                                              top (routed top open)
+12   Partition budgets left 8 ps for the        medium   4.5 ns outside and 4.2 ns inside, 0.7 ns kept;       partition sign-off with 5.208 ns
+     clock offset between levels                         target arrival at each engine's ``clk`` pin          port delays; ``make flat-timing``
+                                                                                                              on the final databases
 13   120 AXI pins did not fit the channel on    medium   14-bit address, pins on Metal2 and Metal4 in the     pin placement and
      one layer                                           free corner beside ``u_engine_0``                    ``scripts/check_floorplan.py``
 14   Load latency counted 8 cycles, it is 9     medium   Count corrected; next address computed ahead         bench ``single`` and

@@ -256,7 +256,11 @@ Chains     Clock        Contents
 In ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 25 MHz. Clock gates let their flops shift while ``scan_en`` is high. The
 first stage of each reset synchronizer is not on a chain. The chain lengths
-are given in the run records.
+are given in the run records. Sign-off times ``scan_en`` in ``shift`` against
+the scan ports' budget of 40% of the period (Lerma-FEC Implementation Plan,
+section 6.2), so the tester may switch it between shift and capture with the
+clocks running. ``test_mode`` and both resets are held steady while the
+clocks run.
 
 The engines' chains end on flops without a reset, so ``scan_out[0]`` to
 ``scan_out[7]`` are unknown after reset in a gate-level simulation until
@@ -341,6 +345,16 @@ scan shift, flat timing, four-state and LEF checks passed (Run Record:
 Low-Power Implementation, section 9).
 
 The following items are open.
+
+- Releases 1.0 and 1.1 can leave one word of an interleaver table half
+  written when ``rst_n`` meets a table write, although the write ends with
+  SLVERR. Software that asserts ``rst_n`` during a table write must write the
+  table again. The RTL after release 1.1 completes or cancels both entries
+  (Lerma-FEC Interface Specification, section 5.3), and its low-power
+  design is built and signed off again (README).
+- The sign-off modes of releases 1.0 and 1.1 do not time ``scan_en``, and
+  their partitions' port delays of 4.5 ns leave the partition 4.908 ns
+  inside instead of the planned 4.2 ns.
 
 - Release 1.0's build was started at an earlier commit and resumed at the
   release commit, whose later changes reach no layout stage.

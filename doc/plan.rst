@@ -628,13 +628,13 @@ The last column counts the buffers and ties as well. The counts at ``WINDOW``
 Level            Specification Planned 1.5 x planned Synthesized    All cells
 ================ ============= ======= ============= ============== =========
 ``turbo_engine`` 18,000        36,000  54,000        20,971 (+17%)  22,797
-``lerma_fec``    14,000        28,000  42,000        24,810 (+77%)  27,455
-As placed        86,000        172,000 258,000       108,694        118,643
+``lerma_fec``    14,000        28,000  42,000        24,838 (+77%)  27,458
+As placed        86,000        172,000 258,000       108,722        118,646
 ================ ============= ======= ============= ============== =========
 
 Both levels pass the size check. Nothing was removed or added to come nearer
 to the estimates. The partition holds 5,148 flops and 2 clock gates, and the
-top 5,917 flops and 118 clock gates. The flops alone are 42% of the top's
+top 5,926 flops and 118 clock gates. The flops alone are 42% of the top's
 estimate.
 
 10.2 Units
@@ -679,15 +679,15 @@ Unit                         Module             Flops Clock Logic  Without All
 ``u_deint_arbiter``          ``deint_arbiter``  685   15    7,051  7,751   8,693
 ``u_scheduler``              ``scheduler``      1,220 48    2,659  3,927   4,252
 ``u_out_arbiter``            ``out_arbiter``    1,044 26    2,303  3,373   3,571
-``u_core_regs``              ``core_regs``      264   0     1,484  1,748   1,970
+``u_core_regs``              ``core_regs``      271   0     1,497  1,768   1,982
 ``u_ingest``                 ``ingest``         286   5     1,202  1,493   1,609
 ``u_reg_file``               ``reg_file``       69    0     217    286     351
 ``u_axi_lite_slave``         ``axi_lite_slave`` 93    0     192    285     302
 ``u_bank_0`` to ``u_bank_7`` ``deint_bank``     1,152 16    56     1,224   1,240
-Reset synchronizers (3)      ``reset_sync``     6     0     12     18      21
+Reset synchronizers (4)      ``reset_sync``     8     0     16     24      28
 Top level                    ``lerma_fec``      0     0     0      0       5
-Sum of units                                    5,945 118   22,895 28,958  31,218
-Flow netlist                                    5,917 118   18,775 24,810  27,455
+Sum of units                                    5,954 118   22,912 28,984  31,237
+Flow netlist                                    5,926 118   18,794 24,838  27,458
 ============================ ================== ===== ===== ====== ======= ======
 
 10.3 Large units

@@ -223,6 +223,48 @@ lerma_fec    low-power,        +0.130    0           +0.083 (worst)  0          
              fourth build:                                                        0 router  100.53 mW      section 8
              sign-off
              (working bars)
+turbo_engine frozen, 5.208 ns  +0.682    0           +0.039 (worst)  0            0 deck,   31.06 mW       2026-12-25-core-reset,
+             port delays:                                                         0 router                 section 4
+             sign-off
+             (working bars)
+turbo_engine ECO, 5.208 ns     +0.677    0           +0.041 (worst)  0            0 deck,   30.91 mW       2026-12-25-core-reset,
+             port delays:                                                         0 router                 section 4
+             sign-off
+turbo_engine low-power, 5.208  +0.649    0           +0.048 (worst)  0            0 deck,   21.31 mW       2026-12-25-core-reset,
+             ns port delays:                                                      0 router                 section 4
+             sign-off
+lerma_fec    frozen, late      -1.879    n/a         +0.182 (slow),  0            0 router  3,554.88 x     2026-12-25-core-reset,
+             reset: route                            -0.012 (fast)                          3,231.12 um    section 6
+             stage, extracted
+             as sign-off
+             (first ECO
+             round stopped,
+             GRT-0703)
+lerma_fec    low-power, late   +0.114    0           +0.100 (flow    0            n/a       as above       2026-12-25-core-reset,
+             reset: global                           repair)                                               section 5
+             route (flow
+             repair)
+lerma_fec    low-power, late   +0.216    0           +0.045 (fast)   0            n/a       as above       2026-12-25-core-reset,
+             reset: repair                                                                                 section 5
+             stage, before
+             its reroute
+lerma_fec    low-power, late   -0.074    n/a         +0.092 (fast)   0            0 router  as above       2026-12-25-core-reset,
+             reset: fix stage                                                                              section 5
+             on entry
+lerma_fec    low-power, late   -0.024    n/a         +0.085 (fast)   0            0 router  as above       2026-12-25-core-reset,
+             reset: fix stage,                                                                             section 5
+             three rounds at
+             the 0.6 ns bound
+lerma_fec    low-power, late   +0.249    0           +0.079 (fast)   0            0 router  as above       2026-12-25-core-reset,
+             reset: fix stage                                                                              section 5
+             with both
+             changes, round 3
+             entry
+lerma_fec    low-power, late   +0.249    0           +0.079 (worst)  0            0 deck,   as above,      2026-12-25-core-reset,
+             reset: sign-off                                                      0 router  100.66 mW      section 5
+             (working bars;
+             FAIL: clocks,
+             slew at typical)
 ============ ================= ========= =========== =============== ============ ========= ============== ===============================
 
 2. Pictures and paths
@@ -242,10 +284,10 @@ File                                       Contents
 ``lerma_fec_routed.png``                   Top's final database (its ECO stage's), 1600 pixels wide
 ``lerma_fec_small.png``                    Top's final database, 500 pixels wide
 ``lerma_fec_routed_paths.txt``             Worst setup and hold paths of the routed top (sign-off)
-``turbo_engine_lowpower_routed.png``       Low-power partition after its hold ECO
+``turbo_engine_lowpower_routed.png``       Low-power partition after its hold ECO, 5.208 ns port delays
 ``turbo_engine_lowpower_routed_paths.txt`` Worst setup and hold paths of the low-power partition (sign-off)
-``lerma_fec_lowpower_routed.png``          Low-power top's fourth build after its fix stage
-``lerma_fec_lowpower_routed_paths.txt``    Worst setup and hold paths of the low-power top's fourth build (sign-off)
+``lerma_fec_lowpower_routed.png``          Low-power top rebuilt with the late reset, after its fix stage
+``lerma_fec_lowpower_routed_paths.txt``    Worst setup and hold paths of the rebuilt low-power top (sign-off)
 ========================================== =========================================================================
 
 The routed pictures are drawn by ``flow/lib/picture.py`` (``make

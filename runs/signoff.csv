@@ -50,19 +50,19 @@ lerma_fec-eco,wire_length_um,4.07122e+06
 lerma_fec-lowpower,bench_block_cycles,13819
 lerma_fec-lowpower,bench_cycles,70248
 lerma_fec-lowpower,bench_load_latency_cycles,9
-lerma_fec-lowpower,cell_area_um2,681935
+lerma_fec-lowpower,cell_area_um2,684548
 lerma_fec-lowpower,core_area_um2,1.13437e+07
 lerma_fec-lowpower,die_area_um2,1.14862e+07
-lerma_fec-lowpower,excepted_endpoints,11610
+lerma_fec-lowpower,excepted_endpoints,11632
 lerma_fec-lowpower,exceptions,6
-lerma_fec-lowpower,hold_slack_ns,0.082663
+lerma_fec-lowpower,hold_slack_ns,0.078692
 lerma_fec-lowpower,max_delays_ns,69.124
 lerma_fec-lowpower,period_ns,9.708
-lerma_fec-lowpower,power_mw,100.528
-lerma_fec-lowpower,setup_slack_ns,0.129734
-lerma_fec-lowpower,synth_cells,27455
-lerma_fec-lowpower,timed_endpoints,38194
-lerma_fec-lowpower,wire_length_um,3.61757e+06
+lerma_fec-lowpower,power_mw,100.658
+lerma_fec-lowpower,setup_slack_ns,0.248733
+lerma_fec-lowpower,synth_cells,27458
+lerma_fec-lowpower,timed_endpoints,44849
+lerma_fec-lowpower,wire_length_um,3.66959e+06
 turbo_engine,bench_block_cycles,13819
 turbo_engine,bench_cycles,70248
 turbo_engine,bench_load_latency_cycles,9
@@ -82,48 +82,48 @@ turbo_engine,wire_length_um,1.347e+06
 turbo_engine-base,bench_block_cycles,13819
 turbo_engine-base,bench_cycles,70248
 turbo_engine-base,bench_load_latency_cycles,9
-turbo_engine-base,cell_area_um2,601025
+turbo_engine-base,cell_area_um2,601722
 turbo_engine-base,core_area_um2,1.841e+06
 turbo_engine-base,die_area_um2,1.86337e+06
 turbo_engine-base,excepted_endpoints,470
 turbo_engine-base,exceptions,4
-turbo_engine-base,hold_slack_ns,0.050443
+turbo_engine-base,hold_slack_ns,0.038722
 turbo_engine-base,max_delays_ns,49.708
 turbo_engine-base,period_ns,9.708
-turbo_engine-base,power_mw,30.9761
-turbo_engine-base,setup_slack_ns,0.722273
+turbo_engine-base,power_mw,31.0562
+turbo_engine-base,setup_slack_ns,0.681887
 turbo_engine-base,synth_cells,22797
-turbo_engine-base,timed_endpoints,21375
-turbo_engine-base,wire_length_um,1.347e+06
+turbo_engine-base,timed_endpoints,26524
+turbo_engine-base,wire_length_um,1.34053e+06
 turbo_engine-eco,bench_block_cycles,13819
 turbo_engine-eco,bench_cycles,70248
 turbo_engine-eco,bench_load_latency_cycles,9
-turbo_engine-eco,cell_area_um2,602098
+turbo_engine-eco,cell_area_um2,602729
 turbo_engine-eco,core_area_um2,1.841e+06
 turbo_engine-eco,die_area_um2,1.86337e+06
 turbo_engine-eco,excepted_endpoints,470
 turbo_engine-eco,exceptions,4
-turbo_engine-eco,hold_slack_ns,0.066161
+turbo_engine-eco,hold_slack_ns,0.041008
 turbo_engine-eco,max_delays_ns,49.708
 turbo_engine-eco,period_ns,9.708
-turbo_engine-eco,power_mw,30.8279
-turbo_engine-eco,setup_slack_ns,0.720301
+turbo_engine-eco,power_mw,30.9072
+turbo_engine-eco,setup_slack_ns,0.677
 turbo_engine-eco,synth_cells,22954
-turbo_engine-eco,timed_endpoints,21375
-turbo_engine-eco,wire_length_um,1.3564e+06
+turbo_engine-eco,timed_endpoints,26524
+turbo_engine-eco,wire_length_um,1.35114e+06
 turbo_engine-lowpower,bench_block_cycles,13819
 turbo_engine-lowpower,bench_cycles,70248
 turbo_engine-lowpower,bench_load_latency_cycles,9
-turbo_engine-lowpower,cell_area_um2,546802
+turbo_engine-lowpower,cell_area_um2,549515
 turbo_engine-lowpower,core_area_um2,1.841e+06
 turbo_engine-lowpower,die_area_um2,1.86337e+06
 turbo_engine-lowpower,excepted_endpoints,510
 turbo_engine-lowpower,exceptions,4
-turbo_engine-lowpower,hold_slack_ns,0.060875
+turbo_engine-lowpower,hold_slack_ns,0.048402
 turbo_engine-lowpower,max_delays_ns,49.708
 turbo_engine-lowpower,period_ns,9.708
-turbo_engine-lowpower,power_mw,21.3054
-turbo_engine-lowpower,setup_slack_ns,0.877116
+turbo_engine-lowpower,power_mw,21.3124
+turbo_engine-lowpower,setup_slack_ns,0.649353
 turbo_engine-lowpower,synth_cells,19583
-turbo_engine-lowpower,timed_endpoints,21415
-turbo_engine-lowpower,wire_length_um,1.27182e+06
+turbo_engine-lowpower,timed_endpoints,26584
+turbo_engine-lowpower,wire_length_um,1.27503e+06

@@ -19,6 +19,34 @@ and the 40 um channel between the engines. Larger pictures of both levels are
 
 ## Status
 
+Main carries four changes made after release 1.1, which predates them. The
+top's RTL completes or cancels both entries of a table write met by a core
+reset (Interface Specification, section 5.3). Both levels time `scan_en` in
+mode `shift`. The partition's engine ports get 5.208 ns outside, so the
+partition is held to its 4.2 ns inside (plan section 6.3). CI runs coverage
+and the low-power bench. Every level was built again with them from an empty
+build folder on 2026-12-25 (runs/2026-12-25-core-reset.rst), with the
+working bars and `--record`, as the following table gives.
+
+| Level and design        | Sign-off verdict | Power | Setup, slow | Hold, worst |
+|-------------------------|------------------|-------|-------------|-------------|
+| `turbo_engine`, frozen  | `SIGNOFF PASS turbo_engine-base: 29 passed` | 31.06 mW | +0.682 ns | +0.039 ns |
+| `turbo_engine`, ECO     | `SIGNOFF PASS turbo_engine-eco: 30 passed` | 30.91 mW | +0.677 ns | +0.041 ns |
+| `turbo_engine`, low-power | `SIGNOFF PASS turbo_engine-lowpower: 29 passed` | 21.31 mW | +0.649 ns | +0.048 ns |
+| `lerma_fec`, low-power  | `SIGNOFF FAIL lerma_fec-lowpower: 29 passed; failed: clocks` (clock slew at the typical corner, 169.66 ps on 6 pins against 150 ps; pending) | 100.66 mW | +0.249 ns | +0.079 ns |
+| `lerma_fec`, frozen and ECO | not run: the first ECO round stopped (GRT-0703) | | -1.879 ns at the route stage | |
+
+The low-power top's flat timing (setup +0.249 ns, hold +0.014 ns, engine
+clock offset +0.157 to +0.397 ns), scan shift and four-state check pass.
+Its LEF check fails because its reference, the frozen top's placed
+database, moved its `dm_` pins when it was built again with the mended RTL;
+the low-power top's 217 signal pins sit where release 1.0 has them (record,
+section 5). The frozen and ECO designs' top is open: built with the mend
+to its route stage, its first ECO round on the routed database stopped in
+`repair_timing` with GRT-0703, which the low-power repair stage avoids with
+`-skip_buffer_removal`, so its three later rounds and its sign-off runs
+were not made. Releases 1.0 and 1.1, below, keep their figures.
+
 Release 1.0 is commit `77f8164`: the frozen design and the
 extrinsic-scaling ECO. Release 1.1 adds the low-power design (variant
 `lowpower`), a new implementation of the ECO design from synthesis at both
@@ -28,10 +56,10 @@ build folder in a clean clone of it, uninterrupted (4 h 11 min), gave
 `SIGNOFF PASS turbo_engine-lowpower: 29 passed` and `SIGNOFF PASS
 lerma_fec-lowpower: 31 passed` with the release bars, and its scan shift,
 flat timing, four-state and LEF checks passed (`make signoff-lowpower: all
-runs and checks passed`; runs/2026-12-24-lowpower.rst, section 9). Later
-commits change only records and documents. The frozen and ECO designs
-are built and signed off as in 1.0 (`make signoff`), and the low-power
-design by `make signoff-lowpower`.
+runs and checks passed`; runs/2026-12-24-lowpower.rst, section 9). The
+commits after it up to `cd2de53` change only records and documents. The
+frozen and ECO designs are built and signed off by `make signoff`, and the
+low-power design by `make signoff-lowpower`.
 
 The release table gives each release's figures. A figure of the top counts
 each engine at the power of the engine's own sign-off run.
@@ -132,6 +160,7 @@ sections 5 and 6); the Run column names the record that first measured it.
 | Static IR drop, partition share          | <= 1.5%              | 0.059%                                     | runs/2026-12-21-lerma_fec-spread-pins.rst    |
 | Static IR drop, top                      | <= 1.5%              | pass (sign-off `ir`, ideal supplies on the TopMetal2 pins) | runs/2026-12-22-lerma_fec-closure.rst, section 7 |
 | Clock offset between levels              | within 0.7 ns        | -0.113 to +0.084 ns frozen, -0.099 to +0.099 ns ECO (flat timing of the final databases, slow) | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 8 |
+| Partition port paths inside             | 4.2 ns (5.208 ns outside) | met at the sign-off of the frozen, ECO and low-power partitions built with 5.208 ns (setup +0.682, +0.677, +0.649 ns) | runs/2026-12-25-core-reset.rst, section 4 |
 | Flat timing, both levels                 | setup and hold >= 0  | pass, frozen and ECO: setup +0.134 ns, hold +0.044 / +0.051 ns | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 8 |
 | Scan chains shift                        | every chain          | partition: 2 chains, top: 12 chains, each on its final database, frozen and ECO | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 8 |
 | No unknown control output after reset    | four-state check     | pass on RTL and on the final netlists, frozen and ECO | runs/2026-12-23-lerma_fec-eco-rounds.rst, section 8 |
@@ -139,7 +168,7 @@ sections 5 and 6); the Run column names the record that first measured it.
 | Mutants, top                             | 26 of 30, 14 of 20   | 26 of 30, 20 of 20, frozen and ECO         | runs/2026-12-23-release-build.rst, section 6 |
 | Coverage, lines and branches             | 90%                  | pass at both levels (sign-off `coverage`)  | runs/2026-12-22-lerma_fec-routing.rst        |
 | Partition cells (specification estimate) | 18,000               | 20,971 logic cells, 22,797 in all          | `make size-report`, plan section 10          |
-| Top cells (specification estimate)       | 14,000               | 24,810 (flow synthesis, buffers, ties and macros aside), 27,455 in all | `make size-report`, plan section 10 |
+| Top cells (specification estimate)       | 14,000               | 24,838 (flow synthesis, buffers, ties and macros aside), 27,458 in all | `make size-report`, plan section 10 |
 
 ## Closed and open
 
@@ -196,7 +225,41 @@ Closed:
   release bars, its results equal to the earlier build's, and `make
   handoff` in the same clone (runs/2026-12-23-release-build.rst).
 
+- Table writes met by a core reset: the second entry, acknowledge and
+  response are cleared by a late reset two cycles after the core's, so a
+  table word is written whole with OKAY or not at all with SLVERR; the
+  testbench step of run `core_reset` (128 writes met by `rst_n` zero to
+  three edges after acceptance) fails on the RTL before the mend and passes
+  on it (runs/2026-12-25-core-reset.rst, section 2).
+- `scan_en` is timed in mode `shift` at both levels against its budget
+  (worst end +18.53 ns at a clock gate's SCE pin in the frozen partition),
+  and the partitions' engine ports carry 5.208 ns in their constraints,
+  sign-off configuration and hand-off budgets, met at every partition's
+  sign-off.
+- CI runs coverage at both levels and the low-power bench at both levels.
+
 Open:
+- The low-power top built with the mend misses the clock slew limit at the
+  typical corner on 6 register clock pins (169.66 ps against 150 ps), which
+  stands in `signoff/pending`; the fix stage leaves clock nets alone.
+- The frozen flow places the top's pins from the netlist, so its rebuild
+  with the mended RTL moved the `dm_` pins, and the low-power LEF check,
+  whose reference that rebuild is, fails (146 differences). The low-power
+  top keeps release 1.0's pins.
+- No release run was made of the commits after release 1.1.
+- The frozen and ECO designs' top has not been signed off with the mended
+  RTL and constraints: its first ECO round stopped with GRT-0703
+  (runs/2026-12-25-core-reset.rst, section 6). Releases 1.0 and 1.1 carry
+  the table-write defect, and their sign-off modes did not time `scan_en`.
+- `test_mode` is held by case analysis in both sign-off modes, as a static
+  test control, so no sign-off mode times it.
+- The top is timed against the engine's Liberty model, so only the flat
+  timing run holds the top's side of an engine port path; nothing holds it
+  to its 4.5 ns share alone.
+- The scheduler's round-robin pointer moves when a carrier is selected, not
+  when its block is dispatched, so a carrier whose selection a register
+  write cancels before dispatch loses that turn. The specification does not
+  state this, and no test covers it.
 - The partition's sign-off in the release run reports `lock` as not
   applicable, because no folder of locked limits stood beside the clone
   then. `signoff lock` in the clone passed later, and the top's run

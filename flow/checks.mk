@@ -8,7 +8,7 @@ SCAN_SHIFT  = $(PROJECT_DIR)/scripts/scan_shift/scan_shift.py
 FLAT_TIMING = $(PROJECT_DIR)/scripts/flat_timing.py
 XCHECK_RUN  = $(PROJECT_DIR)/tests/xcheck/run.sh
 
-XCHECK_TOP_NETLIST    ?= $(PROJECT_DIR)/build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/eco4/6_final.v
+XCHECK_TOP_NETLIST    ?= $(PROJECT_DIR)/build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/frozen_fix/6_final.v
 XCHECK_ENGINE_NETLIST ?= $(PROJECT_DIR)/build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/eco_hold/6_final.v
 
 .PHONY: scan-shift scan-shift-eco flat-timing flat-timing-eco xcheck-final xcheck-final-eco checks-bad
@@ -17,16 +17,15 @@ XCHECK_ENGINE_NETLIST ?= $(PROJECT_DIR)/build/flow/turbo_engine/results/ihp-sg13
 # Checks
 # ============================================================================
 
-# Each level is shifted on its final database, that of its ECO stage on the
-# routed database (eco_hold for the partition, eco4 for the top), whose
-# chains are those that its placement stage stitched.
+# Each level is shifted on its final database (eco_hold for the partition,
+# frozen_fix for the top), whose chains its placement stage stitched.
 scan-shift:
 	mkdir -p $(CHECKS_DIR)
 	status=0; \
 	FLOW_VARIANT=eco_hold STITCH_VARIANT=base $(SCAN_SHIFT) turbo_engine \
 	  > $(CHECKS_DIR)/scan_shift_turbo_engine.log 2>&1 || status=1; \
 	cat $(CHECKS_DIR)/scan_shift_turbo_engine.log; \
-	FLOW_VARIANT=eco4 ENGINE_VARIANT=eco_hold STITCH_VARIANT=base $(SCAN_SHIFT) lerma_fec \
+	FLOW_VARIANT=frozen_fix ENGINE_VARIANT=eco_hold STITCH_VARIANT=frozen $(SCAN_SHIFT) lerma_fec \
 	  > $(CHECKS_DIR)/scan_shift_lerma_fec.log 2>&1 || status=1; \
 	cat $(CHECKS_DIR)/scan_shift_lerma_fec.log; \
 	exit $$status
@@ -34,7 +33,7 @@ scan-shift:
 # The top with the ECO partition
 scan-shift-eco:
 	mkdir -p $(CHECKS_DIR)
-	FLOW_VARIANT=eco4 ENGINE_VARIANT=eco STITCH_VARIANT=base $(SCAN_SHIFT) lerma_fec --work $(CHECKS_DIR)/scan_shift_eco \
+	FLOW_VARIANT=frozen_fix ENGINE_VARIANT=eco STITCH_VARIANT=frozen $(SCAN_SHIFT) lerma_fec --work $(CHECKS_DIR)/scan_shift_eco \
 	  > $(CHECKS_DIR)/scan_shift_lerma_fec_eco.log 2>&1; status=$$?; \
 	cat $(CHECKS_DIR)/scan_shift_lerma_fec_eco.log; exit $$status
 

@@ -33,9 +33,9 @@ ENGINE_RESULTS = $(FLOW_BUILD)/turbo_engine/results/ihp-sg13g2/turbo_engine/$(FL
 # last stage, the hold ECO on the routed database.
 ENGINE_VIEWS   = $(FLOW_BUILD)/turbo_engine/results/ihp-sg13g2/turbo_engine/eco_hold
 TOP_RESULTS    = $(FLOW_BUILD)/lerma_fec/results/ihp-sg13g2/lerma_fec/$(FLOW_VARIANT)
-# The top's signed-off and hand-off views come from its last stage, the ECO
-# on the routed database (variants eco to eco4, make lerma_fec-eco4).
-TOP_FROZEN     = $(FLOW_BUILD)/lerma_fec/results/ihp-sg13g2/lerma_fec/eco4
+# The top's signed-off and hand-off views come from the last stage of its
+# layout (make lerma_fec-frozen, below).
+TOP_FROZEN     = $(FLOW_BUILD)/lerma_fec/results/ihp-sg13g2/lerma_fec/frozen_fix
 
 # ============================================================================
 # Inputs of each stage
@@ -150,6 +150,31 @@ lerma_fec-route: lerma_fec-grt
 
 lerma_fec-final: lerma_fec-route
 	$(call run_stage,lerma_fec) final clean_finish "do-finish do-gds" route -- $(ENGINE_VIEWS)/6_final.gds
+
+# ============================================================================
+# Layout of the frozen top
+# ============================================================================
+
+# The frozen top is laid out by the low-power top's stages (flow/lowpower.mk)
+# with the frozen partition's views and the settings of
+# flow/lerma_fec/frozen: synthesis, the floorplan with the released pin
+# positions, its own clock tree, routing, the repair round and the fix
+# rounds on the routed database. Its variants are frozen, frozen_repair and
+# frozen_fix. The stages above and the four ECO rounds
+# below (lerma_fec-eco to lerma_fec-eco4) built the top of release 1.0; they
+# stay in the tree but no target of the sign-off or hand-off runs them.
+FROZEN_TOP_STAGES = $(MAKE) --no-print-directory LP_VARIANT=frozen LP_REPAIR_VARIANT=frozen_repair \
+	LP_FIX_VARIANT=frozen_fix LP_VIEWS=$(ENGINE_VIEWS) LP_TOP_ENGINE_ABSTRACT=turbo_engine-abstract \
+	LP_CONFIG_lerma_fec=$(PROJECT_DIR)/flow/lerma_fec/frozen/config.mk \
+	LP_TOP_OWN_INPUTS='$(addprefix $(PROJECT_DIR)/flow/lerma_fec/frozen/,config.mk route.tcl)'
+
+.PHONY: lerma_fec-frozen lerma_fec-frozen-place
+
+lerma_fec-frozen: turbo_engine-abstract
+	$(FROZEN_TOP_STAGES) lerma_fec-lowpower-fix
+
+lerma_fec-frozen-place: turbo_engine-abstract
+	$(FROZEN_TOP_STAGES) lerma_fec-lowpower-place
 
 # ============================================================================
 # Reports and checks
@@ -298,7 +323,7 @@ SIGNOFF_BARS ?= --release
 # Both designs at both levels, from RTL to GDS, then every sign-off run and
 # own check. The partition is built first. Its sign-off, its ECO and the
 # ECO's sign-off then run beside the top's stages, which take the top to its
-# final database (eco4); the top's two sign-off runs (frozen and with the ECO
+# final database (frozen_fix); the top's two sign-off runs (frozen and with the ECO
 # partition) read the partition's reports, so they come next, side by side;
 # then the own scan, flat-timing and four-state checks of both designs, which
 # read those runs' netlists and parasitics. A miss in one does not stop the
@@ -306,7 +331,7 @@ SIGNOFF_BARS ?= --release
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory turbo_engine-abstract || exit 1; \
-	$(MAKE) --no-print-directory -k -j2 lerma_fec-eco4 signoff-partitions || status=1; \
+	$(MAKE) --no-print-directory -k -j2 lerma_fec-frozen signoff-partitions || status=1; \
 	$(MAKE) --no-print-directory -k -j2 SIGNOFF_CORES=7 lerma_fec-signoff lerma_fec-eco-signoff || status=1; \
 	for check in scan-shift flat-timing xcheck-final flat-timing-eco xcheck-final-eco scan-shift-eco; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
@@ -322,7 +347,7 @@ signoff-partitions: turbo_engine-abstract
 
 # The frozen design alone: the partition's run first, since the top's reads
 # its report
-signoff-frozen: turbo_engine-abstract lerma_fec-eco4
+signoff-frozen: turbo_engine-abstract lerma_fec-frozen
 	status=0; \
 	$(MAKE) --no-print-directory turbo_engine-signoff || status=1; \
 	$(MAKE) --no-print-directory lerma_fec-signoff || status=1; \
@@ -334,7 +359,7 @@ signoff-frozen: turbo_engine-abstract lerma_fec-eco4
 turbo_engine-signoff: turbo_engine-abstract
 	cd $(PROJECT_DIR) && $(SIGNOFF) run $(SIGNOFF_BARS) $(ENGINE_SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/turbo_engine-$(FLOW_VARIANT)
 
-lerma_fec-signoff: lerma_fec-eco4 turbo_engine-abstract
+lerma_fec-signoff: lerma_fec-frozen turbo_engine-abstract
 	cd $(PROJECT_DIR) && $(SIGNOFF) run $(SIGNOFF_BARS) $(TOP_SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/lerma_fec-$(FLOW_VARIANT)
 
 # The extrinsic-scaling ECO: the partition's variant "eco", and the frozen top
@@ -436,7 +461,7 @@ top_abstract = for corner in slow fast typ; do \
 	    > $(2)/abstract_$$corner.log 2>&1 || { tail $(2)/abstract_$$corner.log; exit 1; }; \
 	done
 
-lerma_fec-abstract: lerma_fec-eco4
+lerma_fec-abstract: lerma_fec-frozen
 	$(call top_abstract,$(ENGINE_VIEWS),$(TOP_FROZEN))
 
 lerma_fec-handoff: lerma_fec-abstract turbo_engine-handoff
@@ -453,7 +478,7 @@ turbo_engine-eco-handoff: turbo_engine-eco
 TOP_SCALE_VARIANT = scale
 TOP_SCALE_RESULTS = $(FLOW_BUILD)/lerma_fec/results/ihp-sg13g2/lerma_fec/$(TOP_SCALE_VARIANT)
 
-lerma_fec-scale: lerma_fec-eco4 turbo_engine-eco
+lerma_fec-scale: lerma_fec-frozen turbo_engine-eco
 	rm -rf $(TOP_SCALE_RESULTS) && mkdir -p $(TOP_SCALE_RESULTS) $(FLOW_BUILD)/lerma_fec/logs/ihp-sg13g2/lerma_fec/$(TOP_SCALE_VARIANT)
 	for view in odb def v spef sdc; do cp $(TOP_FROZEN)/6_final.$$view $(TOP_SCALE_RESULTS)/; done
 	$(call orfs_make,lerma_fec) FLOW_VARIANT=$(TOP_SCALE_VARIANT) ENGINE=$(SCALE_RESULTS) do-gds \
@@ -494,7 +519,7 @@ lerma_fec-clock-target:
 turbo_engine-picture-routed: turbo_engine-eco-hold
 	$(PICTURE) $(ENGINE_VIEWS)/6_final.odb $(PROJECT_DIR)/runs/turbo_engine_routed.png 1600
 
-lerma_fec-picture-routed: lerma_fec-eco4
+lerma_fec-picture-routed: lerma_fec-frozen
 	$(PICTURE) $(TOP_FROZEN)/6_final.odb $(PROJECT_DIR)/runs/lerma_fec_routed.png 1600
 	$(PICTURE) $(TOP_FROZEN)/6_final.odb $(PROJECT_DIR)/runs/lerma_fec_small.png 500
 

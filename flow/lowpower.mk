@@ -4,8 +4,9 @@
 
 # The variant "lowpower" of both levels: the same function, clocks, outline,
 # pins and limits as the ECO design, built again from synthesis with its own
-# clock networks. The frozen and ECO designs' stages and scripts are not
-# changed by it. Its ORFS runs use eight threads, always.
+# clock networks. Its top's stages also lay out the frozen top, with the
+# frozen partition's views (make lerma_fec-frozen). Its ORFS runs use eight
+# threads, always.
 LP_VARIANT   = lowpower
 LP_CORES    := 8
 LP_ENGINE    = $(FLOW_BUILD)/turbo_engine/results/ihp-sg13g2/turbo_engine/$(LP_VARIANT)
@@ -16,9 +17,12 @@ LP_VIEWS     = $(FLOW_BUILD)/turbo_engine/results/ihp-sg13g2/turbo_engine/$(LP_H
 LP_HOLD_WORK = $(FLOW_BUILD)/turbo_engine/lowpower_hold
 LP_ENGINE_DIR = $(PROJECT_DIR)/flow/turbo_engine/lowpower
 
+LP_CONFIG_turbo_engine = $(PROJECT_DIR)/flow/turbo_engine/lowpower/config.mk
+LP_CONFIG_lerma_fec    = $(PROJECT_DIR)/flow/lerma_fec/lowpower/config.mk
+
 lp_orfs_make = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/lowpower/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
-	NUM_CORES=$(LP_CORES) FLOW_VARIANT=$(LP_VARIANT) SKIP_REPORT_METRICS=1
+	DESIGN_CONFIG=$(LP_CONFIG_$(1)) WORK_HOME=$(FLOW_BUILD)/$(1) \
+	NUM_CORES=$(LP_CORES) FLOW_VARIANT=$(LP_VARIANT) SKIP_REPORT_METRICS=1 ENGINE=$(LP_VIEWS)
 lp_run_stage = FLOW_VARIANT=$(LP_VARIANT) ORFS_MAKE_BLOCK='$(call lp_orfs_make,$(1))' ORFS_SETTINGS= \
 	$(PROJECT_DIR)/flow/lib/run_stage.sh $(1)
 
@@ -115,6 +119,9 @@ turbo_engine-lowpower: turbo_engine-lowpower-abstract
 # ============================================================================
 
 LP_TOP        = $(FLOW_BUILD)/lerma_fec/results/ihp-sg13g2/lerma_fec/$(LP_VARIANT)
+LP_TOP_ENGINE_ABSTRACT = turbo_engine-lowpower-abstract
+# Settings files of a top laid out by these stages with a config of its own
+LP_TOP_OWN_INPUTS =
 LP_TOP_DIR    = $(PROJECT_DIR)/flow/lerma_fec/lowpower
 LP_FIT_WORK   = $(FLOW_BUILD)/lerma_fec/fit_rc
 
@@ -139,16 +146,16 @@ lerma_fec-lowpower-fit-rc: lerma_fec-final
 	  $(LP_TOP_DIR)/fitted_rc.tcl --source "the frozen top's routed database (make $@)" \
 	  --cut-ohms "$(ECO_CUT_OHMS)"
 
-LP_TOP_SYNTH_INPUTS     = $(TOP_SYNTH_INPUTS) $(LP_TOP_DIR)/config.mk
+LP_TOP_SYNTH_INPUTS     = $(TOP_SYNTH_INPUTS) $(LP_TOP_DIR)/config.mk $(LP_TOP_OWN_INPUTS)
 LP_TOP_FLOORPLAN_INPUTS = $(TOP_FLOORPLAN_INPUTS) $(LP_TOP_DIR)/pin_positions.tcl $(LP_VIEWS)/turbo_engine.lef
 LP_TOP_PLACE_INPUTS     = $(TOP_PLACE_INPUTS) $(addprefix $(LP_VIEWS)/turbo_engine_,slow.lib fast.lib typ.lib)
 LP_TOP_CTS_INPUTS       = $(PROJECT_DIR)/flow/lerma_fec/clock_gates.tcl $(addprefix $(LP_TOP_DIR)/,clock_entry.tcl clock.tcl fitted_rc.tcl)
-LP_TOP_GRT_INPUTS       = $(TOP_GRT_INPUTS) $(addprefix $(LP_TOP_DIR)/,route.tcl fitted_rc.tcl)
+LP_TOP_GRT_INPUTS       = $(TOP_GRT_INPUTS) $(addprefix $(LP_TOP_DIR)/,route.tcl fitted_rc.tcl) $(LP_TOP_OWN_INPUTS)
 
 .PHONY: lerma_fec-lowpower-synth lerma_fec-lowpower-floorplan lerma_fec-lowpower-place lerma_fec-lowpower-cts \
         lerma_fec-lowpower-grt lerma_fec-lowpower-route lerma_fec-lowpower-final
 
-lerma_fec-lowpower-synth: turbo_engine-lowpower-abstract
+lerma_fec-lowpower-synth: $(LP_TOP_ENGINE_ABSTRACT)
 	$(call lp_run_stage,lerma_fec) synth clean_synth synth "" -- $(LP_TOP_SYNTH_INPUTS) $(LP_VIEWS)/turbo_engine_slow.lib
 
 lerma_fec-lowpower-floorplan: lerma_fec-lowpower-synth
@@ -181,11 +188,13 @@ lerma_fec-lowpower-final: lerma_fec-lowpower-route
 # the low-power top's signed-off and hand-off views.
 LP_REPAIR_VARIANT = lowpower_repair
 LP_REPAIR         = $(FLOW_BUILD)/lerma_fec/results/ihp-sg13g2/lerma_fec/$(LP_REPAIR_VARIANT)
-LP_REPAIR_WORK    = $(FLOW_BUILD)/lerma_fec/lowpower_repair
+LP_REPAIR_WORK    = $(FLOW_BUILD)/lerma_fec/$(LP_REPAIR_VARIANT)
 LP_TOP_LIBS_slow  = $(ENGINE_CORNER_LIBS_slow) $(SRAM_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(LP_VIEWS)/turbo_engine_slow.lib
 LP_TOP_LIBS_fast  = $(ENGINE_CORNER_LIBS_fast) $(SRAM_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
 	$(LP_VIEWS)/turbo_engine_fast.lib
+LP_TOP_LIBS_typ   = $(ENGINE_CORNER_LIBS_typ) $(SRAM_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
+	$(LP_VIEWS)/turbo_engine_typ.lib
 
 .PHONY: lerma_fec-lowpower-repair lerma_fec-lowpower-abstract lerma_fec-lowpower
 
@@ -221,23 +230,26 @@ lerma_fec-lowpower-repair: lerma_fec-lowpower-final
 	echo "lerma_fec lowpower repair: done in $$(( $$(date +%s) - start )) s ($$key)"
 
 # The electrical limits and antenna faults that the repair stage leaves:
-# nets within 10% of a limit get a buffer beside their driver, and gates
-# over the antenna rule more diodes (fix_find.tcl finds the nets, fix.tcl
-# buffers and routes them in a session of its own). Nets on paths near the
-# setup target are buffered the same way. Routing the changed nets moves
-# other wires, so the stage runs in rounds until fix_find.tcl lists nothing,
-# at most LP_FIX_ROUNDS of them, and the last listing is left in the log.
+# nets within 10% of a limit get a buffer beside their driver, clock nets
+# within 10% of the typical-corner clock slew limit a larger driver, and
+# gates over the antenna rule more diodes (fix_find.tcl and fix_clock.tcl
+# find the nets, fix.tcl buffers and routes them in a session of its own).
+# Nets on paths near the setup target are buffered the same way, and ends
+# near the hold target get a delay cell. Routing the changed nets moves other
+# wires, and a leaf buffer clocks its registers later, so the stage runs in
+# rounds until nothing is listed, at most LP_FIX_ROUNDS of them, and the last
+# listing is left in the log.
 # Its variant holds the low-power top's signed-off and hand-off views.
 LP_FIX_VARIANT = lowpower_fix
 LP_FIX         = $(FLOW_BUILD)/lerma_fec/results/ihp-sg13g2/lerma_fec/$(LP_FIX_VARIANT)
-LP_FIX_WORK    = $(FLOW_BUILD)/lerma_fec/lowpower_fix
-LP_FIX_ROUNDS  = 3
+LP_FIX_WORK    = $(FLOW_BUILD)/lerma_fec/$(LP_FIX_VARIANT)
+LP_FIX_ROUNDS  = 4
 
 .PHONY: lerma_fec-lowpower-fix
 
 lerma_fec-lowpower-fix: lerma_fec-lowpower-repair
 	@stamps=$(FLOW_BUILD)/lerma_fec/stamps/$(LP_VARIANT); \
-	key=$$(cat $$stamps/repair $(LP_TOP_DIR)/fix_find.tcl $(LP_TOP_DIR)/fix.tcl $(addprefix $(PROJECT_DIR)/flow/lib/,antenna_diodes.tcl eco_parasitics.tcl \
+	key=$$(cat $$stamps/repair $(addprefix $(LP_TOP_DIR)/,fix_find.tcl fix_clock.tcl fix.tcl) $(addprefix $(PROJECT_DIR)/flow/lib/,antenna_diodes.tcl eco_parasitics.tcl \
 	  signoff_rc.tcl routing_layers.tcl route_layers.tcl) $(PROJECT_DIR)/constraints/lerma_fec.sdc | sha256sum | cut -c1-16); \
 	if [ "$$(cat $$stamps/fix 2>/dev/null)" = "$$key" ]; then echo "lerma_fec lowpower fix: up to date"; exit 0; fi; \
 	rm -f $$stamps/fix; rm -rf $(LP_FIX) $(LP_FIX_WORK); \
@@ -245,20 +257,22 @@ lerma_fec-lowpower-fix: lerma_fec-lowpower-repair
 	start=$$(date +%s); \
 	cd $(PROJECT_DIR) && export SIGNOFF_MODE=func FLOW_HOME=$(FLOW_HOME) \
 	  ECO_SDC=constraints/lerma_fec.sdc ECO_LIBS_SLOW='$(LP_TOP_LIBS_slow)' ECO_LIBS_FAST='$(LP_TOP_LIBS_fast)' \
-	  ECO_RC_RULES=$(ECO_RC_RULES) ECO_CUT_OHMS='$(ECO_CUT_OHMS)' \
+	  ECO_LIBS_TYP='$(LP_TOP_LIBS_typ)' ECO_RC_RULES=$(ECO_RC_RULES) ECO_CUT_OHMS='$(ECO_CUT_OHMS)' \
 	  ECO_FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1; \
 	odb=$(LP_REPAIR)/6_1_fill.odb; round=1; \
 	while :; do \
 	  out=$(LP_FIX_WORK)/round_$$round; mkdir -p $$out; \
 	  ECO_ODB=$$odb ECO_OUT=$$out openroad -exit -no_init -threads $(LP_CORES) $(LP_TOP_DIR)/fix_find.tcl \
 	    > $$out/fix_find.log 2>&1 || { tail -20 $$out/fix_find.log; exit 1; }; \
-	  grep -hE '^(before|limits:|setup:)' $$out/fix_find.log | sed "s/^/round $$round: /"; \
-	  if [ ! -s $$out/limit_nets.tsv ]; then break; fi; \
+	  ECO_ODB=$$odb ECO_OUT=$$out openroad -exit -no_init -threads $(LP_CORES) $(LP_TOP_DIR)/fix_clock.tcl \
+	    > $$out/fix_clock.log 2>&1 || { tail -20 $$out/fix_clock.log; exit 1; }; \
+	  grep -hE '^(before|limits:|setup:|hold:|clock slew:)' $$out/fix_find.log $$out/fix_clock.log | sed "s/^/round $$round: /"; \
+	  if [ ! -s $$out/limit_nets.tsv ] && [ ! -s $$out/clock_nets.tsv ] && [ ! -s $$out/hold_pins.tsv ]; then break; fi; \
 	  if [ $$round -gt $(LP_FIX_ROUNDS) ]; then echo "lerma_fec lowpower fix: nets still listed after $(LP_FIX_ROUNDS) rounds"; break; fi; \
 	  ECO_ODB=$$odb ECO_OUT=$$out ECO_RESULTS=$$out ECO_ROUND=$$round \
 	    openroad -exit -no_init -threads $(LP_CORES) $(LP_TOP_DIR)/fix.tcl \
 	    > $$out/fix.log 2>&1 || { tail -20 $$out/fix.log; exit 1; }; \
-	  grep -hE '^(limits: [0-9]|antenna fix)' $$out/fix.log | sed "s/^/round $$round: /"; \
+	  grep -hE '^(limits: [0-9]|clock slew: [0-9]|hold: [0-9]|antenna fix)' $$out/fix.log | sed "s/^/round $$round: /"; \
 	  odb=$$out/6_1_fill.odb; round=$$((round + 1)); \
 	done; \
 	cp $$odb $(LP_FIX)/6_1_fill.odb; \
@@ -280,18 +294,19 @@ lerma_fec-lowpower: lerma_fec-lowpower-fix
 # ============================================================================
 
 # The partition's LEF must equal the frozen one, as the ECO's must. The
-# frozen top's LEF is written by its last ECO round, hours into its build,
+# frozen top's LEF is written at the end of its layout, hours into its build,
 # so the reference here is a LEF written the same way from the frozen top's
-# placed database, whose pins, outline and supply pins the ECO rounds keep;
-# obstructions are not compared.
+# placed database, whose pins, outline and supply pins the later stages
+# keep; obstructions are not compared.
 LP_REFERENCE = $(FLOW_BUILD)/lerma_fec/reference
+LP_REFERENCE_ODB = $(FLOW_BUILD)/lerma_fec/results/ihp-sg13g2/lerma_fec/frozen/3_place.odb
 LEF_PINS     = $(PYTHON_EXE) $(PROJECT_DIR)/scripts/check_lef_pins.py
 
 .PHONY: lowpower-lef-check lowpower-lef-check-bad
 
-$(LP_REFERENCE)/lerma_fec.lef: lerma_fec-place
+$(LP_REFERENCE)/lerma_fec.lef: lerma_fec-frozen-place
 	mkdir -p $(LP_REFERENCE)
-	cd $(PROJECT_DIR) && ABSTRACT_ODB=$(TOP_RESULTS)/3_place.odb ABSTRACT_SDC=constraints/lerma_fec.sdc \
+	cd $(PROJECT_DIR) && ABSTRACT_ODB=$(LP_REFERENCE_ODB) ABSTRACT_SDC=constraints/lerma_fec.sdc \
 	  ABSTRACT_CORNER=slow ABSTRACT_LIBS='$(TOP_CORNER_LIBS_slow)' ABSTRACT_OUT=$(LP_REFERENCE) ABSTRACT_LEF=1 \
 	  openroad -exit -no_init -threads $(LP_CORES) flow/lib/abstract.tcl > $(LP_REFERENCE)/abstract.log 2>&1 \
 	  || { tail $(LP_REFERENCE)/abstract.log; exit 1; }

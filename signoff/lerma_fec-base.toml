@@ -5,9 +5,9 @@
 design = "designs/lerma_fec.json"
 
 [files]
-synth = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/base/1_2_yosys.v"
-odb   = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/eco4/6_final.odb"
-gds   = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/eco4/6_final.gds"
+synth = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/frozen/1_2_yosys.v"
+odb   = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/frozen_fix/6_final.odb"
+gds   = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/frozen_fix/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Hardened partition

@@ -5,8 +5,8 @@
 design = "designs/lerma_fec-eco.json"
 
 [files]
-synth = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/base/1_2_yosys.v"
-odb   = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/eco4/6_final.odb"
+synth = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/frozen/1_2_yosys.v"
+odb   = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/frozen_fix/6_final.odb"
 gds   = "build/flow/lerma_fec/results/ihp-sg13g2/lerma_fec/scale/6_final.gds"
 
 [[macro]]

@@ -1,5 +1,5 @@
 # ============================================================================
-# fix.tcl : electrical limits and antenna faults left by the repair stage
+# fix.tcl : limits, clock slew and antennas left by the repair
 # ============================================================================
 
 # The repair stage (the frozen top's eco.tcl) repairs limits on its routed
@@ -17,7 +17,9 @@
 # sites, no other cell moves, and only the changed nets are routed again in
 # this session. The antenna faults that are left get three diodes each, as
 # before. Nets on paths near the setup target are listed and buffered the
-# same way, and the stage runs in rounds until nothing is listed.
+# same way, register clock pins near the typical-corner clock slew limit get
+# a leaf buffer, ends near the hold target a delay cell, and the stage runs in
+# rounds until nothing is listed.
 
 foreach lib $::env(ECO_LIBS_SLOW) {
     read_liberty $lib
@@ -82,7 +84,144 @@ foreach entry $listed {
 free_site_report "limit buffers"
 puts "limits: [llength $buffered] nets given a 4x buffer beside their driver"
 
-if {[llength $buffered]} {
+# ============================================================================
+# Clock slew at the typical corner
+# ============================================================================
+
+# The register clock pins that fix_clock.tcl listed lie far out on their
+# net's wire, whose own resistance sets their slew: on the top rebuilt with
+# the late reset, the worst pin read 168.6 ps behind a 4x driver and 166.1 ps
+# behind an 8x one. Each net's listed pins are grouped, a pin joining the
+# first group whose first pin is within 50 um of it, and each group gets a
+# 4x buffer of its own at the group's centre, on the nearest free sites,
+# driven from the same net. Those registers are then clocked one buffer
+# later, and the next round's listing reads the timing again.
+set clock_pins [dict create]
+set file [open $::env(ECO_OUT)/clock_nets.tsv]
+while {[gets $file line] >= 0} {
+    lassign [split $line \t] name driver_name pin slew
+    dict lappend clock_pins $name [list $driver_name $pin]
+}
+close $file
+
+set clock_buffers 0
+dict for {name entries} $clock_pins {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    if {$net eq "NULL"} {
+        set net [$block findNet $name]
+    }
+    set driver_name [lindex $entries 0 0]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL" || [[[$net getFirstOutput] getInst] getName] ne $driver_name} {
+        utl::error FLW 978 "clock slew: net $name with driver $driver_name not found"
+    }
+
+    # Groups of pins within 50 um
+    set groups {}
+    foreach entry $entries {
+        set pin_name [lindex $entry 1]
+        set separator [string last / $pin_name]
+        set inst_name [string range $pin_name 0 [expr {$separator - 1}]]
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst $inst_name]
+        }
+        if {$inst eq "NULL" || [$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] eq "NULL"} {
+            utl::error FLW 979 "clock slew: pin $pin_name not found in the database"
+        }
+        lassign [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getAvgXY] - x y
+        set joined 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] first_x first_y members
+            if {abs($x - $first_x) + abs($y - $first_y) <= 50000} {
+                lappend members [list $pin_name $x $y]
+                lset groups $index [list $first_x $first_y $members]
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            lappend groups [list $x $y [list [list $pin_name $x $y]]]
+        }
+    }
+
+    foreach group $groups {
+        set members [lindex $group 2]
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            lassign $member pin_name x y
+            lappend pins [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $members]}]
+        set y [expr {$sum_y / [llength $members]}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [string map {[ \\[ ] \\]} $name] -load_pins $pins \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name clock_slew_buffer_${round}_$clock_buffers -net_name clock_slew_net_${round}_$clock_buffers
+        lassign [lindex $members 0] pin_name
+        set separator [string last / $pin_name]
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$separator - 1}]]]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
+        }
+        set leaf [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
+        set buffer [[$leaf getFirstOutput] getInst]
+        if {![string match clock_slew_buffer_* [$buffer getName]]} {
+            utl::error FLW 974 "clock slew: the buffer for $pin_name does not drive it"
+        }
+        $leaf setSigType CLOCK
+        free_site_place $buffer $x $y
+        lappend changed_nets $net $leaf
+        incr clock_buffers
+        puts [format "clock slew: %s, buffer %s for %d pins (%s)" $name [$buffer getName] [llength $members] \
+            [join [lmap member $members {lindex $member 0}] {, }]]
+    }
+}
+free_site_report "clock slew buffers"
+puts "clock slew: $clock_buffers leaf buffers for register clock pins"
+
+# ============================================================================
+# Hold
+# ============================================================================
+
+# Each register input that fix_find.tcl listed within 0.05 ns of the hold
+# target gets a delay cell ahead of it, on the nearest free sites.
+set delay_cells 0
+set file [open $::env(ECO_OUT)/hold_pins.tsv]
+while {[gets $file line] >= 0} {
+    lassign [split $line \t] pin_name slack
+    set separator [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$separator - 1}]]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst $inst_name]
+    }
+    if {$inst eq "NULL" || [$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] eq "NULL"} {
+        utl::error FLW 973 "hold: pin $pin_name not found in the database"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$separator + 1}] end]]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] - x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $pin_name]]] \
+        -load_pins [get_pins [string map {[ \\[ ] \\]} $pin_name]] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name hold_delay_${round}_$delay_cells -net_name hold_net_${round}_$delay_cells
+    set delayed [$iterm getNet]
+    set cell [[$delayed getFirstOutput] getInst]
+    if {![string match hold_delay_* [$cell getName]]} {
+        utl::error FLW 972 "hold: the delay cell for $pin_name does not drive it"
+    }
+    free_site_place $cell $x $y
+    lappend changed_nets $net $delayed
+    incr delay_cells
+    puts "hold: $pin_name ($slack ns), delay cell [$cell getName]"
+}
+close $file
+free_site_report "hold delay cells"
+puts "hold: $delay_cells delay cells"
+
+if {[llength $changed_nets]} {
     # A buffered net's wire still starts at the old driver: it is removed, and
     # the router lays out the net again from the buffer.
     foreach net $changed_nets {

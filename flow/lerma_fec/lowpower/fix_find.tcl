@@ -1,5 +1,5 @@
 # ============================================================================
-# fix_find.tcl : nets near an electrical limit on the repaired top
+# fix_find.tcl : nets near a limit or timing target on the repaired top
 # ============================================================================
 
 # The first session of the fix stage (fix.tcl is the second): the repaired
@@ -158,6 +158,44 @@ dict for {name entry} $path_outputs {
     incr setup_nets
 }
 puts "setup: $setup_ends ends within 0.1 ns, $setup_nets nets on their paths listed"
+
+# ============================================================================
+# Hold
+# ============================================================================
+
+# A leaf buffer that fix.tcl gives far register clock pins clocks those
+# registers later, which takes hold slack from the paths that they capture:
+# on the top rebuilt with the late reset, the scan data input of
+# u_bank_2.read_pending_q then read +0.014 ns at the fast corner. Every
+# register input within 0.05 ns of the hold target at the fast corner is
+# written to hold_pins.tsv, for fix.tcl to put a delay cell ahead of it,
+# unless its setup slack is below 1 ns. The ends are read before any slack
+# is asked for, as above.
+set hold_ends {}
+foreach end [find_timing_paths -path_delay min -corner fast -slack_max 0.05 \
+        -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend hold_ends [get_full_name [$end pin]]
+}
+set out [open $::env(ECO_OUT)/hold_pins.tsv w]
+set hold_pins 0
+foreach name $hold_ends {
+    if {[string first / $name] < 0} {
+        puts "hold: output port $name within 0.05 ns, left"
+        continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set hold_slack [get_property $pin slack_min]
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack ne "INF" && $setup_slack < 1.0} {
+        puts [format "hold: %s at %.3f ns, setup slack %.3f ns, left" $name $hold_slack $setup_slack]
+        continue
+    }
+    puts $out [join [list $name [format %.3f $hold_slack]] \t]
+    puts [format "hold: %s at %.3f ns listed" $name $hold_slack]
+    incr hold_pins
+}
+close $out
+puts "hold: [llength $hold_ends] ends within 0.05 ns, $hold_pins pins listed"
 
 set out [open $::env(ECO_OUT)/limit_nets.tsv w]
 dict for {name sections} $nets {

@@ -403,7 +403,9 @@ at 66 ends on the first route) and was closed by four ECO rounds on the
 routed database: its sign-off runs read setup +0.134 ns and hold +0.093 ns
 (record 2026-12-23-release-build, section 6). Its tree was kept, so its
 registers are still clocked 7.06 ns after the ``clk`` port. The low-power
-design builds a shorter tree at both levels (section 13).
+design builds a shorter tree at both levels (section 13.4), and after
+release 1.1 the frozen top is laid out by the low-power top's stages as
+well.
 
 6.4 Load latency
 ----------------
@@ -925,5 +927,18 @@ The tree, the balance, the repairs and the global route estimate each wire
 with the per-layer resistance and capacitance that sign-off's extraction
 gives a routed wire of the frozen top (``flow/lerma_fec/lowpower/fitted_rc.tcl``,
 written by ``make lerma_fec-lowpower-fit-rc``). The top is then closed by its
-route stage, one repair stage on the routed database (the frozen top's first
-ECO script) and an antenna pass.
+route stage, one repair stage on the routed database (release 1.0's first
+ECO script) and a fix stage in rounds on the routed database. Each round
+gives a 4x buffer beside its driver to every net within 10% of a slew or
+capacitance limit or on a path within 0.1 ns of the setup target, a 4x leaf
+buffer of their own to the register clock pins above 135 ps at the typical
+corner (one for each group within 50 um), since sign-off limits that slew to
+150 ps, and a delay cell to every register input within 0.05 ns of the hold
+target. Antenna faults get diodes, and only the changed nets are routed
+again.
+
+After release 1.1 the frozen top is laid out by the same stages with the
+frozen partition's views, so both tops have the same tree and closure. The
+frozen top's global route keeps 0.10 of the Metal3 tracks in reserve instead
+of 0.20, without which it ended with overflow in the strips beside the bank
+rows.

@@ -265,6 +265,15 @@ lerma_fec    low-power, late   +0.249    0           +0.079 (worst)  0          
              (working bars;
              FAIL: clocks,
              slew at typical)
+lerma_fec    low-power, late   +0.251    0           +0.076 (fast)   0            0 router  as above       2026-12-25-frozen-top,
+             reset: fix stage                                                                              section 4
+             with clock slew
+             leaf buffers,
+             round 4 entry
+lerma_fec    low-power, late   +0.251    0           +0.076 (worst)  0            0 deck,   as above,      2026-12-25-frozen-top,
+             reset: sign-off                                                      0 router  100.71 mW      section 5
+             (working bars;
+             PASS, 30)
 ============ ================= ========= =========== =============== ============ ========= ============== ===============================
 
 2. Pictures and paths

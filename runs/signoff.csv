@@ -50,19 +50,19 @@ lerma_fec-eco,wire_length_um,4.07122e+06
 lerma_fec-lowpower,bench_block_cycles,13819
 lerma_fec-lowpower,bench_cycles,70248
 lerma_fec-lowpower,bench_load_latency_cycles,9
-lerma_fec-lowpower,cell_area_um2,684548
+lerma_fec-lowpower,cell_area_um2,684713
 lerma_fec-lowpower,core_area_um2,1.13437e+07
 lerma_fec-lowpower,die_area_um2,1.14862e+07
 lerma_fec-lowpower,excepted_endpoints,11632
 lerma_fec-lowpower,exceptions,6
-lerma_fec-lowpower,hold_slack_ns,0.078692
+lerma_fec-lowpower,hold_slack_ns,0.076487
 lerma_fec-lowpower,max_delays_ns,69.124
 lerma_fec-lowpower,period_ns,9.708
-lerma_fec-lowpower,power_mw,100.658
-lerma_fec-lowpower,setup_slack_ns,0.248733
+lerma_fec-lowpower,power_mw,100.706
+lerma_fec-lowpower,setup_slack_ns,0.250586
 lerma_fec-lowpower,synth_cells,27458
 lerma_fec-lowpower,timed_endpoints,44849
-lerma_fec-lowpower,wire_length_um,3.66959e+06
+lerma_fec-lowpower,wire_length_um,3.67167e+06
 turbo_engine,bench_block_cycles,13819
 turbo_engine,bench_cycles,70248
 turbo_engine,bench_load_latency_cycles,9

@@ -25,7 +25,7 @@ scan-shift:
 	FLOW_VARIANT=eco_hold STITCH_VARIANT=base $(SCAN_SHIFT) turbo_engine \
 	  > $(CHECKS_DIR)/scan_shift_turbo_engine.log 2>&1 || status=1; \
 	cat $(CHECKS_DIR)/scan_shift_turbo_engine.log; \
-	FLOW_VARIANT=frozen_fix ENGINE_VARIANT=eco_hold STITCH_VARIANT=frozen $(SCAN_SHIFT) lerma_fec \
+	FLOW_VARIANT=frozen_fix ENGINE_VARIANT=eco_hold STITCH_VARIANT=frozen ENGINE_STITCH_VARIANT=base $(SCAN_SHIFT) lerma_fec \
 	  > $(CHECKS_DIR)/scan_shift_lerma_fec.log 2>&1 || status=1; \
 	cat $(CHECKS_DIR)/scan_shift_lerma_fec.log; \
 	exit $$status
@@ -33,7 +33,7 @@ scan-shift:
 # The top with the ECO partition
 scan-shift-eco:
 	mkdir -p $(CHECKS_DIR)
-	FLOW_VARIANT=frozen_fix ENGINE_VARIANT=eco STITCH_VARIANT=frozen $(SCAN_SHIFT) lerma_fec --work $(CHECKS_DIR)/scan_shift_eco \
+	FLOW_VARIANT=frozen_fix ENGINE_VARIANT=eco STITCH_VARIANT=frozen ENGINE_STITCH_VARIANT=base $(SCAN_SHIFT) lerma_fec --work $(CHECKS_DIR)/scan_shift_eco \
 	  > $(CHECKS_DIR)/scan_shift_lerma_fec_eco.log 2>&1; status=$$?; \
 	cat $(CHECKS_DIR)/scan_shift_lerma_fec_eco.log; exit $$status
 

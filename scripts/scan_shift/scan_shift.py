@@ -342,9 +342,7 @@ def latest_database(level):
 
 
 # Lengths that the flow reported when it stitched the chains
-def stitched_lengths(level):
-    # An ECO variant keeps the chains of the variant that stitched them
-    variant = os.environ.get("STITCH_VARIANT", FLOW_VARIANT)
+def stitched_lengths(level, variant):
     logs = sorted(glob.glob(os.path.join(FLOW_BUILD, level, "logs/ihp-sg13g2", level, variant, "*.log")))
     lengths = {}
     for path in logs:
@@ -541,8 +539,11 @@ def main():
 
     # Expected lengths from the stitch reports, with the engines' lengths for
     # the top's chains 0 to 7
-    engine_lengths = stitched_lengths(ENGINE)
-    level_lengths = stitched_lengths(level)
+    # An ECO variant keeps the chains of the variant that stitched them, and
+    # the top's engines may come from another variant than the top's own
+    stitch_variant = os.environ.get("STITCH_VARIANT", FLOW_VARIANT)
+    engine_lengths = stitched_lengths(ENGINE, os.environ.get("ENGINE_STITCH_VARIANT", stitch_variant))
+    level_lengths = stitched_lengths(level, stitch_variant)
     expected = {}
     for chain in range(CHAINS[level]):
         if level != ENGINE and chain < 8:

@@ -148,3 +148,130 @@ Routing violations          0                 0
 The own checks on it: flat timing passes (setup +0.251 ns, hold +0.014 ns
 at the fast corner, engine clock offset +0.149 to +0.390 ns at the slow
 corner), and scan shift passes on all 14 chains.
+
+6. Frozen top layout
+====================
+
+``make lerma_fec-frozen`` ran from synthesis at commit ``2c1eee3`` (the
+global route's Metal3 reserve of section 3 in place, the repair stage
+restarted once after three minutes for the fix stage's new listing). The
+stages took 3 h 11 min beside the low-power top's fix stage and sign-off run.
+
+=================== ============ ===========================================
+Stage               Time         Result
+=================== ============ ===========================================
+synth to final      51 min       global route 0 overflow, detailed route 0
+                                 violations
+repair              95 min       extracted setup -0.104 ns on entry (release
+                                 1.0's route stage: -2.014 ns), +0.043 ns
+                                 repaired; three whole reroutes for antenna
+                                 diodes (48, 31 and 31 nets)
+fix                 45 min       four rounds, below
+=================== ============ ===========================================
+
+===== ============ =============== ============ ============= ================
+Round Setup, slow  Hold, fast      Clock slew,  Listed        Placed
+      on entry     on entry        typical
+===== ============ =============== ============ ============= ================
+1     -0.181 ns    +0.078 ns       176.7 ps     201 limit and 150 limit
+                                                12 setup      buffers, 17 leaf
+                                                nets, 6 clock buffers
+                                                nets
+2     +0.157 ns    -0.010 ns       181.5 ps     7 hold pins,  14 limit
+                   (3 ends)                     5 clock pins  buffers, 1 leaf
+                                                              buffer, 7 delay
+                                                              cells
+3     +0.092 ns    +0.051 ns       125.5 ps     2 setup nets, 3 limit buffers
+                                                1 limit net
+4     +0.217 ns    +0.051 ns       125.5 ps     nothing       (stage ends)
+===== ============ =============== ============ ============= ================
+
+The leaf buffers of round 1 went to gated branches of the crossbar and of
+the output arbiter, whose eight registers are spread along the crossbar
+data, and the registers behind them lost hold slack on their scan and data
+inputs (three ends below zero, the worst -0.064 ns at the slow corner), which
+round 2's delay cells mended. The other five pins of one such branch rose
+from under 135 ps to 181.5 ps after its net was routed again, and round 2
+gave them one leaf buffer. Why the reroute slowed that net was not
+found. The fix stage sets no layer range for clock nets, while the global
+route stage puts them on Metal4 and above; whether the net's new route
+lies on lower layers was not checked.
+
+7. Frozen and ECO top sign-off
+==============================
+
+``make -j2 SIGNOFF_CORES=7 SIGNOFF_BARS=--record lerma_fec-signoff
+lerma_fec-eco-signoff`` on the fix stage's database (the ECO design's top is
+the same database with the ECO partition's views and GDS, variant
+``scale``):
+
+::
+
+    FAIL  electrical   17 of 19 items passed, 183 s
+            fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst fanout15831/X 335.8 fF (at most 300)
+            fail capacitance/shift/typ_1p20V_25C: 1 pins over; worst fanout15831/X 301.5 fF (at most 300)
+    SIGNOFF FAIL lerma_fec-base (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF FAIL lerma_fec-eco (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, faults, record
+
+Every other check passes, DRC and LVS included. The following table
+compares the frozen top with release 1.0's.
+
+=========================== ================= =================
+Figure                      Release 1.0       This build
+=========================== ================= =================
+Verdict                     PASS, 31 passed   FAIL: electrical
+Setup, slow                 +0.134 ns         +0.217 ns
+Hold, worst                 +0.093 ns         +0.051 ns (fast)
+Clock slew, typical         under 150 ps      125.5 ps
+Clock arrival, slow (mean)  7.06 ns           4.49 ns
+Power, frozen / ECO         163.95 / 163.36   139.59 / 139.00
+                            mW                mW
+=========================== ================= =================
+
+The failing pin drives a net of the ``scan_en`` fanout tree
+(``scan_en``, ``fanout16064``, ``fanout16063``, ``fanout15831``), a
+``sg13g2_buf_1`` with eight loads, six of them antenna diodes that the
+repair stage's antenna rounds placed. ``scan_en`` is held at 0 in mode
+``func``, and the repair and fix stages read the constraints in that mode,
+so the net is constant there and no limit is checked on it. Sign-off checks
+it in mode ``shift``, where ``scan_en`` is timed since the previous record.
+The low-power top passes the same check. The row stands in
+``signoff/pending`` for both designs. The fix is a limit listing in mode
+``shift`` as well in ``fix_find.tcl``; it changes the fix stage of both
+tops, so both fix stages and the three top sign-off runs would run again,
+which was not done.
+
+8. Own checks
+=============
+
+The own checks were run on the sign-off runs' netlists and parasitics and
+on the final databases.
+
+=================== ========================= =========================
+Check               Frozen                    ECO
+=================== ========================= =========================
+Flat timing         PASS: setup +0.217 ns,    PASS: setup +0.217 ns,
+                    hold +0.039 ns (fast),    hold +0.041 ns (fast),
+                    offset -0.209 to          offset -0.207 to
+                    +0.119 ns (slow)          +0.122 ns (slow)
+Scan shift          PASS, 2 + 12 chains       PASS, 12 chains
+Four-state check    PASS                      PASS
+=================== ========================= =========================
+
+Scan shift first failed the top's chains 0 to 7 with "no stitch report":
+the check took the engines' chain lengths from the stitch report of the
+top's variant (``frozen``), which the partition does not have. It now takes
+the engines' from ``ENGINE_STITCH_VARIANT`` (``base``), and passed. The
+low-power LEF check passes against the frozen variant's placed database
+(219 pins in the same order with the same shapes, partition LEF equal).
+
+9. Open
+=======
+
+- The frozen and ECO tops fail ``electrical`` on one pin in mode ``shift``
+  (section 7), which stands in ``signoff/pending``; the frozen and ECO
+  designs are not signed off with the mend.
+- The rise of a rerouted clock branch's slew in the fix stage (section 6)
+  was not explained.
+- No release run was made of these commits, and ``make signoff`` was not
+  run whole; the stages were run by their own targets in one build folder.

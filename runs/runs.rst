@@ -274,6 +274,28 @@ lerma_fec    low-power, late   +0.251    0           +0.076 (worst)  0          
              reset: sign-off                                                      0 router  100.71 mW      section 5
              (working bars;
              PASS, 30)
+lerma_fec    frozen on the     n/a       n/a         n/a             88 (Metal3   n/a       as above       2026-12-25-frozen-top,
+             low-power                                               reserve                               section 3
+             stages: global                                          0.20;
+             route                                                   GRT-0116),
+                                                                     0 at 0.10
+lerma_fec    frozen on the     -0.104    n/a         +0.030 (fast)   0            0 router  as above       2026-12-25-frozen-top,
+             low-power                                                                                     section 6
+             stages: repair
+             stage entry
+lerma_fec    frozen on the     +0.217    0           +0.051 (fast)   0            0 router  as above       2026-12-25-frozen-top,
+             low-power                                                                                     section 6
+             stages: fix
+             stage, round 4
+             entry
+lerma_fec    frozen on the     +0.217    0           +0.051 (worst)  0            0 deck,   as above,      2026-12-25-frozen-top,
+             low-power                                                            0 router  139.59 mW      section 7
+             stages:
+             sign-off
+             (working bars;
+             FAIL:
+             electrical, one
+             pin in shift)
 ============ ================= ========= =========== =============== ============ ========= ============== ===============================
 
 2. Pictures and paths
@@ -290,12 +312,12 @@ File                                       Contents
 ``turbo_engine_routed_paths.txt``          Worst setup and hold paths of the routed partition
 ``lerma_fec_placed.png``                   Top after placement, current RTL
 ``lerma_fec_placed_paths.txt``             Worst setup path of the placed top, ideal clocks
-``lerma_fec_routed.png``                   Top's final database (its ECO stage's), 1600 pixels wide
-``lerma_fec_small.png``                    Top's final database, 500 pixels wide
-``lerma_fec_routed_paths.txt``             Worst setup and hold paths of the routed top (sign-off)
+``lerma_fec_routed.png``                   Frozen top's final database (its fix stage's), 1600 pixels wide
+``lerma_fec_small.png``                    Frozen top's final database, 500 pixels wide
+``lerma_fec_routed_paths.txt``             Worst setup and hold paths of the routed frozen top (sign-off)
 ``turbo_engine_lowpower_routed.png``       Low-power partition after its hold ECO, 5.208 ns port delays
 ``turbo_engine_lowpower_routed_paths.txt`` Worst setup and hold paths of the low-power partition (sign-off)
-``lerma_fec_lowpower_routed.png``          Low-power top rebuilt with the late reset, after its fix stage
+``lerma_fec_lowpower_routed.png``          Low-power top rebuilt with the late reset, after its fix stage with leaf buffers
 ``lerma_fec_lowpower_routed_paths.txt``    Worst setup and hold paths of the rebuilt low-power top (sign-off)
 ========================================== =========================================================================
 

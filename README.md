@@ -10,8 +10,8 @@ built in IHP SG13G2 at 103 MHz, with 20 SRAMs, as the top level `lerma_fec`.
 
 ![lerma_fec routed](runs/lerma_fec_small.png)
 
-Routed top `lerma_fec` (its final database, the fourth ECO round on the
-routed top): four
+Routed frozen top `lerma_fec` (its final database, after the fix stage on
+the routed top, commit `2c1eee3`): four
 `turbo_engine` partitions (blue) around eight 1024 x 64 deinterleaver banks
 (orange), with the top's cells (green) in the central band and the corners,
 and the 40 um channel between the engines. Larger pictures of both levels are
@@ -24,28 +24,33 @@ top's RTL completes or cancels both entries of a table write met by a core
 reset (Interface Specification, section 5.3). Both levels time `scan_en` in
 mode `shift`. The partition's engine ports get 5.208 ns outside, so the
 partition is held to its 4.2 ns inside (plan section 6.3). CI runs coverage
-and the low-power bench. Every level was built again with them from an empty
-build folder on 2026-12-25 (runs/2026-12-25-core-reset.rst), with the
-working bars and `--record`, as the following table gives.
+and the low-power bench. Every level was built again with them on
+2026-12-25, from an empty build folder (runs/2026-12-25-core-reset.rst).
+The frozen top is now laid out by the low-power top's stages, and their fix
+stage gives far register clock pins a leaf buffer
+(runs/2026-12-25-frozen-top.rst). The figures below come from those
+builds at commit `2c1eee3`, with the working bars and `--record`.
 
 | Level and design        | Sign-off verdict | Power | Setup, slow | Hold, worst |
 |-------------------------|------------------|-------|-------------|-------------|
 | `turbo_engine`, frozen  | `SIGNOFF PASS turbo_engine-base: 29 passed` | 31.06 mW | +0.682 ns | +0.039 ns |
 | `turbo_engine`, ECO     | `SIGNOFF PASS turbo_engine-eco: 30 passed` | 30.91 mW | +0.677 ns | +0.041 ns |
 | `turbo_engine`, low-power | `SIGNOFF PASS turbo_engine-lowpower: 29 passed` | 21.31 mW | +0.649 ns | +0.048 ns |
-| `lerma_fec`, low-power  | `SIGNOFF FAIL lerma_fec-lowpower: 29 passed; failed: clocks` (clock slew at the typical corner, 169.66 ps on 6 pins against 150 ps; pending) | 100.66 mW | +0.249 ns | +0.079 ns |
-| `lerma_fec`, frozen and ECO | not run: the first ECO round stopped (GRT-0703) | | -1.879 ns at the route stage | |
+| `lerma_fec`, low-power  | `SIGNOFF PASS lerma_fec-lowpower: 30 passed` | 100.71 mW | +0.251 ns | +0.076 ns |
+| `lerma_fec`, frozen     | `SIGNOFF FAIL lerma_fec-base (not signed off): 29 passed; failed: electrical` (one pin of the `scan_en` fanout tree, 335.8 fF against 300 fF in mode `shift`; pending) | 139.59 mW | +0.217 ns | +0.051 ns |
+| `lerma_fec`, ECO partition | `SIGNOFF FAIL lerma_fec-eco (not signed off): 29 passed; failed: electrical` (the same pin) | 139.00 mW | +0.217 ns | +0.051 ns |
 
-The low-power top's flat timing (setup +0.249 ns, hold +0.014 ns, engine
-clock offset +0.157 to +0.397 ns), scan shift and four-state check pass.
-Its LEF check fails because its reference, the frozen top's placed
-database, moved its `dm_` pins when it was built again with the mended RTL;
-the low-power top's 217 signal pins sit where release 1.0 has them (record,
-section 5). The frozen and ECO designs' top is open: built with the mend
-to its route stage, its first ECO round on the routed database stopped in
-`repair_timing` with GRT-0703, which the low-power repair stage avoids with
-`-skip_buffer_removal`, so its three later rounds and its sign-off runs
-were not made. Releases 1.0 and 1.1, below, keep their figures.
+The partitions' figures are those of the core-reset record, the tops' those
+of the frozen-top record (sections 5 and 7). Flat timing passes for the
+low-power design (setup +0.251 ns, hold +0.014 ns, engine clock offset
++0.149 to +0.390 ns) and for the frozen and ECO designs (setup +0.217 ns,
+hold +0.039 and +0.041 ns, offset -0.209 to +0.122 ns). Scan shift of all
+14 chains and the four-state check on the final netlists pass for all three
+designs, and the low-power LEF check against the frozen top passes.
+The frozen and ECO designs are therefore not signed off with the mend:
+their top misses one capacitance limit in mode `shift`, on a net that is
+constant in mode `func`, where the repair and fix stages check the limits.
+Releases 1.0 and 1.1, below, keep their figures.
 
 Release 1.0 is commit `77f8164`: the frozen design and the
 extrinsic-scaling ECO. Release 1.1 adds the low-power design (variant
@@ -130,6 +135,14 @@ The partition's database is that of commit `7929e30`'s flow, unchanged since.
 The release build, started from an empty build folder (see Status), rebuilt
 every database with equal results (runs/2026-12-23-release-build.rst).
 
+After release 1.1 the frozen top is laid out by the low-power top's stages
+with the frozen partition's views (`make lerma_fec-frozen`), because the
+first ECO round of release 1.0's flow stopped on the netlist with the late
+reset and that flow moved the released pins. Release 1.0's top stages and
+its four ECO rounds (`make lerma_fec-eco` to `make lerma_fec-eco4`) ran at
+`77f8164`; they stay in the tree, and no sign-off, hand-off or CI target
+runs them.
+
 RTL freeze is declared at commit `acdf8cc`: the partition's RTL is that of
 `f7e64cc` and the top's that of `b567b9b`. Later RTL changes need a reason
 from a report, a review or a failing test. The outline is fixed at the same
@@ -188,7 +201,7 @@ Closed:
   per corner, each corner written in a session of its own) and a whole
   sign-off run that passes; the partition ECO and its sign-off run, which
   passes.
-- The top's sign-off, frozen and with the ECO partition (setup -0.689 ns on
+- Release 1.0's top sign-off, frozen and with the ECO partition (setup -0.689 ns on
   the first ECO round's database, +0.134 ns on the final one; slew, clock
   slew, capacitance and LVS), by three more ECO rounds on the routed
   database (`make lerma_fec-eco4`). The closure's RTL option (clock-gate
@@ -238,19 +251,29 @@ Closed:
   sign-off.
 - CI runs coverage at both levels and the low-power bench at both levels.
 
+- Clock slew at the typical corner: the fix stage gives register clock
+  pins above 135 ps a leaf buffer of their own and register inputs near the
+  hold target a delay cell; the low-power top then passes sign-off with
+  129.45 ps (runs/2026-12-25-frozen-top.rst, sections 4 and 5).
+- The frozen top is laid out by the low-power top's stages with the frozen
+  partition's views and release 1.0's pin positions (`make
+  lerma_fec-frozen`, record section 6), and the low-power LEF check
+  against it passes (219 pins).
+
 Open:
-- The low-power top built with the mend misses the clock slew limit at the
-  typical corner on 6 register clock pins (169.66 ps against 150 ps), which
-  stands in `signoff/pending`; the fix stage leaves clock nets alone.
-- The frozen flow places the top's pins from the netlist, so its rebuild
-  with the mended RTL moved the `dm_` pins, and the low-power LEF check,
-  whose reference that rebuild is, fails (146 differences). The low-power
-  top keeps release 1.0's pins.
 - No release run was made of the commits after release 1.1.
-- The frozen and ECO designs' top has not been signed off with the mended
-  RTL and constraints: its first ECO round stopped with GRT-0703
-  (runs/2026-12-25-core-reset.rst, section 6). Releases 1.0 and 1.1 carry
-  the table-write defect, and their sign-off modes did not time `scan_en`.
+- A fix-stage reroute of a gated clock branch raised its other pins' slew
+  from under 135 ps to 181.5 ps on the frozen top, which the next round
+  mended; the cause was not found (record section 6).
+- The frozen and ECO designs' top is not signed off with the mended RTL
+  and constraints: `SIGNOFF FAIL lerma_fec-base` and `lerma_fec-eco` on
+  `electrical`, one pin of the `scan_en` fanout tree at 335.8 fF against
+  300 fF in mode `shift` (`signoff/pending`). The repair and fix stages
+  check limits in mode `func` only, where `scan_en` is constant; a listing
+  in mode `shift` in `fix_find.tcl` would change the fix stage of both tops,
+  and was not made (runs/2026-12-25-frozen-top.rst, section 7). Releases
+  1.0 and 1.1 carry the table-write defect, and their sign-off modes did
+  not time `scan_en`.
 - `test_mode` is held by case analysis in both sign-off modes, as a static
   test control, so no sign-off mode times it.
 - The top is timed against the engine's Liberty model, so only the flat
@@ -326,10 +349,11 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make cases`         | Regenerates the test cases from the reference model                      |
 | `make lerma_fec-place` | Both levels from RTL through placement                                 |
 | `make turbo_engine-final` | The partition to its routed database and GDS                          |
-| `make signoff`       | Both designs, frozen and ECO, at both levels from RTL to GDS (the top through its four ECO rounds on the routed database, the partition ECO on the frozen routed partition), the sign-off command on each level of each design with the release bars (`SIGNOFF_BARS=` for the working bars), then the scan-shift, flat-timing and four-state checks of both designs |
+| `make signoff`       | Both designs, frozen and ECO, at both levels from RTL to GDS (the top through `make lerma_fec-frozen`, the partition ECO on the frozen routed partition), the sign-off command on each level of each design with the release bars (`SIGNOFF_BARS=` for the working bars), then the scan-shift, flat-timing and four-state checks of both designs |
 | `make signoff-frozen` | The same for the frozen design alone |
-| `make lerma_fec-eco` | The first repair round on the routed top: registers on upper tree nets moved to a leaf, hold delay cells on setup-critical paths bypassed, limits, setup and hold repaired on an extraction like sign-off's, every signal wire routed again, post-route diodes routed in a session of their own |
-| `make lerma_fec-eco2` to `make lerma_fec-eco4` | The second to fourth rounds: SRAM outputs and long wires buffered, far clock pins given a buffer, setup repaired with a margin for the reroute, each judged at the incremental global route before a whole reroute; the fourth round's database is the top's final one |
+| `make lerma_fec-frozen` | The frozen top from synthesis through the low-power top's stages with the frozen partition's views and the settings of `flow/lerma_fec/frozen`: released pin positions, the low-power clock tree, route, the repair stage and the fix stage on the routed database (variants `frozen`, `frozen_repair`, `frozen_fix`) |
+| `make lerma_fec-eco` | Release 1.0's first repair round on its routed top (ran at `77f8164`; no sign-off or hand-off target runs it now): registers on upper tree nets moved to a leaf, hold delay cells on setup-critical paths bypassed, limits, setup and hold repaired on an extraction like sign-off's, every signal wire routed again, post-route diodes routed in a session of their own |
+| `make lerma_fec-eco2` to `make lerma_fec-eco4` | Release 1.0's second to fourth rounds (ran at `77f8164`): SRAM outputs and long wires buffered, far clock pins given a buffer, setup repaired with a margin for the reroute, each judged at the incremental global route before a whole reroute; the fourth round's database is the top's final one |
 | `make eco-rtl`, `make bench-eco` | The extrinsic-scaling ECO's RTL (frozen RTL with the patch in `eco/`) and its testbench runs |
 | `make turbo_engine-eco` | The partition ECO on the frozen routed partition, with its LEF and unmoved-instance checks |
 | `make signoff-eco`   | The sign-off command on the ECO partition and on the frozen top with the ECO partition (variant `scale`), then flat timing, the four-state check and scan shift of the ECO design |
@@ -341,7 +365,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make lerma_fec-clock-target`, `make lerma_fec-clock-groups` | Clock arrival at the engines' pins against their target, and at the top's gated and ungated registers |
 | `make lowpower-rtl`, `make bench-lowpower` | The low-power RTL (the ECO RTL with the clock-gate patch of `lowpower/`) and its twelve testbench runs |
 | `make turbo_engine-lowpower` | The low-power partition from synthesis to its hold ECO and views |
-| `make lerma_fec-lowpower` | The low-power top from synthesis through its route stage, its repair stage on the routed database and its fix stage (in rounds, a buffer on each net near a slew or capacitance limit or on a path near the setup target, then antenna diodes) |
+| `make lerma_fec-lowpower` | The low-power top from synthesis through its route stage, its repair stage on the routed database and its fix stage (in rounds, a buffer on each net near a slew or capacitance limit or on a path near the setup target, a leaf buffer for register clock pins near the typical-corner clock slew limit, a delay cell on each register input near the hold target, then antenna diodes) |
 | `make signoff-lowpower` | The low-power design at both levels, the sign-off command on each level with the release bars, then scan shift, flat timing, the four-state check and the outline and pin check against the frozen LEFs |
 | `make lerma_fec-lowpower-fit-rc` | Fits the per-layer RC of the global route's estimates to sign-off's extraction of the frozen top's routed database (writes `flow/lerma_fec/lowpower/fitted_rc.tcl`) |
 | `make turbo_engine-lowpower-pins`, `make lerma_fec-lowpower-pins` | Write the frozen levels' pin positions as place_pin commands (`flow/*/lowpower/pin_positions.tcl`) |

@@ -265,6 +265,11 @@ the engines' from ``ENGINE_STITCH_VARIANT`` (``base``), and passed. The
 low-power LEF check passes against the frozen variant's placed database
 (219 pins in the same order with the same shapes, partition LEF equal).
 
+``make handoff-frozen handoff-eco`` then wrote the views of both designs
+from the new variants, each mode's SDC with 428 port delays resolved, and
+the frozen top's hand-off LEF passes the pin check against the placed
+reference (219 pins).
+
 9. Open
 =======
 

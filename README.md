@@ -47,6 +47,8 @@ low-power design (setup +0.251 ns, hold +0.014 ns, engine clock offset
 hold +0.039 and +0.041 ns, offset -0.209 to +0.122 ns). Scan shift of all
 14 chains and the four-state check on the final netlists pass for all three
 designs, and the low-power LEF check against the frozen top passes.
+`make handoff-frozen handoff-eco` wrote both designs' views from the new
+variants.
 The frozen and ECO designs are therefore not signed off with the mend:
 their top misses one capacitance limit in mode `shift`, on a net that is
 constant in mode `func`, where the repair and fix stages check the limits.

@@ -133,6 +133,6 @@ ci-early: ci-flow
 
 # The function checks of the three designs and the flow's steps run side by
 # side; each signoff run keeps its own output folder.
-ci: ci-model xcheck
+ci: ci-model xcheck antenna-cases
 	$(MAKE) --no-print-directory -j5 ci-function ci-eco ci-lowpower ci-early
 	@echo "ci: all steps passed"

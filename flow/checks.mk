@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan shift, flat timing and gate-level reset checks
+# checks.mk : scan shift, flat timing, reset and antenna checks
 # ============================================================================
 
 PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -65,6 +65,57 @@ xcheck-final-eco:
 	  $(PROJECT_DIR)/build/flow/turbo_engine/results/ihp-sg13g2/turbo_engine/eco/6_final.v \
 	  > $(CHECKS_DIR)/xcheck_final_eco.log 2>&1; status=$$?; \
 	cat $(CHECKS_DIR)/xcheck_final_eco.log; exit $$status
+
+# ============================================================================
+# Antenna ratios on the final GDS
+# ============================================================================
+
+# Each level's final GDS, with the partitions' and SRAMs' cells merged into
+# the top's, through the PDK's antenna deck with diodes and drivers counted
+# only from the metal that joins them (scripts/antenna_check.py). The three
+# tops take about half an hour each.
+ANTENNA_CHECK   = $(PYTHON) $(PROJECT_DIR)/scripts/antenna_check.py
+ANTENNA_THREADS = 4
+ANTENNA_RESULTS = $(PROJECT_DIR)/build/flow
+ANTENNA_GDS_turbo_engine          = turbo_engine/results/ihp-sg13g2/turbo_engine/eco_hold/6_final.gds
+ANTENNA_GDS_turbo_engine-eco      = turbo_engine/results/ihp-sg13g2/turbo_engine/eco/6_final.gds
+ANTENNA_GDS_turbo_engine-lowpower = turbo_engine/results/ihp-sg13g2/turbo_engine/lowpower_hold/6_final.gds
+ANTENNA_GDS_lerma_fec             = lerma_fec/results/ihp-sg13g2/lerma_fec/frozen_fix/6_final.gds
+ANTENNA_GDS_lerma_fec-eco         = lerma_fec/results/ihp-sg13g2/lerma_fec/scale/6_final.gds
+ANTENNA_GDS_lerma_fec-lowpower    = lerma_fec/results/ihp-sg13g2/lerma_fec/lowpower_fix/6_final.gds
+ANTENNA_DESIGNS = turbo_engine turbo_engine-eco turbo_engine-lowpower lerma_fec lerma_fec-eco lerma_fec-lowpower
+
+.PHONY: antenna antenna-eco antenna-lowpower antenna-cases $(addprefix antenna-,$(ANTENNA_DESIGNS))
+
+antenna: antenna-turbo_engine antenna-lerma_fec
+antenna-eco: antenna-turbo_engine-eco antenna-lerma_fec-eco
+antenna-lowpower: antenna-turbo_engine-lowpower antenna-lerma_fec-lowpower
+
+$(addprefix antenna-,$(ANTENNA_DESIGNS)): antenna-%:
+	mkdir -p $(CHECKS_DIR)/antenna
+	$(ANTENNA_CHECK) $(ANTENNA_RESULTS)/$(ANTENNA_GDS_$*) $(firstword $(subst -, ,$*)) --name $* \
+	  --work $(CHECKS_DIR)/antenna/$* --threads $(ANTENNA_THREADS) > $(CHECKS_DIR)/antenna/$*.log 2>&1; status=$$?; \
+	cat $(CHECKS_DIR)/antenna/$*.log; exit $$status
+
+# Four small layouts (tests/cases/antenna): a short and a long wire on an
+# inverter's input, and the long one with a diode that Metal1 joins, and with
+# one that only a Metal2 strap joins. The PDK's own deck passes the last.
+ANTENNA_CASES = $(CHECKS_DIR)/antenna_cases
+
+antenna-cases:
+	mkdir -p $(ANTENNA_CASES)
+	$(PYTHON_EXE) $(PROJECT_DIR)/tests/cases/antenna/antenna_cases.py $(ANTENNA_CASES)
+	@status=0; \
+	for case in clean:0 long:1 diode_metal1:0 diode_metal2:1; do \
+	  name=$${case%:*}; expected=$${case#*:}; \
+	  $(ANTENNA_CHECK) $(ANTENNA_CASES)/$$name.gds antenna_$$name --name $$name --work $(ANTENNA_CASES)/$$name \
+	    --threads 1 > $(ANTENNA_CASES)/$$name.log 2>&1; result=$$?; \
+	  tail -n 1 $(ANTENNA_CASES)/$$name.log; \
+	  if [ $$expected = 0 ] && [ $$result != 0 ]; then echo "antenna check failed the case $$name"; status=1; fi; \
+	  if [ $$expected = 1 ] && ! grep -q "^FAIL antenna $$name: [0-9]* markers" $(ANTENNA_CASES)/$$name.log; then \
+	    echo "antenna check did not find the fault of the case $$name"; status=1; fi; \
+	done; \
+	[ $$status = 0 ] && echo "antenna-cases: every case gave its expected result"; exit $$status
 
 # ============================================================================
 # Spoiled inputs, each of which must fail its check

@@ -53,7 +53,7 @@ ENGINE_ROUTE_INPUTS     = $(PROJECT_DIR)/flow/lib/route_layers.tcl
 TOP_SYNTH_INPUTS        = $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv $(PROJECT_DIR)/rtl/common/*.sv)) \
                           $(PROJECT_DIR)/constraints/lerma_fec.sdc $(PROJECT_DIR)/flow/lerma_fec/config.mk
 TOP_FLOORPLAN_INPUTS    = $(FLOW_LIB) $(addprefix $(PROJECT_DIR)/flow/lerma_fec/,floorplan.tcl macros.tcl pins.tcl pdn.tcl tracks.tcl tapcell.tcl)
-TOP_PLACE_INPUTS        = $(addprefix $(PROJECT_DIR)/flow/lerma_fec/,engine_diodes.tcl place.tcl legalize.tcl) \
+TOP_PLACE_INPUTS        = $(addprefix $(PROJECT_DIR)/flow/lerma_fec/,macro_diodes.tcl place.tcl legalize.tcl) \
                           $(PROJECT_DIR)/flow/lib/antenna_diodes.tcl
 TOP_CTS_INPUTS          = $(addprefix $(PROJECT_DIR)/flow/lerma_fec/,clock_gates.tcl clock.tcl)
 TOP_GRT_INPUTS          = $(addprefix $(PROJECT_DIR)/flow/lib/,route_layers.tcl antenna_diodes.tcl signoff_rc.tcl) \
@@ -325,14 +325,16 @@ SIGNOFF_BARS ?= --release
 # ECO's sign-off then run beside the top's stages, which take the top to its
 # final database (frozen_fix); the top's two sign-off runs (frozen and with the ECO
 # partition) read the partition's reports, so they come next, side by side;
-# then the own scan, flat-timing and four-state checks of both designs, which
-# read those runs' netlists and parasitics. A miss in one does not stop the
+# then the antenna check of the four GDS files, and the own scan,
+# flat-timing and four-state checks of both designs, which read the sign-off
+# runs' netlists and parasitics. A miss in one does not stop the
 # others (make -k), and any miss fails the target.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory turbo_engine-abstract || exit 1; \
 	$(MAKE) --no-print-directory -k -j2 lerma_fec-frozen signoff-partitions || status=1; \
 	$(MAKE) --no-print-directory -k -j2 SIGNOFF_CORES=7 lerma_fec-signoff lerma_fec-eco-signoff || status=1; \
+	$(MAKE) --no-print-directory -k -j3 antenna antenna-eco || status=1; \
 	for check in scan-shift flat-timing xcheck-final flat-timing-eco xcheck-final-eco scan-shift-eco; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

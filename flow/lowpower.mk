@@ -349,7 +349,7 @@ signoff-lowpower:
 	$(MAKE) --no-print-directory -k -j2 lerma_fec-lowpower-abstract \
 	  turbo_engine-lowpower-signoff SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) || status=1; \
 	$(MAKE) --no-print-directory lerma_fec-lowpower-signoff || status=1; \
-	for check in scan-shift-lowpower flat-timing-lowpower xcheck-final-lowpower lowpower-lef-check; do \
+	for check in scan-shift-lowpower flat-timing-lowpower xcheck-final-lowpower lowpower-lef-check antenna-lowpower; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	echo "make signoff-lowpower: $$( [ $$status = 0 ] && echo all runs and checks passed || echo a run or check failed)"; \

@@ -4,6 +4,12 @@
 
 source $::env(PROJECT_DIR)/flow/lib/antenna_diodes.tcl
 
+# Macro loads that the repair made
+global_route -start_incremental
+macro_diodes macro_repair_diode all
+antenna_finish "macro loads after the repair"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_macro_diodes.rpt
+
 # The check reads the global routes, so a net that the detailed route lays
 # out otherwise can still break the rule; the ECO on the routed database
 # takes those.

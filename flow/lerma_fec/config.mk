@@ -89,7 +89,7 @@ export PDN_TCL             = $(BLOCK_DIR)/pdn.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/engine_diodes.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/macro_diodes.tcl
 export POST_GLOBAL_PLACE_TCL  = $(BLOCK_DIR)/place.tcl
 export PRE_DETAIL_PLACE_TCL   = $(BLOCK_DIR)/legalize.tcl
 # Cells that global placement leaves over an engine or in the channel, which

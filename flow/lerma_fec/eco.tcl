@@ -227,6 +227,7 @@ set violations [check_antennas -report_file $::env(ECO_OUT)/antennas_before.log]
 puts "antenna violations before: $violations"
 set nets [antenna_add_diodes [antenna_violating_pins $::env(ECO_OUT)/antennas_before.log] antenna_eco_diode]
 puts "diodes added on [dict size $nets] nets"
+macro_diodes macro_eco_diode all
 
 # Only new and resized cells move: every other cell is locked for the
 # placer and set free again after it.

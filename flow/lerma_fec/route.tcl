@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : engine pin diodes and layer adjustment
+# route.tcl : macro pin diodes and layer adjustment
 # ============================================================================
 
 source $::env(PROJECT_DIR)/flow/lib/route_layers.tcl
@@ -44,57 +44,14 @@ source $::env(PROJECT_DIR)/flow/lib/signoff_rc.tcl
 # (flow/lerma_fec/antennas.tcl), with diodes of its own.
 set ::env(SKIP_ANTENNA_REPAIR) 1
 
-# The engine's abstract carries no antenna figures, so check_antennas cannot
-# see a long top wire on a gate that an engine drives or on an engine's clk
-# pin. Each gets a diode on the free site nearest to it, placed here before
-# the first global route. The engines' other inputs got theirs before
-# placement (flow/lerma_fec/engine_diodes.tcl).
+# Neither the engine's abstract nor check_antennas shows a long top wire on
+# a gate that a macro drives, or on a macro's clock pin. Each gets a diode on
+# the free site nearest to it, placed here before the first global route. The
+# macros' other inputs got theirs before placement
+# (flow/lerma_fec/macro_diodes.tcl).
 source $::env(PROJECT_DIR)/flow/lib/antenna_diodes.tcl
-set block [ord::get_db_block]
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-free_site_init
-set count 0
-foreach engine [$block getInsts] {
-    if {[[$engine getMaster] getName] ne "turbo_engine"} {
-        continue
-    }
-    foreach iterm [$engine getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
-            continue
-        }
-
-        # Engine clk pins
-        if {[$iterm isInputSignal]} {
-            set guarded 0
-            foreach load [$net getITerms] {
-                if {[[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} {
-                    set guarded 1
-                }
-            }
-            if {!$guarded} {
-                lassign [$iterm getAvgXY] found x y
-                set inst [odb::dbInst_create $block $diode "engine_load_diode_$count"]
-                free_site_place $inst $x $y
-                [$inst findITerm A] connect $net
-                incr count
-            }
-            continue
-        }
-
-        foreach load [$net getITerms] {
-            if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-                lassign [$load getAvgXY] found x y
-                set inst [odb::dbInst_create $block $diode "engine_load_diode_$count"]
-                free_site_place $inst $x $y
-                [$inst findITerm A] connect $net
-                incr count
-            }
-        }
-    }
-}
-utl::report "Antenna: $count diodes at gates that engines drive"
-antenna_finish "engine loads"
+macro_diodes macro_load_diode all
+antenna_finish "macro loads"
 
 # The flow's repair at global route legalizes its new cells with the
 # placer's default reach (500 sites, 100 rows). repair_design puts repeaters

@@ -228,3 +228,88 @@ proc antenna_finish {label} {
     check_placement
     global_connect
 }
+
+# ----------------------------------------------------------------------------
+# Macro pins
+# ----------------------------------------------------------------------------
+
+# The kit's rule deck on the GDS counts a driver or a diode only from the
+# metal that joins it to the gate, and sees the gates and wires inside the
+# SRAMs and engines, which check_antennas does not. Every signal input of a
+# macro, and every cell input that a macro output drives, therefore gets a
+# diode of its own on the nearest free site, unless a diode on its net
+# already stands within 100 um of it (a dense partition put one in five of its
+# diodes beyond 30 um, at most 65 um). Mode "inputs" is for a database before
+# placement and the clock tree: it takes the macros' inputs alone, without
+# their clock pins, since a diode on a clock net stops the tree's latency
+# balancing (signal 11 in LatencyBalancer::buildGraph). Mode "all" takes
+# every pin. The diodes are held (FIRM). Returns the nets that got one.
+proc macro_diodes {prefix mode} {
+    set block [ord::get_db_block]
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set reach [expr {100 * [$block getDbUnitsPerMicron]}]
+
+    # Macro inputs and the cells that macro outputs drive
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            if {[$iterm isInputSignal]} {
+                set clock_pin [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" ||
+                                     [string match -nocase *clk [[$iterm getMTerm] getName]]}]
+                if {$mode eq "all" || !$clock_pin} {
+                    lappend pins $iterm
+                }
+            } elseif {$mode eq "all" && [$iterm isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    set master [[$load getInst] getMaster]
+                    if {[$load isInputSignal] && ![$master isBlock] && $master ne $diode} {
+                        lappend pins $load
+                    }
+                }
+            }
+        }
+    }
+
+    # One diode beside each pin without one
+    free_site_init
+    set nets [dict create]
+    set count 0
+    set added 0
+    foreach iterm $pins {
+        set net [$iterm getNet]
+        lassign [$iterm getAvgXY] - x y
+        set guarded 0
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {[$inst getMaster] eq $diode && [$inst getPlacementStatus] ni {NONE UNPLACED}} {
+                lassign [$inst getLocation] diode_x diode_y
+                if {abs($diode_x - $x) + abs($diode_y - $y) <= $reach} {
+                    set guarded 1
+                    break
+                }
+            }
+        }
+        if {$guarded} {
+            continue
+        }
+        while {[$block findInst "${prefix}_$count"] ne "NULL"} {
+            incr count
+        }
+        set inst [odb::dbInst_create $block $diode "${prefix}_$count"]
+        free_site_place $inst $x $y
+        $inst setPlacementStatus FIRM
+        [$inst findITerm A] connect $net
+        dict set nets [$net getName] $net
+        incr count
+        incr added
+    }
+    utl::report "Antenna: $prefix, $added diodes for [llength $pins] macro pins and loads, on [dict size $nets] nets"
+    return $nets
+}

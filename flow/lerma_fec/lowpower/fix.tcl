@@ -221,7 +221,11 @@ close $file
 free_site_report "hold delay cells"
 puts "hold: $delay_cells delay cells"
 
-if {[llength $changed_nets]} {
+# Macro loads that this round made
+set macro_nets [macro_diodes macro_fix_diode_$round all]
+free_site_report "macro loads"
+
+if {[llength $changed_nets] || [dict size $macro_nets]} {
     # A buffered net's wire still starts at the old driver: it is removed, and
     # the router lays out the net again from the buffer.
     foreach net $changed_nets {

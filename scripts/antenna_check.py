@@ -90,7 +90,10 @@ def main():
     args = parser.parse_args()
     name = args.name or args.top
 
+    # KLayout takes relative paths from the GDS's folder
     pdk_root = os.environ.get("PDK_ROOT", "")
+    args.gds = os.path.abspath(args.gds)
+    args.work = os.path.abspath(args.work)
     if not os.path.isfile(args.gds):
         sys.exit(f"FAIL antenna {name}: no GDS at {args.gds}")
     os.makedirs(args.work, exist_ok=True)

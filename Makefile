@@ -64,6 +64,31 @@ lowpower-rtl:
 bench-lowpower: lowpower-rtl
 	BENCH_VARIANT=lowpower bash tests/bench/run.sh
 
+# ----------------------------------------------------------------------------
+# Discards bench: the testbench with a step of its own
+# ----------------------------------------------------------------------------
+
+# The testbench is a locked file, so the step that writes discarded beats in
+# front of stored groups stands in a patch (tests/bench/ingest_discards.patch)
+# applied to a copy. Sign-off runs the copy as an extra bench
+# (signoff/lerma_fec.toml).
+DISCARDS_BENCH = build/bench/discards
+
+.PHONY: discards-bench bench-discards
+
+discards-bench:
+	@key=$$(cat tb/lerma_fec_tb.sv tests/bench/ingest_discards.patch | sha256sum | cut -c1-16); \
+	if [ "$$(cat $(DISCARDS_BENCH)/key 2>/dev/null)" = "$$key" ]; then echo "discards-bench: up to date ($$key)"; exit 0; fi; \
+	rm -rf $(DISCARDS_BENCH) && mkdir -p $(DISCARDS_BENCH)/tb && cp tb/lerma_fec_tb.sv $(DISCARDS_BENCH)/tb/ && \
+	patch -s -p1 -d $(DISCARDS_BENCH) < tests/bench/ingest_discards.patch && \
+	echo $$key > $(DISCARDS_BENCH)/key && echo "discards-bench: patched copy in $(DISCARDS_BENCH) ($$key)"
+
+# Its run ingest_errors on the frozen, ECO and low-power RTL
+bench-discards: discards-bench eco-rtl lowpower-rtl
+	BENCH_TB=discards bash tests/bench/run.sh
+	BENCH_TB=discards BENCH_VARIANT=eco bash tests/bench/run.sh
+	BENCH_TB=discards BENCH_VARIANT=lowpower bash tests/bench/run.sh
+
 -include flow/flow.mk
 -include flow/lowpower.mk
 -include flow/checks.mk
@@ -83,8 +108,8 @@ CI_FUNCTION_CORES ?= 4
 
 ci-function: ci-function-top ci-function-engine
 
-ci-function-top:
-	$(SIGNOFF) run signoff/lerma_fec.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) \
+ci-function-top: discards-bench
+	$(SIGNOFF) run signoff/lerma_fec.toml --only lock,design,bench,coverage,mutants,faults -j $(CI_FUNCTION_CORES) \
 	  --out build/signoff/ci/lerma_fec
 
 ci-function-engine:
@@ -94,14 +119,14 @@ ci-function-engine:
 # ECO bench at both levels
 CI_ECO_CORES ?= 3
 
-ci-eco: eco-rtl
+ci-eco: eco-rtl discards-bench
 	$(SIGNOFF) run signoff/lerma_fec.toml -D variant=eco --only lock,design,bench -j $(CI_ECO_CORES) \
 	  --out build/signoff/ci/lerma_fec-eco
 	$(SIGNOFF) run signoff/turbo_engine.toml -D variant=eco --only lock,design,bench -j $(CI_ECO_CORES) \
 	  --out build/signoff/ci/turbo_engine-eco
 
 # Low-power bench at both levels
-ci-lowpower: lowpower-rtl
+ci-lowpower: lowpower-rtl discards-bench
 	$(SIGNOFF) run signoff/lerma_fec.toml -D variant=lowpower --only lock,design,bench -j $(CI_ECO_CORES) \
 	  --out build/signoff/ci/lerma_fec-lowpower
 	$(SIGNOFF) run signoff/turbo_engine.toml -D variant=lowpower --only lock,design,bench -j $(CI_ECO_CORES) \
@@ -133,6 +158,6 @@ ci-early: ci-flow
 
 # The function checks of the three designs and the flow's steps run side by
 # side; each signoff run keeps its own output folder.
-ci: ci-model xcheck antenna-cases
+ci: ci-model xcheck antenna-cases bench-discards
 	$(MAKE) --no-print-directory -j5 ci-function ci-eco ci-lowpower ci-early
 	@echo "ci: all steps passed"

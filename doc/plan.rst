@@ -776,15 +776,23 @@ Figure                         Run                                          Limi
 
 Further bench runs reset each domain alone in mid-traffic and make an access in
 the first cycle after each reset ends, reconfigure a carrier in traffic, write
-a table to a busy and to a disabled engine, and stall ``fr_ready``.
+a table to a busy and to a disabled engine, and stall ``fr_ready``. The
+testbench is a locked file, so a further step stands in a patched copy of it,
+the discards bench (``tests/bench/ingest_discards.patch``): six beats that
+the ingest rules discard are sent to a convolutional carrier whose two groups
+are stored, and the decoded words must stay those of the model. Sign-off runs
+it as an extra bench in its coverage and mutant checks, and as the test of a
+planted fault in the write queue's push.
 
 Sign-off is the installed ``signoff`` command at both levels, with the port
 budgets of section 6.2 in the partition's configuration. Scripts of the project
 cover a scan shift simulation through every chain, a four-state Icarus
 run in which no control output is unknown after reset, flat timing across both
-levels, and the floorplan and scan targets that the command does not measure
-(utilization, aspect ratio, channel width, pin edges, macro orientation,
-chains, routing layers, unmoved instances in the ECO). CI runs the checks of
+levels, the kit's antenna rules on each final GDS with a diode or driver
+counted only from the metal that joins it to the gate, and the floorplan and
+scan targets that the command does not measure (utilization, aspect ratio,
+channel width, pin edges, macro orientation, chains, routing layers,
+unmoved instances in the ECO). CI runs the checks of
 the design and the bench, the early checks of both levels and the flow through
 global placement of the partition. The full build to GDS with sign-off of
 both levels runs outside CI, and its results stand in the run records.
@@ -937,6 +945,15 @@ corner (one for each group within 50 um), since sign-off limits that slew to
 150 ps, and a delay cell to every register input within 0.05 ns of the hold
 target. Antenna faults get diodes, and only the changed nets are routed
 again.
+
+Every signal input of a macro (a bank SRAM or an engine) and every cell input
+that a macro output drives has a diode of its own on the nearest free site.
+The kit's rule deck counts a diode or driver only from the metal that joins it
+to the gate, and ``check_antennas`` sees neither the gates and wires inside
+the macros nor a driver inside an engine, so these pins are guarded whether
+or not the check lists them. The inputs get theirs before placement (clock
+pins after the tree), the loads before the global route, and each later
+repair or fix round adds one to every new load.
 
 After release 1.1 the frozen top is laid out by the same stages with the
 frozen partition's views, so both tops have the same tree and closure. The

@@ -100,6 +100,25 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 
 # ----------------------------------------------------------------------------
+# Extra bench and planted faults
+# ----------------------------------------------------------------------------
+
+# The testbench with a step that discards beats in front of stored groups,
+# a patched copy made by make discards-bench
+[[extra_bench]]
+top      = "lerma_fec_discards_tb"
+files    = ["tb/axi_lite_master.sv", "tb/dm_beat_driver.sv", "tb/fr_stream_checker.sv", "build/bench/discards/tb/lerma_fec_tb.sv"]
+plusargs = ["+test=ingest_errors"]
+
+# A beat pushed into the write queue on beat_go or the write rule alone. The
+# extra bench runs in the coverage and mutant checks only, so the fault is
+# caught by the discards bench run as an own test.
+[[fault]]
+patch   = "tests/faults/ingest_slot_push.patch"
+command = "BENCH_TB=discards bash tests/bench/run.sh"
+says    = "BENCH FAIL"
+
+# ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
 

@@ -4,6 +4,7 @@
 # ============================================================================
 # Usage: tests/bench/run.sh [test ...]   (default: all runs)
 #        BENCH_VARIANT=eco [ECO_RTL=folder] tests/bench/run.sh [test ...]
+#        BENCH_TB=discards tests/bench/run.sh   (the discards bench, make discards-bench)
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -43,12 +44,27 @@ case $variant in
     exit 1
     ;;
 esac
+
+# The discards bench replaces the testbench's top by its patched copy
+top=lerma_fec_tb
+bench=(tb/*.sv)
+if [ "${BENCH_TB:-}" = discards ]; then
+  if [ ! -f build/bench/discards/tb/lerma_fec_tb.sv ]; then
+    echo "build/bench/discards is missing, run make discards-bench"
+    exit 1
+  fi
+  top=lerma_fec_discards_tb
+  build=$build/discards
+  logs=$logs/discards
+  bench=(tb/axi_lite_master.sv tb/dm_beat_driver.sv tb/fr_stream_checker.sv build/bench/discards/tb/lerma_fec_tb.sv)
+  [ $# -eq 0 ] && set -- ingest_errors
+fi
 mkdir -p "$build" "$logs"
 
 # Build
 verilator --binary --timing -j 3 -Wno-fatal -DFUNCTIONAL \
-  --top-module lerma_fec_tb -Mdir "$build" -o lerma_fec_tb \
-  "${design[@]}" tb/*.sv tb/cells/sg13g2_slgcp_1.sv \
+  --top-module $top -Mdir "$build" -o $top \
+  "${design[@]}" "${bench[@]}" tb/cells/sg13g2_slgcp_1.sv \
   "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_1024x16_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" \
@@ -81,7 +97,7 @@ for run in "${runs[@]}"; do
   log=$logs/$label.log
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 120 "$build/lerma_fec_tb" +test=$name $extra +period_ns=$period_ns > "$log" 2>&1
+  timeout 120 "$build/$top" +test=$name $extra +period_ns=$period_ns > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -n 1)

@@ -361,7 +361,7 @@ signoff-frozen: turbo_engine-abstract lerma_fec-frozen
 turbo_engine-signoff: turbo_engine-abstract
 	cd $(PROJECT_DIR) && $(SIGNOFF) run $(SIGNOFF_BARS) $(ENGINE_SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/turbo_engine-$(FLOW_VARIANT)
 
-lerma_fec-signoff: lerma_fec-frozen turbo_engine-abstract
+lerma_fec-signoff: lerma_fec-frozen turbo_engine-abstract discards-bench
 	cd $(PROJECT_DIR) && $(SIGNOFF) run $(SIGNOFF_BARS) $(TOP_SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/lerma_fec-$(FLOW_VARIANT)
 
 # The extrinsic-scaling ECO: the partition's variant "eco", and the frozen top
@@ -380,7 +380,7 @@ signoff-eco:
 turbo_engine-eco-signoff: turbo_engine-eco
 	cd $(PROJECT_DIR) && $(SIGNOFF) run $(SIGNOFF_BARS) $(ENGINE_SIGNOFF) -D variant=eco -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/turbo_engine-eco
 
-lerma_fec-eco-signoff: lerma_fec-scale
+lerma_fec-eco-signoff: lerma_fec-scale discards-bench
 	cd $(PROJECT_DIR) && $(SIGNOFF) run $(SIGNOFF_BARS) $(TOP_SIGNOFF) -D variant=eco -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/lerma_fec-eco
 
 # ============================================================================

@@ -359,7 +359,7 @@ turbo_engine-lowpower-signoff: turbo_engine-lowpower-abstract
 	cd $(PROJECT_DIR) && $(SIGNOFF) run $(SIGNOFF_BARS) $(ENGINE_SIGNOFF) -D variant=$(LP_VARIANT) -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/turbo_engine-$(LP_VARIANT)
 
-lerma_fec-lowpower-signoff: lerma_fec-lowpower-fix
+lerma_fec-lowpower-signoff: lerma_fec-lowpower-fix discards-bench
 	cd $(PROJECT_DIR) && $(SIGNOFF) run $(SIGNOFF_BARS) $(TOP_SIGNOFF) -D variant=$(LP_VARIANT) -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/lerma_fec-$(LP_VARIANT)
 

@@ -48,8 +48,9 @@ def write_deck(pdk_root, path):
 
 
 def read_report(path):
-    """Markers by category, each with its place and cumulative ratio, and the
-    categories that the report names."""
+    """Markers by category, each with its place in the cell that holds it
+    (a gate whose ratio is the same in every instance stays in its own cell)
+    and its cumulative ratio, and the categories that the report names."""
     root = ElementTree.parse(path).getroot()
     categories = [category.findtext("name").strip("'") for category in root.find("categories").iter("category")]
     markers = {}
@@ -61,7 +62,8 @@ def read_report(path):
             match = re.match(r"\[#(\w+)\] float: (\S+)", value)
             if match:
                 ratios[match.group(1)] = float(match.group(2))
-        markers.setdefault(category, []).append((where(values[0]) if values else "", ratios))
+        place = where(values[0]) if values else ""
+        markers.setdefault(category, []).append((f"{place} um in cell {item.findtext('cell')}", ratios))
     return categories, markers
 
 
@@ -129,7 +131,7 @@ def main():
             for place, ratios in found[:20]:
                 ratio = ratios.get(RULE_RATIO.get(layer, ""))
                 figure = f", ratio {ratio:.1f}" if ratio is not None else ""
-                print(f"  gate at {place} um{figure}")
+                print(f"  gate at {place}{figure}")
     if total:
         print(f"FAIL antenna {name}: {total} markers in {len(markers)} of {len(categories)} rules ({report})")
         return 1

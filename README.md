@@ -273,6 +273,27 @@ Closed:
   (runs/2026-12-25-shift-limits.rst, sections 2 and 4).
 
 Open:
+- CI builds no layout, so no CI test can show an antenna fault of the
+  design's GDS. CI runs the antenna check on its four small cases
+  (`make antenna-cases`), and `make signoff` and `make signoff-lowpower`
+  run it on every final GDS. The check holds each cumulative ratio to the
+  deck's Ant.b ratio of 200 and fails on any marker.
+- The layouts of commit `57da456`, whose bank SRAM input `A_ADDR[4]` of
+  `u_bank_3` broke the rule (248 on Metal3 against 200), were not built
+  again here, so the new check was not seen to fail on them; it was seen
+  to fail on its cases `long` and `diode_metal2`.
+- The discards bench leaves these effects of a write queue that pushes on
+  `beat_go` or the write rule alone unchecked: the bank requests that it
+  makes on idle cycles (no run measures bank traffic without other
+  contention), the queued second entry that it overwrites under bank
+  contention (the decoders correct the few stale LLRs of the cases), the
+  rewrite of a group start's beat that waits on a held half (run
+  `full_region` sends the same data again), and where a disabled carrier's
+  discarded beats would land.
+- The extra bench counts in sign-off's coverage and mutant checks but not
+  in its `bench` check, and not at a release, so the planted fault is
+  caught by the discards bench run as an own test (`[[fault]]` with its
+  command).
 - No release run was made of the commits after release 1.1: `make signoff`
   and `make signoff-lowpower` passed at `a865762` only in a build folder
   whose layout stages were already up to date.
@@ -353,12 +374,13 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command              | What it does                                                              |
 |----------------------|---------------------------------------------------------------------------|
-| `make ci`            | The test command: model self-checks, four-state check, `signoff` on the RTL and bench with coverage and mutants at both levels, the bench of the ECO and low-power RTL at both levels, the partition's flow through the clock tree with its checks, and `signoff --early` on both levels |
+| `make ci`            | The test command: model self-checks, four-state check, the antenna check's cases, the discards bench on the three RTL variants, `signoff` on the RTL and bench with coverage and mutants at both levels and the top's planted fault, the bench of the ECO and low-power RTL at both levels, the partition's flow through the clock tree with its checks, and `signoff --early` on both levels |
 | `make bench`         | The twelve testbench runs under Verilator                                  |
+| `make discards-bench`, `make bench-discards` | The discards bench (the locked testbench with the patch `tests/bench/ingest_discards.patch`), and its run `ingest_errors` on the frozen, ECO and low-power RTL |
 | `make cases`         | Regenerates the test cases from the reference model                      |
 | `make lerma_fec-place` | Both levels from RTL through placement                                 |
 | `make turbo_engine-final` | The partition to its routed database and GDS                          |
-| `make signoff`       | Both designs, frozen and ECO, at both levels from RTL to GDS (the top through `make lerma_fec-frozen`, the partition ECO on the frozen routed partition), the sign-off command on each level of each design with the release bars (`SIGNOFF_BARS=` for the working bars), then the scan-shift, flat-timing and four-state checks of both designs |
+| `make signoff`       | Both designs, frozen and ECO, at both levels from RTL to GDS (the top through `make lerma_fec-frozen`, the partition ECO on the frozen routed partition), the sign-off command on each level of each design with the release bars (`SIGNOFF_BARS=` for the working bars), then the antenna check of the four final GDS files and the scan-shift, flat-timing and four-state checks of both designs |
 | `make signoff-frozen` | The same for the frozen design alone |
 | `make lerma_fec-frozen` | The frozen top from synthesis through the low-power top's stages with the frozen partition's views and the settings of `flow/lerma_fec/frozen`: released pin positions, the low-power clock tree, route, the repair stage and the fix stage on the routed database (variants `frozen`, `frozen_repair`, `frozen_fix`) |
 | `make lerma_fec-eco` | Release 1.0's first repair round on its routed top (ran at `77f8164`; no sign-off or hand-off target runs it now): registers on upper tree nets moved to a leaf, hold delay cells on setup-critical paths bypassed, limits, setup and hold repaired on an extraction like sign-off's, every signal wire routed again, post-route diodes routed in a session of their own |
@@ -370,12 +392,14 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make size-report`   | Cells of each unit at both levels                                          |
 | `make handoff`       | Hand-off views of the frozen, ECO and low-power designs (database, GDS, LEF, Liberty per corner, netlist, SPEF, one self-contained SDC per mode, the partition budgets as an SDC per mode) in `build/handoff/frozen`, `build/handoff/eco` and `build/handoff/lowpower` |
 | `make scan-shift`, `make flat-timing`, `make xcheck-final`, `make checks-bad` | The project's own scan, flat-timing and gate-level four-state checks of the frozen design, and their spoiled inputs |
+| `make antenna`, `make antenna-eco`, `make antenna-lowpower` | The kit's antenna deck on both levels' final GDS of each design, with a diode or driver counted only from the metal that joins it to the gate (`scripts/antenna_check.py`, about half an hour for each top) |
+| `make antenna-cases` | Four small layouts that the antenna check must pass or fail (`tests/cases/antenna`) |
 | `make turbo_engine-eco-unmoved-bad` | The unmoved-instance check on a spoiled copy, which must fail |
 | `make lerma_fec-clock-target`, `make lerma_fec-clock-groups` | Clock arrival at the engines' pins against their target, and at the top's gated and ungated registers |
 | `make lowpower-rtl`, `make bench-lowpower` | The low-power RTL (the ECO RTL with the clock-gate patch of `lowpower/`) and its twelve testbench runs |
 | `make turbo_engine-lowpower` | The low-power partition from synthesis to its hold ECO and views |
 | `make lerma_fec-lowpower` | The low-power top from synthesis through its route stage, its repair stage on the routed database and its fix stage (in rounds, a buffer on each net near a slew or capacitance limit or on a path near the setup target, a leaf buffer for register clock pins near the typical-corner clock slew limit, a delay cell on each register input near the hold target, then antenna diodes) |
-| `make signoff-lowpower` | The low-power design at both levels, the sign-off command on each level with the release bars, then scan shift, flat timing, the four-state check and the outline and pin check against the frozen LEFs |
+| `make signoff-lowpower` | The low-power design at both levels, the sign-off command on each level with the release bars, then scan shift, flat timing, the four-state check, the outline and pin check against the frozen LEFs and the antenna check of both GDS files |
 | `make lerma_fec-lowpower-fit-rc` | Fits the per-layer RC of the global route's estimates to sign-off's extraction of the frozen top's routed database (writes `flow/lerma_fec/lowpower/fitted_rc.tcl`) |
 | `make turbo_engine-lowpower-pins`, `make lerma_fec-lowpower-pins` | Write the frozen levels' pin positions as place_pin commands (`flow/*/lowpower/pin_positions.tcl`) |
 | `make lowpower-lef-check`, `make lowpower-lef-check-bad` | The low-power LEFs against the frozen ones, and the check on a LEF with a moved pin, which must fail |
@@ -389,10 +413,10 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `rtl/`        | SystemVerilog: `common/` wrappers, `engine/` partition, `top/`  |
 | `tb/`         | Self-checking top-level testbench                               |
 | `model/`      | Bit-exact Python reference model and case generator             |
-| `tests/`      | Generated cases, unit benches, four-state check                 |
+| `tests/`      | Generated cases, unit benches, four-state check, the discards bench's patch, planted faults |
 | `constraints/`| SDC of both levels, modes `func` and `shift`                    |
 | `flow/`       | Flow scripts by level and stage, Tcl library, make fragment     |
-| `scripts/`    | Floorplan, scan, LEF pin and unmoved-instance checks, size report, layer RC fit, power groups |
+| `scripts/`    | Floorplan, scan, LEF pin, unmoved-instance and antenna checks, size report, layer RC fit, power groups |
 | `lowpower/`   | Clock-gate patch of the low-power RTL                           |
 | `signoff/`    | Sign-off configurations, locked limits, pending list            |
 | `doc/`        | Specification, plan, integration notes, review record           |

@@ -97,14 +97,14 @@ $(addprefix antenna-,$(ANTENNA_DESIGNS)): antenna-%:
 	  --work $(CHECKS_DIR)/antenna/$* --threads $(ANTENNA_THREADS) > $(CHECKS_DIR)/antenna/$*.log 2>&1; status=$$?; \
 	cat $(CHECKS_DIR)/antenna/$*.log; exit $$status
 
-# Four small layouts (tests/cases/antenna): a short and a long wire on an
+# Four small layouts (tests/antenna): a short and a long wire on an
 # inverter's input, and the long one with a diode that Metal1 joins, and with
 # one that only a Metal2 strap joins. The PDK's own deck passes the last.
 ANTENNA_CASES = $(CHECKS_DIR)/antenna_cases
 
 antenna-cases:
 	mkdir -p $(ANTENNA_CASES)
-	$(PYTHON_EXE) $(PROJECT_DIR)/tests/cases/antenna/antenna_cases.py $(ANTENNA_CASES)
+	$(PYTHON_EXE) $(PROJECT_DIR)/tests/antenna/antenna_cases.py $(ANTENNA_CASES)
 	@status=0; \
 	for case in clean:0 long:1 diode_metal1:0 diode_metal2:1; do \
 	  name=$${case%:*}; expected=$${case#*:}; \

@@ -204,8 +204,12 @@ while {[gets $file line] >= 0} {
     set iterm [$inst findITerm [string range $pin_name [expr {$separator + 1}] end]]
     set net [$iterm getNet]
     lassign [$iterm getAvgXY] - x y
-    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $pin_name]]] \
-        -load_pins [get_pins [string map {[ \\[ ] \\]} $pin_name]] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    set load [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {$load eq ""} {
+        set load [get_pins $pin_name]
+    }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets -of_objects $load] \
+        -load_pins $load -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
         -buffer_name hold_delay_${round}_$delay_cells -net_name hold_net_${round}_$delay_cells
     set delayed [$iterm getNet]
     set cell [[$delayed getFirstOutput] getInst]

@@ -205,7 +205,12 @@ foreach name $hold_ends {
         puts "hold: output port $name within 0.05 ns, left"
         continue
     }
-    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    # A macro's bus pin (u_bank_7.u_macro/A_ADDR[9]) is found by its
+    # subscript, a cell's escaped name by the escaped brackets
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+        set pin [get_pins $name]
+    }
     set hold_slack [get_property $pin slack_min]
     set setup_slack [get_property $pin slack_max]
     if {$setup_slack ne "INF" && $setup_slack < 1.0} {

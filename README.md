@@ -393,7 +393,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make handoff`       | Hand-off views of the frozen, ECO and low-power designs (database, GDS, LEF, Liberty per corner, netlist, SPEF, one self-contained SDC per mode, the partition budgets as an SDC per mode) in `build/handoff/frozen`, `build/handoff/eco` and `build/handoff/lowpower` |
 | `make scan-shift`, `make flat-timing`, `make xcheck-final`, `make checks-bad` | The project's own scan, flat-timing and gate-level four-state checks of the frozen design, and their spoiled inputs |
 | `make antenna`, `make antenna-eco`, `make antenna-lowpower` | The kit's antenna deck on both levels' final GDS of each design, with a diode or driver counted only from the metal that joins it to the gate (`scripts/antenna_check.py`, about half an hour for each top) |
-| `make antenna-cases` | Four small layouts that the antenna check must pass or fail (`tests/cases/antenna`) |
+| `make antenna-cases` | Four small layouts that the antenna check must pass or fail (`tests/antenna`) |
 | `make turbo_engine-eco-unmoved-bad` | The unmoved-instance check on a spoiled copy, which must fail |
 | `make lerma_fec-clock-target`, `make lerma_fec-clock-groups` | Clock arrival at the engines' pins against their target, and at the top's gated and ungated registers |
 | `make lowpower-rtl`, `make bench-lowpower` | The low-power RTL (the ECO RTL with the clock-gate patch of `lowpower/`) and its twelve testbench runs |

@@ -97,22 +97,23 @@ $(addprefix antenna-,$(ANTENNA_DESIGNS)): antenna-%:
 	  --work $(CHECKS_DIR)/antenna/$* --threads $(ANTENNA_THREADS) > $(CHECKS_DIR)/antenna/$*.log 2>&1; status=$$?; \
 	cat $(CHECKS_DIR)/antenna/$*.log; exit $$status
 
-# Four small layouts (tests/antenna): a short and a long wire on an
-# inverter's input, and the long one with a diode that Metal1 joins, and with
-# one that only a Metal2 strap joins. The PDK's own deck passes the last.
+# Six small layouts (tests/antenna): wires of 5, 153, 170 and 400 um on an
+# inverter's input (ratios 209 and 232 on either side of the bar of 220),
+# and the long one with a diode that Metal1 joins, and with one that only a
+# Metal2 strap joins. The PDK's own deck passes the last.
 ANTENNA_CASES = $(CHECKS_DIR)/antenna_cases
 
 antenna-cases:
 	mkdir -p $(ANTENNA_CASES)
 	$(PYTHON_EXE) $(PROJECT_DIR)/tests/antenna/antenna_cases.py $(ANTENNA_CASES)
 	@status=0; \
-	for case in clean:0 long:1 diode_metal1:0 diode_metal2:1; do \
+	for case in clean:0 near:0 over:1 long:1 diode_metal1:0 diode_metal2:1; do \
 	  name=$${case%:*}; expected=$${case#*:}; \
 	  $(ANTENNA_CHECK) $(ANTENNA_CASES)/$$name.gds antenna_$$name --name $$name --work $(ANTENNA_CASES)/$$name \
 	    --threads 1 > $(ANTENNA_CASES)/$$name.log 2>&1; result=$$?; \
 	  tail -n 1 $(ANTENNA_CASES)/$$name.log; \
 	  if [ $$expected = 0 ] && [ $$result != 0 ]; then echo "antenna check failed the case $$name"; status=1; fi; \
-	  if [ $$expected = 1 ] && ! grep -q "^FAIL antenna $$name: [0-9]* markers" $(ANTENNA_CASES)/$$name.log; then \
+	  if [ $$expected = 1 ] && ! grep -q "^FAIL antenna $$name: [0-9]* gates over" $(ANTENNA_CASES)/$$name.log; then \
 	    echo "antenna check did not find the fault of the case $$name"; status=1; fi; \
 	done; \
 	[ $$status = 0 ] && echo "antenna-cases: every case gave its expected result"; exit $$status

@@ -2,10 +2,12 @@
 # ============================================================================
 # antenna_cases.py : small layouts for the antenna check
 # ============================================================================
-"""Writes four GDS cases, each an inverter of the PDK's standard cells with a
+"""Writes six GDS cases, each an inverter of the PDK's standard cells with a
 wire on its input, into the folder given:
 
   clean         5 um of Metal1                        passes
+  near          153 um of Metal1 (ratio 209)          passes, listed
+  over          170 um of Metal1 (ratio 232)          fails on Metal1
   long          400 um of Metal1                      fails on Metal1
   diode_metal1  400 um of Metal1 and a diode on it    passes
   diode_metal2  400 um of Metal1, and a diode that
@@ -64,6 +66,8 @@ def main():
     folder = sys.argv[1]
     os.makedirs(folder, exist_ok=True)
     write_case("clean", 5.0, None, folder)
+    write_case("near", 153.0, None, folder)
+    write_case("over", 170.0, None, folder)
     write_case("long", 400.0, None, folder)
     write_case("diode_metal1", 400.0, "metal1", folder)
     write_case("diode_metal2", 400.0, "metal2", folder)

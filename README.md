@@ -276,8 +276,10 @@ Open:
 - CI builds no layout, so no CI test can show an antenna fault of the
   design's GDS. CI runs the antenna check on its four small cases
   (`make antenna-cases`), and `make signoff` and `make signoff-lowpower`
-  run it on every final GDS. The check holds each cumulative ratio to the
-  deck's Ant.b ratio of 200 and fails on any marker.
+  run it on every final GDS. The check marks a gate at the deck's Ant.b
+  ratio of 200 and fails it above 220, since the deck's ratio, read from
+  the GDS with no credit for a diode that a higher metal joins, lies
+  somewhat above the LEF rule's; every gate that it marks is listed.
 - The layouts of commit `57da456`, whose bank SRAM input `A_ADDR[4]` of
   `u_bank_3` broke the rule (248 on Metal3 against 200), were not built
   again here, so the new check was not seen to fail on them; it was seen

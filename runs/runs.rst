@@ -320,6 +320,18 @@ lerma_fec    frozen, fix       +0.164    0           +0.050 (worst)  0          
              PASS, 30; ECO
              the same,
              139.00 mW)
+lerma_fec    frozen with       +0.181    0           +0.086 (worst)  0            0 deck,   as above,      2026-12-26-macro-diodes,
+             macro diodes:                                                        0 router  139.64 mW      section 5
+             sign-off
+             (working bars;
+             PASS, 31; ECO,
+             139.04 mW)
+lerma_fec    low-power with    +0.297    0           -0.019 (slow)   0            0 deck,   as above,      2026-12-26-macro-diodes,
+             macro diodes:                                                        0 router  100.66 mW      section 5
+             sign-off
+             (working bars;
+             FAIL on hold
+             and port skew)
 ============ ================= ========= =========== =============== ============ ========= ============== ===============================
 
 2. Pictures and paths

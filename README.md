@@ -11,7 +11,7 @@ built in IHP SG13G2 at 103 MHz, with 20 SRAMs, as the top level `lerma_fec`.
 ![lerma_fec routed](runs/lerma_fec_small.png)
 
 Routed frozen top `lerma_fec` (its final database, after the fix stage on
-the routed top, commit `a451e4c`): four
+the routed top, commit `0473d2f`): four
 `turbo_engine` partitions (blue) around eight 1024 x 64 deinterleaver banks
 (orange), with the top's cells (green) in the central band and the corners,
 and the 40 um channel between the engines. Larger pictures of both levels are
@@ -19,44 +19,43 @@ and the 40 um channel between the engines. Larger pictures of both levels are
 
 ## Status
 
-Main carries four changes made after release 1.1, which predates them. The
+Main carries the changes made after release 1.1, which predates them. The
 top's RTL completes or cancels both entries of a table write met by a core
-reset (Interface Specification, section 5.3). Both levels time `scan_en` in
-mode `shift`. The partition's engine ports get 5.208 ns outside, so the
-partition is held to its 4.2 ns inside (plan section 6.3). CI runs coverage
-and the low-power bench. Every level was built again with them on
-2026-12-25, from an empty build folder (runs/2026-12-25-core-reset.rst).
-The frozen top is now laid out by the low-power top's stages, and their fix
-stage gives far register clock pins a leaf buffer
-(runs/2026-12-25-frozen-top.rst) and lists the limits in mode `shift` as
-well as `func` (runs/2026-12-25-shift-limits.rst). The verdicts below are
-those of `make signoff` and `make signoff-lowpower` with the release bars
-at commit `a865762` in that build folder, in which every layout stage was
-up to date (shift-limits record, section 6: all runs and own checks
-passed). The partitions' layouts come from commit `2c1eee3` and the tops'
-from `a451e4c`.
+reset (Interface Specification, section 5.3), both levels time `scan_en`
+in mode `shift`, and the partition is held to its 4.2 ns inside. Every
+macro input of the top and every cell input that a macro drives has a
+diode of its own, and an antenna check of each final GDS counts a diode or
+driver only from the metal that joins it to the gate (plan section 13.4,
+runs/2026-12-26-macro-diodes.rst). A patched copy of the testbench checks
+that beats which the ingest rules discard write nothing into the banks.
+
+Every level was built again on 2026-12-26 from an empty build folder, the
+layouts at commit `0473d2f`. The tops' sign-off runs used the working bars
+and wrote the record; the partitions' runs used the release bars and found
+every figure equal to the record (record sections 1 and 5). The frozen and
+ECO designs pass; the low-power top now misses hold at the slow corner by
+0.019 ns and the port-register clock skew by 0.125 ns.
 
 | Level and design        | Sign-off verdict | Power | Setup, slow | Hold, worst |
 |-------------------------|------------------|-------|-------------|-------------|
-| `turbo_engine`, frozen  | `SIGNOFF PASS turbo_engine-base: 30 passed` | 31.06 mW | +0.682 ns | +0.039 ns |
-| `turbo_engine`, ECO     | `SIGNOFF PASS turbo_engine-eco: 31 passed` | 30.91 mW | +0.677 ns | +0.041 ns |
-| `turbo_engine`, low-power | `SIGNOFF PASS turbo_engine-lowpower: 30 passed` | 21.31 mW | +0.649 ns | +0.048 ns |
-| `lerma_fec`, low-power  | `SIGNOFF PASS lerma_fec-lowpower: 31 passed` | 100.71 mW | +0.376 ns | +0.080 ns |
-| `lerma_fec`, frozen     | `SIGNOFF PASS lerma_fec-base: 31 passed` | 139.59 mW | +0.164 ns | +0.050 ns |
-| `lerma_fec`, ECO partition | `SIGNOFF PASS lerma_fec-eco: 31 passed` | 139.00 mW | +0.164 ns | +0.050 ns |
+| `turbo_engine`, frozen  | `SIGNOFF PASS turbo_engine-base: 30 passed` (release bars) | 31.06 mW | +0.682 ns | +0.039 ns |
+| `turbo_engine`, ECO     | `SIGNOFF PASS turbo_engine-eco: 31 passed` (release bars) | 30.91 mW | +0.677 ns | +0.041 ns |
+| `turbo_engine`, low-power | `SIGNOFF PASS turbo_engine-lowpower: 30 passed` (release bars) | 21.31 mW | +0.649 ns | +0.048 ns |
+| `lerma_fec`, frozen     | `SIGNOFF PASS lerma_fec-base: 31 passed` (working bars, record written) | 139.64 mW | +0.181 ns | +0.086 ns |
+| `lerma_fec`, ECO partition | `SIGNOFF PASS lerma_fec-eco: 31 passed` (working bars, record written) | 139.04 mW | +0.181 ns | +0.086 ns |
+| `lerma_fec`, low-power  | `SIGNOFF FAIL lerma_fec-lowpower: 29 passed; failed: slack, clocks` | 100.66 mW | +0.297 ns | -0.019 ns |
 
-Each count includes the check `record`, which compared every figure with
-`runs/signoff.csv`; the figures equal those of the working-bar runs (the
-partitions' in the core-reset record, the tops' in the shift-limits record,
-section 4). Flat timing passes for the
-low-power design (setup +0.376 ns, hold +0.015 ns, engine clock offset
-+0.155 to +0.391 ns) and for the frozen and ECO designs (setup +0.164 ns,
-hold +0.039 and +0.041 ns, offset -0.209 to +0.105 ns). Scan shift of all
-14 chains and the four-state check on the final netlists pass for all three
-designs, and the low-power LEF check against the frozen top passes.
-`make handoff` wrote the views of all three designs from these databases
-(record section 5). These builds are not a release: no `make signoff` or
-`make signoff-lowpower` ran from an empty build folder at these commits.
+The antenna check passes on all six final GDS files with no gate above its
+bar of 220. It lists one gate inside the frozen partition's SRAM
+`u_sysext.u_macro` at 200.7, one low-power partition gate at 200.1 and one
+top gate at 200.5, each above the deck's 200 (record section 4). Flat
+timing passes for the frozen design (setup +0.181 ns, hold +0.032 ns,
+engine clock offset -0.196 to +0.242 ns) and fails for the low-power
+design on the same slow-corner hold end. Scan shift and the four-state
+check pass for the frozen and low-power designs, and the low-power LEF
+check against the frozen top passes. The ECO design's flat timing (setup +0.181 ns, hold +0.032 ns, offset -0.194 to +0.245 ns), scan shift of its 12 top chains and four-state check pass. No `make signoff` or
+`make signoff-lowpower` ran as one command in this build: its runs and
+checks were started one by one, and `make handoff` was not run.
 Releases 1.0 and 1.1, below, keep their figures.
 
 Release 1.0 is commit `77f8164`: the frozen design and the
@@ -271,6 +270,15 @@ Closed:
   `func`, gets its buffers; the frozen and ECO tops then pass sign-off
   with the mended RTL and constraints, and the low-power top passes again
   (runs/2026-12-25-shift-limits.rst, sections 2 and 4).
+- Antennas at the macros: every macro input of the top and every cell
+  input that a macro drives has a diode beside it, and the GDS antenna
+  check, which counts a diode or driver only from the metal that joins it,
+  passes on every final GDS; the bank input that broke the rule
+  (`u_bank_3.u_macro/A_ADDR[4]`, 248 against 200) has its diode and no
+  marker (runs/2026-12-26-macro-diodes.rst, sections 2 and 4).
+- Discarded beats: the discards bench fails on a write queue that pushes
+  on `beat_go` or the write rule alone, a fault that every earlier test
+  passed, and passes on the three RTL variants (record section 7).
 
 Open:
 - CI builds no layout, so no CI test can show an antenna fault of the
@@ -296,9 +304,22 @@ Open:
   in its `bench` check, and not at a release, so the planted fault is
   caught by the discards bench run as an own test (`[[fault]]` with its
   command).
-- No release run was made of the commits after release 1.1: `make signoff`
-  and `make signoff-lowpower` passed at `a865762` only in a build folder
-  whose layout stages were already up to date.
+- No release run was made of the commits after release 1.1. The tops of
+  the build of 2026-12-26 were signed off with the working bars, in runs
+  that wrote the record, and no `make signoff` or `make signoff-lowpower`
+  ran as one command.
+- The low-power top, rebuilt with the macro diodes, fails sign-off: hold
+  -0.019 ns at the slow corner at `u_deint_arbiter.g_crossbar[2].data_q[3]`
+  (SCD), and the port-register clock skew of `u_out_arbiter.fr_valid`,
+  0.625 ns against 0.5 ns. Both follow leaf buffers of the fix stage's
+  first round; the stage lists hold ends at the fast corner only, and it
+  gives a port register a leaf buffer without regard to the port
+  registers' skew (runs/2026-12-26-macro-diodes.rst, section 5).
+- The partitions' SRAM inputs have no diodes of their own. The frozen
+  partition's hold ECO left a gate inside `u_sysext.u_macro` at 200.7 by
+  the GDS check (Metal4 177.6 on its input), under the check's bar of 220
+  but above the deck's 200; giving the partition's SRAM inputs diodes
+  changes its views and so every top.
 - A fix-stage reroute of a gated clock branch can lengthen that net and
   raise its other pins' slew: on the frozen top, one crossbar branch's
   wire grew from 597 to 1,309 um (369 um of it on Metal2) and its pins

@@ -359,8 +359,9 @@ The following items are open.
   low-power top's stages and the frozen partition's views. Its outline and
   pins are release 1.0's, and its clock tree is built as the low-power
   top's, which clocks the registers 4.50 ns after the ``clk`` port at the
-  slow corner (mean arrival in its sign-off run) instead of 7.06 ns, so
-  section 2.2 gives the latencies of releases 1.0 and 1.1.
+  slow corner (mean arrival in the sign-off run of its build of 2026-12-25;
+  the port registers' mean is 4.44 ns in that of 2026-12-26) instead of
+  7.06 ns, so section 2.2 gives the latencies of releases 1.0 and 1.1.
 
 - Release 1.0's build was started at an earlier commit and resumed at the
   release commit, whose later changes reach no layout stage.

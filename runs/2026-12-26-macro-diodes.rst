@@ -144,9 +144,13 @@ of the crossbar at 200.4 and 200.9, which the later reroutes moved.
 5. Sign-off
 ===========
 
-The tops' runs were made with the working bars and ``--record``, which
-wrote their figures to ``runs/signoff.csv``; the partitions' with the
-release bars, which compared theirs with the file.
+The tops' first runs were made with the working bars and ``--record``,
+which wrote their figures to ``runs/signoff.csv``, and the frozen and ECO
+tops ran again with the release bars at ``f2b09b7``:
+``SIGNOFF PASS lerma_fec-base: 32 passed`` and ``SIGNOFF PASS
+lerma_fec-eco: 32 passed``, with ``record`` and ``faults`` among the
+checks. The partitions' runs used the release bars, which compared their
+figures with the file. The verdicts of the first runs are given below.
 
 =================== ================================================ ========= ========= =========
 Design              Verdict                                          Setup     Hold      Power
@@ -223,7 +227,8 @@ testbench take 5.7 s together.
 ===========
 
 The layouts of ``57da456`` were not built again, so the new check was not
-run on the reported fault itself. No release-bar run of the tops was made:
-their runs wrote the record. The partitions' SRAM inputs have no diodes of
+run on the reported fault itself. No ``make signoff`` or ``make
+signoff-lowpower`` ran as one command. The low-power top had no release-bar
+run. The partitions' SRAM inputs have no diodes of
 their own; the frozen partition's hold ECO left one SRAM gate at 200.7. The
 low-power top's two sign-off misses stand (section 5).

@@ -30,9 +30,12 @@ runs/2026-12-26-macro-diodes.rst). A patched copy of the testbench checks
 that beats which the ingest rules discard write nothing into the banks.
 
 Every level was built again on 2026-12-26 from an empty build folder, the
-layouts at commit `0473d2f`. The tops' sign-off runs used the working bars
-and wrote the record; the partitions' runs used the release bars and found
-every figure equal to the record (record sections 1 and 5). The frozen and
+layouts at commit `0473d2f`. The tops' first sign-off runs used the
+working bars and wrote the record, and their second runs, with the release
+bars at commit `f2b09b7`, found every figure equal to it; the partitions'
+runs used the release bars and found every figure equal to the record of
+the earlier build (record sections 1 and 5). Each top's count of 32
+includes the checks `record` and `faults`. The frozen and
 ECO designs pass; the low-power top now misses hold at the slow corner by
 0.019 ns and the port-register clock skew by 0.125 ns.
 
@@ -41,8 +44,8 @@ ECO designs pass; the low-power top now misses hold at the slow corner by
 | `turbo_engine`, frozen  | `SIGNOFF PASS turbo_engine-base: 30 passed` (release bars) | 31.06 mW | +0.682 ns | +0.039 ns |
 | `turbo_engine`, ECO     | `SIGNOFF PASS turbo_engine-eco: 31 passed` (release bars) | 30.91 mW | +0.677 ns | +0.041 ns |
 | `turbo_engine`, low-power | `SIGNOFF PASS turbo_engine-lowpower: 30 passed` (release bars) | 21.31 mW | +0.649 ns | +0.048 ns |
-| `lerma_fec`, frozen     | `SIGNOFF PASS lerma_fec-base: 31 passed` (working bars, record written) | 139.64 mW | +0.181 ns | +0.086 ns |
-| `lerma_fec`, ECO partition | `SIGNOFF PASS lerma_fec-eco: 31 passed` (working bars, record written) | 139.04 mW | +0.181 ns | +0.086 ns |
+| `lerma_fec`, frozen     | `SIGNOFF PASS lerma_fec-base: 32 passed` (release bars) | 139.64 mW | +0.181 ns | +0.086 ns |
+| `lerma_fec`, ECO partition | `SIGNOFF PASS lerma_fec-eco: 32 passed` (release bars) | 139.04 mW | +0.181 ns | +0.086 ns |
 | `lerma_fec`, low-power  | `SIGNOFF FAIL lerma_fec-lowpower: 29 passed; failed: slack, clocks` | 100.66 mW | +0.297 ns | -0.019 ns |
 
 The antenna check passes on all six final GDS files with no gate above its
@@ -304,10 +307,9 @@ Open:
   in its `bench` check, and not at a release, so the planted fault is
   caught by the discards bench run as an own test (`[[fault]]` with its
   command).
-- No release run was made of the commits after release 1.1. The tops of
-  the build of 2026-12-26 were signed off with the working bars, in runs
-  that wrote the record, and no `make signoff` or `make signoff-lowpower`
-  ran as one command.
+- No release was made of the commits after release 1.1. In the build of
+  2026-12-26 no `make signoff` or `make signoff-lowpower` ran as one
+  command: its runs and checks were started one by one.
 - The low-power top, rebuilt with the macro diodes, fails sign-off: hold
   -0.019 ns at the slow corner at `u_deint_arbiter.g_crossbar[2].data_q[3]`
   (SCD), and the port-register clock skew of `u_out_arbiter.fr_valid`,

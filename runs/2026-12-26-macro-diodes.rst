@@ -229,6 +229,7 @@ testbench take 5.7 s together.
 The layouts of ``57da456`` were not built again, so the new check was not
 run on the reported fault itself. No ``make signoff`` or ``make
 signoff-lowpower`` ran as one command. The low-power top had no release-bar
-run. The partitions' SRAM inputs have no diodes of
+run. ``make handoff`` wrote the views of all three designs from these
+databases. The partitions' SRAM inputs have no diodes of
 their own; the frozen partition's hold ECO left one SRAM gate at 200.7. The
 low-power top's two sign-off misses stand (section 5).

@@ -58,7 +58,8 @@ design on the same slow-corner hold end. Scan shift and the four-state
 check pass for the frozen and low-power designs, and the low-power LEF
 check against the frozen top passes. The ECO design's flat timing (setup +0.181 ns, hold +0.032 ns, offset -0.194 to +0.245 ns), scan shift of its 12 top chains and four-state check pass. No `make signoff` or
 `make signoff-lowpower` ran as one command in this build: its runs and
-checks were started one by one, and `make handoff` was not run.
+checks were started one by one. `make handoff` then wrote the views of all
+three designs from these databases.
 Releases 1.0 and 1.1, below, keep their figures.
 
 Release 1.0 is commit `77f8164`: the frozen design and the

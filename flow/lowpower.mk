@@ -234,8 +234,10 @@ lerma_fec-lowpower-repair: lerma_fec-lowpower-final
 # driver, register clock pins above 135 ps at the typical corner a leaf
 # buffer of their own, and gates over the antenna rule more diodes (fix_find.tcl and fix_clock.tcl
 # find the nets, fix.tcl buffers and routes them in a session of its own).
-# Nets on paths near the setup target are buffered the same way, and ends
-# near the hold target get a delay cell. Routing the changed nets moves other
+# Nets on paths near the setup target are buffered the same way, ends
+# near the hold target at either corner get a delay cell, and port
+# registers listed for clock slew or more than 0.45 ns later than their
+# clock's mean arrival a buffer of their own beside their net's driver. Routing the changed nets moves other
 # wires, and a leaf buffer clocks its registers later, so the stage runs in
 # rounds until nothing is listed, at most LP_FIX_ROUNDS of them, and the last
 # listing is left in the log.
@@ -266,13 +268,13 @@ lerma_fec-lowpower-fix: lerma_fec-lowpower-repair
 	    > $$out/fix_find.log 2>&1 || { tail -20 $$out/fix_find.log; exit 1; }; \
 	  ECO_ODB=$$odb ECO_OUT=$$out openroad -exit -no_init -threads $(LP_CORES) $(LP_TOP_DIR)/fix_clock.tcl \
 	    > $$out/fix_clock.log 2>&1 || { tail -20 $$out/fix_clock.log; exit 1; }; \
-	  grep -hE '^(before|limits:|setup:|hold:|clock slew:)' $$out/fix_find.log $$out/fix_clock.log | sed "s/^/round $$round: /"; \
-	  if [ ! -s $$out/limit_nets.tsv ] && [ ! -s $$out/clock_nets.tsv ] && [ ! -s $$out/hold_pins.tsv ]; then break; fi; \
+	  grep -hE '^(before|limits:|setup:|hold:|port skew:|clock slew:)' $$out/fix_find.log $$out/fix_clock.log | sed "s/^/round $$round: /"; \
+	  if [ ! -s $$out/limit_nets.tsv ] && [ ! -s $$out/clock_nets.tsv ] && [ ! -s $$out/hold_pins.tsv ] && [ ! -s $$out/port_skew.tsv ]; then break; fi; \
 	  if [ $$round -gt $(LP_FIX_ROUNDS) ]; then echo "lerma_fec lowpower fix: nets still listed after $(LP_FIX_ROUNDS) rounds"; break; fi; \
 	  ECO_ODB=$$odb ECO_OUT=$$out ECO_RESULTS=$$out ECO_ROUND=$$round \
 	    openroad -exit -no_init -threads $(LP_CORES) $(LP_TOP_DIR)/fix.tcl \
 	    > $$out/fix.log 2>&1 || { tail -20 $$out/fix.log; exit 1; }; \
-	  grep -hE '^(limits: [0-9]|clock slew: [0-9]|hold: [0-9]|antenna fix)' $$out/fix.log | sed "s/^/round $$round: /"; \
+	  grep -hE '^(limits: [0-9]|clock slew: [0-9]|port clock:|hold: [0-9]|antenna fix)' $$out/fix.log | sed "s/^/round $$round: /"; \
 	  odb=$$out/6_1_fill.odb; round=$$((round + 1)); \
 	done; \
 	cp $$odb $(LP_FIX)/6_1_fill.odb; \

@@ -1,5 +1,5 @@
 # ============================================================================
-# fix.tcl : limits, clock slew and antennas left by the repair
+# fix.tcl : limits, clock slew, port skew, hold and antennas left by the repair
 # ============================================================================
 
 # The repair stage (the frozen top's eco.tcl) repairs limits on its routed
@@ -18,8 +18,10 @@
 # this session. The antenna faults that are left get three diodes each, as
 # before. Nets on paths near the setup target are listed and buffered the
 # same way, register clock pins near the typical-corner clock slew limit get
-# a leaf buffer, ends near the hold target a delay cell, and the stage runs in
-# rounds until nothing is listed.
+# a leaf buffer (a port register a buffer beside its net's driver instead,
+# as does one far from its clock's mean arrival), ends near the hold target
+# at either corner a delay cell, and the stage runs in rounds until nothing
+# is listed.
 
 foreach lib $::env(ECO_LIBS_SLOW) {
     read_liberty $lib
@@ -95,40 +97,44 @@ puts "limits: [llength $buffered] nets given a 4x buffer beside their driver"
 # first group whose first pin is within 50 um of it, and each group gets a
 # 4x buffer of its own at the group's centre, on the nearest free sites,
 # driven from the same net. Those registers are then clocked one buffer
-# later, and the next round's listing reads the timing again.
-set clock_pins [dict create]
-set file [open $::env(ECO_OUT)/clock_nets.tsv]
-while {[gets $file line] >= 0} {
-    lassign [split $line \t] name driver_name pin slew
-    dict lappend clock_pins $name [list $driver_name $pin]
-}
-close $file
+# later, and the next round's listing reads the timing again. A port
+# register gets no such leaf buffer, since sign-off holds its clock near the
+# mean (below).
 
-set clock_buffers 0
-dict for {name entries} $clock_pins {
+# Database term of a pin name, escaped or not
+proc clock_pin_iterm {pin_name} {
+    set block [ord::get_db_block]
+    set separator [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$separator - 1}]]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst $inst_name]
+    }
+    if {$inst eq "NULL" || [$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] eq "NULL"} {
+        utl::error FLW 979 "clock: pin $pin_name not found in the database"
+    }
+    return [$inst findITerm [string range $pin_name [expr {$separator + 1}] end]]
+}
+
+# The database net of a listed clock net, which must have the listed driver
+proc clock_listed_net {name driver_name} {
+    set block [ord::get_db_block]
     set net [$block findNet [string map {[ \\[ ] \\]} $name]]
     if {$net eq "NULL"} {
         set net [$block findNet $name]
     }
-    set driver_name [lindex $entries 0 0]
     if {$net eq "NULL" || [$net getFirstOutput] eq "NULL" || [[[$net getFirstOutput] getInst] getName] ne $driver_name} {
-        utl::error FLW 978 "clock slew: net $name with driver $driver_name not found"
+        utl::error FLW 978 "clock: net $name with driver $driver_name not found"
     }
+    return $net
+}
 
-    # Groups of pins within 50 um
+# Groups of pins within 50 um of a group's first pin: a list of
+# {x y {{pin x y} ...}}
+proc clock_pin_groups {pin_names} {
     set groups {}
-    foreach entry $entries {
-        set pin_name [lindex $entry 1]
-        set separator [string last / $pin_name]
-        set inst_name [string range $pin_name 0 [expr {$separator - 1}]]
-        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst $inst_name]
-        }
-        if {$inst eq "NULL" || [$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] eq "NULL"} {
-            utl::error FLW 979 "clock slew: pin $pin_name not found in the database"
-        }
-        lassign [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getAvgXY] - x y
+    foreach pin_name $pin_names {
+        lassign [[clock_pin_iterm $pin_name] getAvgXY] - x y
         set joined 0
         for {set index 0} {$index < [llength $groups]} {incr index} {
             lassign [lindex $groups $index] first_x first_y members
@@ -143,36 +149,69 @@ dict for {name entries} $clock_pins {
             lappend groups [list $x $y [list [list $pin_name $x $y]]]
         }
     }
+    return $groups
+}
 
-    foreach group $groups {
+# A buffer of the given master on the named net for the group's pins, at
+# x y on the nearest free sites, with its name and its output net's; returns
+# the buffer and that net
+proc clock_group_buffer {net_name members master x y buffer_name leaf_name} {
+    set pins {}
+    foreach member $members {
+        lappend pins [get_pins [string map {[ \\[ ] \\]} [lindex $member 0]]]
+    }
+    insert_buffer -buffer_cell $master -net [string map {[ \\[ ] \\]} $net_name] -load_pins $pins \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name $buffer_name -net_name $leaf_name
+    set leaf [[clock_pin_iterm [lindex $members 0 0]] getNet]
+    set buffer [[$leaf getFirstOutput] getInst]
+    if {![string match ${buffer_name}* [$buffer getName]]} {
+        utl::error FLW 974 "clock: the buffer for [lindex $members 0 0] does not drive it"
+    }
+    $leaf setSigType CLOCK
+    free_site_place $buffer $x $y
+    return [list $buffer $leaf]
+}
+
+# Port registers' clock pins that fix_find.tcl found
+set port_pins [dict create]
+set file [open $::env(ECO_OUT)/port_registers.tsv]
+while {[gets $file line] >= 0} {
+    dict set port_pins [lindex [split $line \t] 0] 1
+}
+close $file
+if {[dict size $port_pins] == 0} {
+    utl::error FLW 967 "port skew: no port register in port_registers.tsv"
+}
+
+set clock_pins [dict create]
+set port_clock_pins [dict create]
+set file [open $::env(ECO_OUT)/clock_nets.tsv]
+while {[gets $file line] >= 0} {
+    lassign [split $line \t] name driver_name pin slew
+    if {[dict exists $port_pins $pin]} {
+        dict lappend port_clock_pins $name [list $driver_name $pin slew]
+    } else {
+        dict lappend clock_pins $name [list $driver_name $pin]
+    }
+}
+close $file
+
+set clock_buffers 0
+dict for {name entries} $clock_pins {
+    set net [clock_listed_net $name [lindex $entries 0 0]]
+    foreach group [clock_pin_groups [lmap entry $entries {lindex $entry 1}]] {
         set members [lindex $group 2]
-        set pins {}
         set sum_x 0
         set sum_y 0
         foreach member $members {
-            lassign $member pin_name x y
-            lappend pins [get_pins [string map {[ \\[ ] \\]} $pin_name]]
-            incr sum_x $x
-            incr sum_y $y
+            incr sum_x [lindex $member 1]
+            incr sum_y [lindex $member 2]
         }
         set x [expr {$sum_x / [llength $members]}]
         set y [expr {$sum_y / [llength $members]}]
-        insert_buffer -buffer_cell sg13g2_buf_4 -net [string map {[ \\[ ] \\]} $name] -load_pins $pins \
-            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-            -buffer_name clock_slew_buffer_${round}_$clock_buffers -net_name clock_slew_net_${round}_$clock_buffers
-        lassign [lindex $members 0] pin_name
-        set separator [string last / $pin_name]
-        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$separator - 1}]]]]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
-        }
-        set leaf [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
-        set buffer [[$leaf getFirstOutput] getInst]
-        if {![string match clock_slew_buffer_* [$buffer getName]]} {
-            utl::error FLW 974 "clock slew: the buffer for $pin_name does not drive it"
-        }
-        $leaf setSigType CLOCK
-        free_site_place $buffer $x $y
+        lassign [clock_group_buffer $name $members sg13g2_buf_4 $x $y \
+            clock_slew_buffer_${round}_$clock_buffers clock_slew_net_${round}_$clock_buffers] buffer leaf
         lappend changed_nets $net $leaf
         incr clock_buffers
         puts [format "clock slew: %s, buffer %s for %d pins (%s)" $name [$buffer getName] [llength $members] \
@@ -181,6 +220,80 @@ dict for {name entries} $clock_pins {
 }
 free_site_report "clock slew buffers"
 puts "clock slew: $clock_buffers leaf buffers for register clock pins"
+
+# ============================================================================
+# Port registers' clock
+# ============================================================================
+
+# A port register that fix_clock.tcl listed for clock slew, or that
+# fix_find.tcl listed later than 0.45 ns against its clock's mean arrival,
+# is taken off its net with the listed pins within 50 um of it, and each
+# such group is driven by an 8x buffer of its own beside the net's driver,
+# from the driver's own input net: the registers stay at the same depth of
+# the tree, and the new buffer drives only their wire. On the top rebuilt
+# with the macro diodes, u_out_arbiter.fr_valid shared a 4x leaf driver with
+# two registers 520 and 690 um away (0.237 pF), read +0.292 ns against the
+# mean at the slow corner, and a leaf buffer of the kind above took it to
+# +0.625 ns. Where the driver is a leaf buffer of an earlier round, the new
+# buffer is driven from that buffer's input net. The input net may hold
+# eight loads, the kit's fanout limit: a group for which it has no room is
+# reported and left, as is a net whose driver is no buffer.
+set file [open $::env(ECO_OUT)/port_skew.tsv]
+while {[gets $file line] >= 0} {
+    lassign [split $line \t] name driver_name pin offset
+    if {![dict exists $port_clock_pins $name] || [lsearch -exact -index 1 [dict get $port_clock_pins $name] $pin] < 0} {
+        dict lappend port_clock_pins $name [list $driver_name $pin late]
+    }
+}
+close $file
+
+set port_buffers 0
+dict for {name entries} $port_clock_pins {
+    set net [clock_listed_net $name [lindex $entries 0 0]]
+    set driver [[$net getFirstOutput] getInst]
+    while {[string match clock_slew_buffer_* [$driver getName]] || [string match clock_port_buffer_* [$driver getName]]} {
+        set driver [[[$driver findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set driver [$driver getInst]
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        puts "port clock: net $name is not driven by a buffer, left ([join [lmap entry $entries {lindex $entry 1}] {, }])"
+        continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    lassign [[$driver findITerm X] getAvgXY] - x y
+    foreach group [clock_pin_groups [lmap entry $entries {lindex $entry 1}]] {
+        set members [lindex $group 2]
+        set loads 0
+        foreach iterm [$parent getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                incr loads
+            }
+        }
+        if {$loads >= 8} {
+            puts "port clock: net [$parent getName] already drives $loads loads, left ([join [lmap member $members {lindex $member 0}] {, }])"
+            continue
+        }
+        lassign [clock_group_buffer $name $members sg13g2_buf_8 $x $y \
+            clock_port_buffer_${round}_$port_buffers clock_port_net_${round}_$port_buffers] buffer leaf
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect $parent
+        lappend changed_nets $net $leaf $parent
+        incr port_buffers
+        set listed {}
+        foreach member $members {
+            set entry [lsearch -exact -inline -index 1 $entries [lindex $member 0]]
+            lappend listed "[lindex $entry 1] for [lindex $entry 2]"
+        }
+        puts [format "port clock: %s, buffer %s beside %s, driven from %s, for %d pins (%s)" $name [$buffer getName] \
+            [$driver getName] [$parent getName] [llength $members] [join $listed {, }]]
+    }
+}
+free_site_report "port clock buffers"
+puts "port clock: $port_buffers buffers for port registers"
 
 # ============================================================================
 # Hold

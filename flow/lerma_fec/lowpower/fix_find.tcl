@@ -4,7 +4,10 @@
 
 # The first session of the fix stage (fix.tcl is the second): the repaired
 # database is extracted as sign-off extracts it, and every signal net within
-# 10% of a limit is written to ECO_OUT/limit_nets.tsv with its driver. The
+# 10% of a limit is written to ECO_OUT/limit_nets.tsv with its driver, as
+# are the nets of paths near the setup target; ends near the hold target go
+# to hold_pins.tsv, and the port registers' clock offsets to
+# port_registers.tsv and port_skew.tsv. The
 # detailed router stopped on wires that it could not read (DRT-1010) when it
 # ran in the session that had extracted the database, so the edits and the
 # route are made in a session of their own.
@@ -186,18 +189,23 @@ puts "setup: $setup_ends ends within 0.1 ns, $setup_nets nets on their paths lis
 # ============================================================================
 
 # A leaf buffer that fix.tcl gives far register clock pins clocks those
-# registers later, which takes hold slack from the paths that they capture:
-# on the top rebuilt with the late reset, the scan data input of
-# u_bank_2.read_pending_q then read +0.014 ns at the fast corner. Every
-# register input within 0.05 ns of the hold target at the fast corner is
-# written to hold_pins.tsv, for fix.tcl to put a delay cell ahead of it,
-# unless its setup slack is below 1 ns. The ends are read before any slack
-# is asked for, as above.
+# registers later, which takes hold slack from the paths that they capture.
+# Sign-off checks hold at the slow corner as well as the fast one, and a
+# later clock costs more there, since the buffer is slower: on the top
+# rebuilt with the macro diodes, the scan data input of
+# u_deint_arbiter.g_crossbar[2].data_q[3] read +0.077 ns at the fast corner
+# and -0.019 ns at the slow one. Every register input within 0.05 ns of the
+# hold target at either corner is written to hold_pins.tsv, for fix.tcl to
+# put a delay cell ahead of it, unless its setup slack is below 1 ns. The
+# ends of both corners are read before any slack is asked for, as above.
 set hold_ends {}
-foreach end [find_timing_paths -path_delay min -corner fast -slack_max 0.05 \
-        -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    lappend hold_ends [get_full_name [$end pin]]
+foreach corner {slow fast} {
+    foreach end [find_timing_paths -path_delay min -corner $corner -slack_max 0.05 \
+            -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend hold_ends [get_full_name [$end pin]]
+    }
 }
+set hold_ends [lsort -unique $hold_ends]
 set out [open $::env(ECO_OUT)/hold_pins.tsv w]
 set hold_pins 0
 foreach name $hold_ends {
@@ -222,7 +230,113 @@ foreach name $hold_ends {
     incr hold_pins
 }
 close $out
-puts "hold: [llength $hold_ends] ends within 0.05 ns, $hold_pins pins listed"
+puts "hold: [llength $hold_ends] ends within 0.05 ns at the slow or fast corner, $hold_pins pins listed"
+
+# ============================================================================
+# Port registers' clock arrival
+# ============================================================================
+
+# Sign-off holds every register on a port path within 0.5 ns of its clock's
+# mean arrival at each corner (with macros, 3% of the period or 0.5 ns),
+# and the mean counts every register of the clock, as the port budgets do.
+# On the top rebuilt with the macro diodes, a leaf buffer that fix.tcl gave
+# u_out_arbiter.fr_valid for clock slew took that port register from +0.292
+# to +0.625 ns at the slow corner. The port registers here are those that a
+# path from a data input reaches and those that start a path to an output,
+# through the arcs that mode func leaves enabled, and their arrivals are
+# read as the SDC's mean_clock_arrival reads them. Each one's clock pin is
+# written to port_registers.tsv with its offset at each corner, for fix.tcl
+# to keep it off leaf buffers, and each one later than 0.45 ns (10% of
+# margin) at either corner to port_skew.tsv as well, with its net and
+# driver, for fix.tcl to drive it from a buffer of its own beside that
+# driver. An early one is reported and left: no buffer makes it earlier.
+if {[info commands ::clock_arrival::latencies] eq ""} {
+    utl::error FLW 970 "port skew: the SDC did not load the clock arrival procs"
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+        lappend data_inputs $port
+    }
+}
+set port_cells [dict create]
+foreach cell [concat \
+        [get_fanout -from $data_inputs -endpoints_only -only_cells -flat -trace_arcs enabled] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat -trace_arcs enabled]] {
+    dict set port_cells [get_full_name $cell] 1
+}
+
+set port_bound 0.45
+set all_out [open $::env(ECO_OUT)/port_registers.tsv w]
+set late_out [open $::env(ECO_OUT)/port_skew.tsv w]
+set port_registers 0
+set port_late 0
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    # Mean over every register of the clock, at each corner
+    set sums [dict create]
+    set counts [dict create]
+    dict for {pin corners} $pins {
+        dict for {corner time} $corners {
+            dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+            dict incr counts $corner
+        }
+    }
+    set means [dict map {corner sum} $sums {expr {$sum / [dict get $counts $corner]}}]
+
+    set count 0
+    set latest -inf
+    set earliest inf
+    dict for {pin corners} $pins {
+        if {![dict exists $port_cells [get_full_name [$pin instance]]]} {
+            continue
+        }
+        incr count
+        set name [get_full_name $pin]
+        set offsets {}
+        dict for {corner time} $corners {
+            lappend offsets $corner [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
+        }
+        set late [tcl::mathfunc::max {*}[dict values $offsets]]
+        set early [tcl::mathfunc::min {*}[dict values $offsets]]
+        set latest [expr {max($latest, $late)}]
+        set earliest [expr {min($earliest, $early)}]
+        puts $all_out [join [list $name $clock {*}[dict values [dict map {corner offset} $offsets {format %s=%.3f $corner $offset}]]] \t]
+        if {$late > $port_bound} {
+            set net_name [get_full_name [get_nets -of_objects $pin]]
+            set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+            if {$net eq "NULL"} {
+                set net [$block findNet $net_name]
+            }
+            if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+                utl::error FLW 969 "port skew: the driver of $net_name, the clock net of $name, not found"
+            }
+            puts $late_out [join [list $net_name [[[$net getFirstOutput] getInst] getName] $name [format %.3f $late]] \t]
+            puts [format "port skew: %s at %+.3f ns on net %s listed" $name $late $net_name]
+            incr port_late
+        } elseif {$early < -$port_bound} {
+            puts [format "port skew: %s at %+.3f ns, early, left" $name $early]
+        }
+    }
+    incr port_registers $count
+    if {$count} {
+        puts [format "port skew: clock %s, %d port registers of %d, mean %s, offsets %+.3f to %+.3f ns" \
+            $clock $count [dict size $pins] \
+            [join [dict values [dict map {corner mean} $means {format "%.3f ns at %s" [sta::time_sta_ui $mean] $corner}]] {, }] \
+            $earliest $latest]
+    }
+}
+close $all_out
+close $late_out
+if {$port_registers == 0} {
+    utl::error FLW 968 "port skew: no port register found"
+}
+puts "port skew: $port_registers port registers, $port_late later than $port_bound ns listed"
 
 set out [open $::env(ECO_OUT)/limit_nets.tsv w]
 dict for {name sections} $nets {

@@ -190,66 +190,102 @@ puts "setup: $setup_ends ends within 0.1 ns, $setup_nets nets on their paths lis
 
 # A leaf buffer that fix.tcl gives far register clock pins clocks those
 # registers later, which takes hold slack from the paths that they capture.
-# Sign-off checks hold at the slow corner as well as the fast one, and a
-# later clock costs more there, since the buffer is slower: on the top
-# rebuilt with the macro diodes, the scan data input of
-# u_deint_arbiter.g_crossbar[2].data_q[3] read +0.077 ns at the fast corner
-# and -0.019 ns at the slow one. Every register input within 0.05 ns of the
-# hold target at either corner is written to hold_pins.tsv, for fix.tcl to
-# put a delay cell ahead of it, unless its setup slack is below 1 ns. The
-# ends of both corners are read before any slack is asked for, as above.
-set hold_ends {}
-foreach corner {slow fast} {
-    foreach end [find_timing_paths -path_delay min -corner $corner -slack_max 0.05 \
-            -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        lappend hold_ends [get_full_name [$end pin]]
-    }
-}
-set hold_ends [lsort -unique $hold_ends]
-set out [open $::env(ECO_OUT)/hold_pins.tsv w]
-set hold_pins 0
-foreach name $hold_ends {
-    if {[string first / $name] < 0} {
-        puts "hold: output port $name within 0.05 ns, left"
-        continue
-    }
+# Sign-off checks hold in modes func and shift, each at the slow corner as
+# well as the fast one, and a later clock costs more at the slow corner,
+# since the buffer is slower there: on the top rebuilt with the macro
+# diodes, the scan data input of u_deint_arbiter.g_crossbar[2].data_q[3]
+# read +0.077 ns at the fast corner and -0.019 ns at the slow one, and the
+# scan enable input of u_scheduler.engine_credit_q[3], timed from the port
+# scan_en in mode shift only, +0.039 ns. Every register input within 0.05 ns
+# of the hold target at either corner of either mode is written to
+# hold_pins.tsv, for fix.tcl to put a delay cell ahead of it, unless its
+# setup slack is below 1 ns (mode func's, where the end has one). In each
+# mode the ends of both corners are read before any slack is asked for, as
+# above, and the test controls are held as for the limits.
+proc hold_pin {name} {
     # A macro's bus pin (u_bank_7.u_macro/A_ADDR[9]) is found by its
     # subscript, a cell's escaped name by the escaped brackets
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
     if {$pin eq ""} {
         set pin [get_pins $name]
     }
-    set hold_slack [get_property $pin slack_min]
-    set setup_slack [get_property $pin slack_max]
+    return $pin
+}
+
+set hold_ends [dict create]
+foreach mode {func shift} {
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports {scan_en test_mode}]
+        set_case_analysis 1 [get_ports test_mode]
+    }
+    set names {}
+    foreach corner {slow fast} {
+        foreach end [find_timing_paths -path_delay min -corner $corner -slack_max 0.05 \
+                -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            lappend names [get_full_name [$end pin]]
+        }
+    }
+    foreach name [lsort -unique $names] {
+        if {[string first / $name] < 0} {
+            puts "hold: output port $name within 0.05 ns in mode $mode, left"
+            continue
+        }
+        set pin [hold_pin $name]
+        set hold_slack [get_property $pin slack_min]
+        set setup_slack [get_property $pin slack_max]
+        if {[dict exists $hold_ends $name]} {
+            lassign [dict get $hold_ends $name] other_hold other_setup modes
+            set hold_slack [expr {min($hold_slack, $other_hold)}]
+            if {$other_setup ne "INF"} {
+                set setup_slack $other_setup
+            }
+            set mode "$modes and $mode"
+        }
+        dict set hold_ends $name [list $hold_slack $setup_slack $mode]
+    }
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports test_mode]
+        set_case_analysis 0 [get_ports {scan_en test_mode}]
+    }
+}
+
+set out [open $::env(ECO_OUT)/hold_pins.tsv w]
+set hold_pins 0
+dict for {name entry} $hold_ends {
+    lassign $entry hold_slack setup_slack modes
     if {$setup_slack ne "INF" && $setup_slack < 1.0} {
-        puts [format "hold: %s at %.3f ns, setup slack %.3f ns, left" $name $hold_slack $setup_slack]
+        puts [format "hold: %s at %.3f ns in mode %s, setup slack %.3f ns, left" $name $hold_slack $modes $setup_slack]
         continue
     }
     puts $out [join [list $name [format %.3f $hold_slack]] \t]
-    puts [format "hold: %s at %.3f ns listed" $name $hold_slack]
+    puts [format "hold: %s at %.3f ns in mode %s listed" $name $hold_slack $modes]
     incr hold_pins
 }
 close $out
-puts "hold: [llength $hold_ends] ends within 0.05 ns at the slow or fast corner, $hold_pins pins listed"
+puts "hold: [dict size $hold_ends] ends within 0.05 ns at the slow or fast corner in mode func or shift, $hold_pins pins listed"
 
 # ============================================================================
 # Port registers' clock arrival
 # ============================================================================
 
-# Sign-off holds every register on a port path within 0.5 ns of its clock's
-# mean arrival at each corner (with macros, 3% of the period or 0.5 ns),
-# and the mean counts every register of the clock, as the port budgets do.
-# On the top rebuilt with the macro diodes, a leaf buffer that fix.tcl gave
-# u_out_arbiter.fr_valid for clock slew took that port register from +0.292
-# to +0.625 ns at the slow corner. The port registers here are those that a
-# path from a data input reaches and those that start a path to an output,
-# through the arcs that mode func leaves enabled, and their arrivals are
-# read as the SDC's mean_clock_arrival reads them. Each one's clock pin is
-# written to port_registers.tsv with its offset at each corner, for fix.tcl
-# to keep it off leaf buffers, and each one later than 0.45 ns (10% of
-# margin) at either corner to port_skew.tsv as well, with its net and
-# driver, for fix.tcl to drive it from a buffer of its own beside that
-# driver. An early one is reported and left: no buffer makes it earlier.
+# Sign-off holds every register on a port path within a bar of its clock's
+# mean arrival at each corner, in each mode: with macros, 3% of the period
+# or 0.5 ns, whichever is more (0.5 ns for clk and 0.582 ns for ctrl_clk in
+# mode func; 1.2 ns in mode shift, whose clocks run at 40 ns and whose port
+# paths run through every scan register). The mean counts every register of
+# the clock, as the port budgets do. On the top rebuilt with the macro
+# diodes, a leaf buffer that fix.tcl gave u_out_arbiter.fr_valid for clock
+# slew took that port register from +0.292 to +0.625 ns at the slow corner.
+# The port registers of a mode are those that a path from a data input
+# reaches and those that start a path to an output, through the arcs that
+# the mode leaves enabled, and their arrivals are read as the SDC's
+# mean_clock_arrival reads them. The clock pins of mode func's port
+# registers are written to port_registers.tsv with their offsets, for
+# fix.tcl to keep them off leaf buffers, since the 0.5 ns bar leaves no room
+# for one. A port register of either mode later than 90% of its bar at
+# either corner is written to port_skew.tsv, with its net and driver, for
+# fix.tcl to drive it from a buffer of its own beside that driver. An early
+# one is reported and left: no buffer makes it earlier.
 if {[info commands ::clock_arrival::latencies] eq ""} {
     utl::error FLW 970 "port skew: the SDC did not load the clock arrival procs"
 }
@@ -265,78 +301,107 @@ foreach port [all_inputs] {
         lappend data_inputs $port
     }
 }
-set port_cells [dict create]
-foreach cell [concat \
-        [get_fanout -from $data_inputs -endpoints_only -only_cells -flat -trace_arcs enabled] \
-        [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat -trace_arcs enabled]] {
-    dict set port_cells [get_full_name $cell] 1
+
+# The shift period of both clocks in constraints/lerma_fec.sdc; mode func's
+# periods are the session's
+set shift_period 40.0
+
+# Port registers of the mode that the case analysis sets; writes the
+# listed ones to late_out and, with write_all, every one to all_out
+proc list_port_skew {mode periods all_out late_out write_all} {
+    upvar data_inputs data_inputs block block
+    set port_cells [dict create]
+    foreach cell [concat \
+            [get_fanout -from $data_inputs -endpoints_only -only_cells -flat -trace_arcs enabled] \
+            [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat -trace_arcs enabled]] {
+        dict set port_cells [get_full_name $cell] 1
+    }
+
+    set registers 0
+    set listed 0
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        set bound [expr {0.9 * max(0.03 * [dict get $periods $clock], 0.5)}]
+
+        # Mean over every register of the clock, at each corner
+        set sums [dict create]
+        set counts [dict create]
+        dict for {pin corners} $pins {
+            dict for {corner time} $corners {
+                dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+                dict incr counts $corner
+            }
+        }
+        set means [dict map {corner sum} $sums {expr {$sum / [dict get $counts $corner]}}]
+
+        set count 0
+        set latest -inf
+        set earliest inf
+        dict for {pin corners} $pins {
+            if {![dict exists $port_cells [get_full_name [$pin instance]]]} {
+                continue
+            }
+            incr count
+            set name [get_full_name $pin]
+            set offsets {}
+            dict for {corner time} $corners {
+                lappend offsets $corner [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
+            }
+            set late [tcl::mathfunc::max {*}[dict values $offsets]]
+            set early [tcl::mathfunc::min {*}[dict values $offsets]]
+            set latest [expr {max($latest, $late)}]
+            set earliest [expr {min($earliest, $early)}]
+            if {$write_all} {
+                puts $all_out [join [list $name $clock {*}[dict values [dict map {corner offset} $offsets {format %s=%.3f $corner $offset}]]] \t]
+            }
+            if {$late > $bound} {
+                set net_name [get_full_name [get_nets -of_objects $pin]]
+                set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+                if {$net eq "NULL"} {
+                    set net [$block findNet $net_name]
+                }
+                if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+                    utl::error FLW 969 "port skew: the driver of $net_name, the clock net of $name, not found"
+                }
+                puts $late_out [join [list $net_name [[[$net getFirstOutput] getInst] getName] $name [format %.3f $late] $mode] \t]
+                puts [format "port skew: %s at %+.3f ns in mode %s on net %s listed" $name $late $mode $net_name]
+                incr listed
+            } elseif {$early < -$bound} {
+                puts [format "port skew: %s at %+.3f ns in mode %s, early, left" $name $early $mode]
+            }
+        }
+        incr registers $count
+        if {$count} {
+            puts [format "port skew: mode %s, clock %s, %d port registers of %d, mean %s, offsets %+.3f to %+.3f ns, bound %.3f ns" \
+                $mode $clock $count [dict size $pins] \
+                [join [dict values [dict map {corner mean} $means {format "%.3f ns at %s" [sta::time_sta_ui $mean] $corner}]] {, }] \
+                $earliest $latest $bound]
+        }
+    }
+    if {$registers == 0} {
+        utl::error FLW 968 "port skew: no port register found in mode $mode"
+    }
+    puts "port skew: mode $mode, $registers port registers, $listed listed"
+    return $listed
 }
 
-set port_bound 0.45
 set all_out [open $::env(ECO_OUT)/port_registers.tsv w]
 set late_out [open $::env(ECO_OUT)/port_skew.tsv w]
-set port_registers 0
-set port_late 0
-dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    # Mean over every register of the clock, at each corner
-    set sums [dict create]
-    set counts [dict create]
-    dict for {pin corners} $pins {
-        dict for {corner time} $corners {
-            dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
-            dict incr counts $corner
-        }
-    }
-    set means [dict map {corner sum} $sums {expr {$sum / [dict get $counts $corner]}}]
-
-    set count 0
-    set latest -inf
-    set earliest inf
-    dict for {pin corners} $pins {
-        if {![dict exists $port_cells [get_full_name [$pin instance]]]} {
-            continue
-        }
-        incr count
-        set name [get_full_name $pin]
-        set offsets {}
-        dict for {corner time} $corners {
-            lappend offsets $corner [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
-        }
-        set late [tcl::mathfunc::max {*}[dict values $offsets]]
-        set early [tcl::mathfunc::min {*}[dict values $offsets]]
-        set latest [expr {max($latest, $late)}]
-        set earliest [expr {min($earliest, $early)}]
-        puts $all_out [join [list $name $clock {*}[dict values [dict map {corner offset} $offsets {format %s=%.3f $corner $offset}]]] \t]
-        if {$late > $port_bound} {
-            set net_name [get_full_name [get_nets -of_objects $pin]]
-            set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
-            if {$net eq "NULL"} {
-                set net [$block findNet $net_name]
-            }
-            if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-                utl::error FLW 969 "port skew: the driver of $net_name, the clock net of $name, not found"
-            }
-            puts $late_out [join [list $net_name [[[$net getFirstOutput] getInst] getName] $name [format %.3f $late]] \t]
-            puts [format "port skew: %s at %+.3f ns on net %s listed" $name $late $net_name]
-            incr port_late
-        } elseif {$early < -$port_bound} {
-            puts [format "port skew: %s at %+.3f ns, early, left" $name $early]
-        }
-    }
-    incr port_registers $count
-    if {$count} {
-        puts [format "port skew: clock %s, %d port registers of %d, mean %s, offsets %+.3f to %+.3f ns" \
-            $clock $count [dict size $pins] \
-            [join [dict values [dict map {corner mean} $means {format "%.3f ns at %s" [sta::time_sta_ui $mean] $corner}]] {, }] \
-            $earliest $latest]
-    }
+set periods [dict create]
+foreach clock [all_clocks] {
+    dict set periods [get_name $clock] [get_property $clock period]
 }
+set port_late [list_port_skew func $periods $all_out $late_out 1]
+
+# Mode shift's test controls, as the limits above were read
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_case_analysis 1 [get_ports test_mode]
+set periods [dict map {clock period} $periods {set shift_period}]
+incr port_late [list_port_skew shift $periods $all_out $late_out 0]
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 close $all_out
 close $late_out
-if {$port_registers == 0} {
-    utl::error FLW 968 "port skew: no port register found"
-}
-puts "port skew: $port_registers port registers, $port_late later than $port_bound ns listed"
+puts "port skew: $port_late port registers listed"
 
 set out [open $::env(ECO_OUT)/limit_nets.tsv w]
 dict for {name sections} $nets {

@@ -233,15 +233,16 @@ foreach mode {func shift} {
         set pin [hold_pin $name]
         set hold_slack [get_property $pin slack_min]
         set setup_slack [get_property $pin slack_max]
+        set modes $mode
         if {[dict exists $hold_ends $name]} {
-            lassign [dict get $hold_ends $name] other_hold other_setup modes
+            lassign [dict get $hold_ends $name] other_hold other_setup other_modes
             set hold_slack [expr {min($hold_slack, $other_hold)}]
             if {$other_setup ne "INF"} {
                 set setup_slack $other_setup
             }
-            set mode "$modes and $mode"
+            set modes "$other_modes and $mode"
         }
-        dict set hold_ends $name [list $hold_slack $setup_slack $mode]
+        dict set hold_ends $name [list $hold_slack $setup_slack $modes]
     }
     if {$mode eq "shift"} {
         unset_case_analysis [get_ports test_mode]

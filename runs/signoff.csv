@@ -18,51 +18,51 @@ lerma_fec,wire_length_um,3.71733e+06
 lerma_fec-base,bench_block_cycles,13819
 lerma_fec-base,bench_cycles,70248
 lerma_fec-base,bench_load_latency_cycles,9
-lerma_fec-base,cell_area_um2,699531
+lerma_fec-base,cell_area_um2,699547
 lerma_fec-base,core_area_um2,1.13437e+07
 lerma_fec-base,die_area_um2,1.14862e+07
 lerma_fec-base,excepted_endpoints,11660
 lerma_fec-base,exceptions,6
-lerma_fec-base,hold_slack_ns,0.086126
+lerma_fec-base,hold_slack_ns,0.086121
 lerma_fec-base,max_delays_ns,69.124
 lerma_fec-base,period_ns,9.708
-lerma_fec-base,power_mw,139.636
-lerma_fec-base,setup_slack_ns,0.181258
+lerma_fec-base,power_mw,139.634
+lerma_fec-base,setup_slack_ns,0.173274
 lerma_fec-base,synth_cells,27458
 lerma_fec-base,timed_endpoints,44863
-lerma_fec-base,wire_length_um,3.60205e+06
+lerma_fec-base,wire_length_um,3.60198e+06
 lerma_fec-eco,bench_block_cycles,13819
 lerma_fec-eco,bench_cycles,70248
 lerma_fec-eco,bench_load_latency_cycles,9
-lerma_fec-eco,cell_area_um2,699531
+lerma_fec-eco,cell_area_um2,699547
 lerma_fec-eco,core_area_um2,1.13437e+07
 lerma_fec-eco,die_area_um2,1.14862e+07
 lerma_fec-eco,excepted_endpoints,11660
 lerma_fec-eco,exceptions,6
-lerma_fec-eco,hold_slack_ns,0.086126
+lerma_fec-eco,hold_slack_ns,0.086121
 lerma_fec-eco,max_delays_ns,69.124
 lerma_fec-eco,period_ns,9.708
-lerma_fec-eco,power_mw,139.043
-lerma_fec-eco,setup_slack_ns,0.181258
+lerma_fec-eco,power_mw,139.041
+lerma_fec-eco,setup_slack_ns,0.173274
 lerma_fec-eco,synth_cells,27458
 lerma_fec-eco,timed_endpoints,44863
-lerma_fec-eco,wire_length_um,3.60205e+06
+lerma_fec-eco,wire_length_um,3.60198e+06
 lerma_fec-lowpower,bench_block_cycles,13819
 lerma_fec-lowpower,bench_cycles,70248
 lerma_fec-lowpower,bench_load_latency_cycles,9
-lerma_fec-lowpower,cell_area_um2,698548
+lerma_fec-lowpower,cell_area_um2,698794
 lerma_fec-lowpower,core_area_um2,1.13437e+07
 lerma_fec-lowpower,die_area_um2,1.14862e+07
 lerma_fec-lowpower,excepted_endpoints,11632
 lerma_fec-lowpower,exceptions,6
-lerma_fec-lowpower,hold_slack_ns,-0.019225
+lerma_fec-lowpower,hold_slack_ns,0.061348
 lerma_fec-lowpower,max_delays_ns,69.124
 lerma_fec-lowpower,period_ns,9.708
-lerma_fec-lowpower,power_mw,100.663
-lerma_fec-lowpower,setup_slack_ns,0.297335
+lerma_fec-lowpower,power_mw,100.661
+lerma_fec-lowpower,setup_slack_ns,0.344775
 lerma_fec-lowpower,synth_cells,27458
 lerma_fec-lowpower,timed_endpoints,44849
-lerma_fec-lowpower,wire_length_um,3.5733e+06
+lerma_fec-lowpower,wire_length_um,3.5731e+06
 turbo_engine,bench_block_cycles,13819
 turbo_engine,bench_cycles,70248
 turbo_engine,bench_load_latency_cycles,9

@@ -943,8 +943,15 @@ is constant in ``func``) or on a path within 0.1 ns of the setup target, a 4x le
 buffer of their own to the register clock pins above 135 ps at the typical
 corner (one for each group within 50 um), since sign-off limits that slew to
 150 ps, and a delay cell to every register input within 0.05 ns of the hold
-target. Antenna faults get diodes, and only the changed nets are routed
-again.
+target at the slow or fast corner in mode ``func`` or ``shift``. A leaf
+buffer clocks its registers one buffer later (up to about 0.35 ns at the
+slow corner), which the port registers' bar of 0.5 ns around the mean clock
+arrival in mode ``func`` does not leave room for: a port register of that
+mode that needs one gets an 8x buffer beside its net's driver instead,
+driven from the driver's own input net, and so does any register on a port
+path later than 90% of its mode's bar (1.2 ns in mode ``shift``, where every
+scan register is on a port path). Antenna faults get diodes, and only the
+changed nets are routed again.
 
 Every signal input of a macro (a bank SRAM or an engine) and every cell input
 that a macro output drives has a diode of its own on the nearest free site.

@@ -332,6 +332,26 @@ lerma_fec    low-power with    +0.297    0           -0.019 (slow)   0          
              (working bars;
              FAIL on hold
              and port skew)
+lerma_fec    low-power, fix    +0.345    0           +0.039 (shift,  0            0 deck,   as above,      2026-12-26-fix-stage-corners,
+             stage with hold                         fast)                        0 router  100.66 mW      section 4
+             at both
+             corners, mode
+             func: sign-off
+             (working bars;
+             PASS, 31)
+lerma_fec    low-power, fix    +0.345    0           +0.061 (worst)  0            0 deck,   as above,      2026-12-26-fix-stage-corners,
+             stage at every                                                       0 router  100.66 mW      section 5
+             corner and
+             mode: sign-off
+             (working bars;
+             PASS, 31)
+lerma_fec    frozen, fix       +0.173    0           +0.086 (worst)  0            0 deck,   as above,      2026-12-26-fix-stage-corners,
+             stage at every                                                       0 router  139.63 mW      section 5
+             corner and
+             mode: sign-off
+             (working bars;
+             PASS, 31; ECO,
+             139.04 mW)
 ============ ================= ========= =========== =============== ============ ========= ============== ===============================
 
 2. Pictures and paths

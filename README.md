@@ -11,7 +11,7 @@ built in IHP SG13G2 at 103 MHz, with 20 SRAMs, as the top level `lerma_fec`.
 ![lerma_fec routed](runs/lerma_fec_small.png)
 
 Routed frozen top `lerma_fec` (its final database, after the fix stage on
-the routed top, commit `0473d2f`): four
+the routed top, commit `ff76560`): four
 `turbo_engine` partitions (blue) around eight 1024 x 64 deinterleaver banks
 (orange), with the top's cells (green) in the central band and the corners,
 and the 40 um channel between the engines. Larger pictures of both levels are
@@ -28,38 +28,44 @@ diode of its own, and an antenna check of each final GDS counts a diode or
 driver only from the metal that joins it to the gate (plan section 13.4,
 runs/2026-12-26-macro-diodes.rst). A patched copy of the testbench checks
 that beats which the ingest rules discard write nothing into the banks.
+The tops' fix stage lists hold ends at the slow and fast corners in modes
+`func` and `shift`, and keeps every register on a port path within its
+sign-off bar of the mean clock arrival: a port register that needs a
+clock-slew buffer gets one beside its net's driver, at the same depth of
+the tree (runs/2026-12-26-fix-stage-corners.rst).
 
 Every level was built again on 2026-12-26 from an empty build folder, the
-layouts at commit `0473d2f`. The tops' first sign-off runs used the
-working bars and wrote the record, and their second runs, with the release
-bars at commit `f2b09b7`, found every figure equal to it; the partitions'
-runs used the release bars and found every figure equal to the record of
-the earlier build (record sections 1 and 5). Each top's count of 32
-includes the checks `record` and `faults`. The frozen and
-ECO designs pass; the low-power top now misses hold at the slow corner by
-0.019 ns and the port-register clock skew by 0.125 ns.
+layouts at commit `0473d2f`; the tops' fix stages then ran again at
+`ff76560` from the same repair-stage databases. The tops' first sign-off
+runs on those layouts used the working bars and wrote the record, and
+`make signoff` and `make signoff-lowpower`, each run as one command with
+the release bars at commit `104c2b5`, found every figure equal to it
+(record of the fix stage, section 5). The partitions' layouts are those of
+the build from the empty folder, and their runs in those two commands
+found every figure equal to the record. Each top's count includes the
+checks `record` and `faults`. All three designs pass at both levels.
 
 | Level and design        | Sign-off verdict | Power | Setup, slow | Hold, worst |
 |-------------------------|------------------|-------|-------------|-------------|
 | `turbo_engine`, frozen  | `SIGNOFF PASS turbo_engine-base: 30 passed` (release bars) | 31.06 mW | +0.682 ns | +0.039 ns |
 | `turbo_engine`, ECO     | `SIGNOFF PASS turbo_engine-eco: 31 passed` (release bars) | 30.91 mW | +0.677 ns | +0.041 ns |
 | `turbo_engine`, low-power | `SIGNOFF PASS turbo_engine-lowpower: 30 passed` (release bars) | 21.31 mW | +0.649 ns | +0.048 ns |
-| `lerma_fec`, frozen     | `SIGNOFF PASS lerma_fec-base: 32 passed` (release bars) | 139.64 mW | +0.181 ns | +0.086 ns |
-| `lerma_fec`, ECO partition | `SIGNOFF PASS lerma_fec-eco: 32 passed` (release bars) | 139.04 mW | +0.181 ns | +0.086 ns |
-| `lerma_fec`, low-power  | `SIGNOFF FAIL lerma_fec-lowpower: 29 passed; failed: slack, clocks` | 100.66 mW | +0.297 ns | -0.019 ns |
+| `lerma_fec`, frozen     | `SIGNOFF PASS lerma_fec-base: 32 passed` (release bars) | 139.63 mW | +0.173 ns | +0.086 ns |
+| `lerma_fec`, ECO partition | `SIGNOFF PASS lerma_fec-eco: 32 passed` (release bars) | 139.04 mW | +0.173 ns | +0.086 ns |
+| `lerma_fec`, low-power  | `SIGNOFF PASS lerma_fec-lowpower: 32 passed` (release bars) | 100.66 mW | +0.345 ns | +0.061 ns |
 
 The antenna check passes on all six final GDS files with no gate above its
 bar of 220. It lists one gate inside the frozen partition's SRAM
 `u_sysext.u_macro` at 200.7, one low-power partition gate at 200.1 and one
-top gate at 200.5, each above the deck's 200 (record section 4). Flat
-timing passes for the frozen design (setup +0.181 ns, hold +0.032 ns,
-engine clock offset -0.196 to +0.242 ns) and fails for the low-power
-design on the same slow-corner hold end. Scan shift and the four-state
-check pass for the frozen and low-power designs, and the low-power LEF
-check against the frozen top passes. The ECO design's flat timing (setup +0.181 ns, hold +0.032 ns, offset -0.194 to +0.245 ns), scan shift of its 12 top chains and four-state check pass. No `make signoff` or
-`make signoff-lowpower` ran as one command in this build: its runs and
-checks were started one by one. `make handoff` then wrote the views of all
-three designs from these databases.
+top gate at 200.5, each above the deck's 200 (record of the macro diodes,
+section 4; the same gates in the runs of 2026-12-27). Flat timing passes for all
+three designs: frozen and ECO setup +0.173 ns, hold +0.032 ns, engine
+clock offset -0.195 (ECO -0.193) to +0.275 ns; low-power setup +0.202 ns,
+hold +0.048 ns, offset -0.035 to +0.201 ns. Scan shift of every chain and
+the four-state check pass for the three designs, and the low-power LEF
+check against the frozen top passes: `make signoff: all runs and checks
+passed` and `make signoff-lowpower: all runs and checks passed`. `make
+handoff` then wrote the views of all three designs from these databases.
 Releases 1.0 and 1.1, below, keep their figures.
 
 Release 1.0 is commit `77f8164`: the frozen design and the
@@ -283,6 +289,15 @@ Closed:
 - Discarded beats: the discards bench fails on a write queue that pushes
   on `beat_go` or the write rule alone, a fault that every earlier test
   passed, and passes on the three RTL variants (record section 7).
+- Fix stage at every corner and mode: hold ends are listed at the slow
+  and fast corners in modes `func` and `shift`, and every register on a
+  port path is kept within 90% of its sign-off bar of the mean clock
+  arrival; a port register that needs a clock-slew buffer gets an 8x
+  buffer beside its net's driver instead of a leaf buffer. The low-power
+  top, which missed hold at the slow corner (-0.019 ns) and the
+  port-register skew (0.625 ns against 0.5 ns at `u_out_arbiter.fr_valid`),
+  passes sign-off: hold +0.061 ns, port skew 0.310 ns, `fr_valid` at
+  +0.011 ns (runs/2026-12-26-fix-stage-corners.rst, sections 4 and 5).
 
 Open:
 - CI builds no layout, so no CI test can show an antenna fault of the
@@ -308,16 +323,19 @@ Open:
   in its `bench` check, and not at a release, so the planted fault is
   caught by the discards bench run as an own test (`[[fault]]` with its
   command).
-- No release was made of the commits after release 1.1. In the build of
-  2026-12-26 no `make signoff` or `make signoff-lowpower` ran as one
-  command: its runs and checks were started one by one.
-- The low-power top, rebuilt with the macro diodes, fails sign-off: hold
-  -0.019 ns at the slow corner at `u_deint_arbiter.g_crossbar[2].data_q[3]`
-  (SCD), and the port-register clock skew of `u_out_arbiter.fr_valid`,
-  0.625 ns against 0.5 ns. Both follow leaf buffers of the fix stage's
-  first round; the stage lists hold ends at the fast corner only, and it
-  gives a port register a leaf buffer without regard to the port
-  registers' skew (runs/2026-12-26-macro-diodes.rst, section 5).
+- No release was made of the commits after release 1.1. `make signoff`
+  and `make signoff-lowpower` ran as one command each on the layouts of
+  2026-12-26 (the tops' fix stages at `ff76560`), but resumed at their
+  sign-off runs, every layout stage being up to date by its content key;
+  no uninterrupted run of either from an empty build folder was made of
+  these commits.
+- The fix stage judges a leaf buffer only in its next round, and a
+  register on a port path earlier than its bar is reported and left, since
+  no buffer makes it earlier. Its port-register lists hold a few registers
+  more than sign-off's (mode `func`: 107 of `clk` against 106, 94 of
+  `ctrl_clk` against 92; mode `shift`: every register), so it is the
+  stricter of the two. The shift period of 40 ns stands in the fix stage
+  as well as in the top's SDC, and a change to one needs the other.
 - The partitions' SRAM inputs have no diodes of their own. The frozen
   partition's hold ECO left a gate inside `u_sysext.u_macro` at 200.7 by
   the GDS check (Metal4 177.6 on its input), under the check's bar of 220
@@ -424,7 +442,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make lerma_fec-clock-target`, `make lerma_fec-clock-groups` | Clock arrival at the engines' pins against their target, and at the top's gated and ungated registers |
 | `make lowpower-rtl`, `make bench-lowpower` | The low-power RTL (the ECO RTL with the clock-gate patch of `lowpower/`) and its twelve testbench runs |
 | `make turbo_engine-lowpower` | The low-power partition from synthesis to its hold ECO and views |
-| `make lerma_fec-lowpower` | The low-power top from synthesis through its route stage, its repair stage on the routed database and its fix stage (in rounds, a buffer on each net near a slew or capacitance limit or on a path near the setup target, a leaf buffer for register clock pins near the typical-corner clock slew limit, a delay cell on each register input near the hold target, then antenna diodes) |
+| `make lerma_fec-lowpower` | The low-power top from synthesis through its route stage, its repair stage on the routed database and its fix stage (in rounds, a buffer on each net near a slew or capacitance limit or on a path near the setup target, a leaf buffer for register clock pins near the typical-corner clock slew limit, or for a port register a buffer beside its net's driver, a delay cell on each register input near the hold target at either corner in either mode, then antenna diodes) |
 | `make signoff-lowpower` | The low-power design at both levels, the sign-off command on each level with the release bars, then scan shift, flat timing, the four-state check, the outline and pin check against the frozen LEFs and the antenna check of both GDS files |
 | `make lerma_fec-lowpower-fit-rc` | Fits the per-layer RC of the global route's estimates to sign-off's extraction of the frozen top's routed database (writes `flow/lerma_fec/lowpower/fitted_rc.tcl`) |
 | `make turbo_engine-lowpower-pins`, `make lerma_fec-lowpower-pins` | Write the frozen levels' pin positions as place_pin commands (`flow/*/lowpower/pin_positions.tcl`) |
@@ -442,7 +460,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `tests/`      | Generated cases, unit benches, four-state check, the discards bench's patch, planted faults |
 | `constraints/`| SDC of both levels, modes `func` and `shift`                    |
 | `flow/`       | Flow scripts by level and stage, Tcl library, make fragment     |
-| `scripts/`    | Floorplan, scan, LEF pin, unmoved-instance and antenna checks, size report, layer RC fit, power groups |
+| `scripts/`    | Floorplan, scan, LEF pin, unmoved-instance and antenna checks, size report, layer RC fit, power groups, worst-path excerpts of a sign-off run |
 | `lowpower/`   | Clock-gate patch of the low-power RTL                           |
 | `signoff/`    | Sign-off configurations, locked limits, pending list            |
 | `doc/`        | Specification, plan, integration notes, review record           |
